@@ -185,8 +185,32 @@ def settings_moves():
     return write_case("settings", frames, antenna_a, antenna_b, settings, STATUS_FLAGS + FIRST_POSITIONS)
 
 
+def leakage():
+    frames = 10
+    length = frames * SAMPLES_PER_FRAME
+    rng = np.random.default_rng(108)
+
+    # the leakage of the strong spur holds both ranked places, so the weak spurs are
+    # acquired only by the scan, at bin 12 in frame 6 and bin 15 in frame 7
+    antenna_a = noise(rng, length, -60) + spur(length, -10, 100.5, 0.3) + spur(length, -36, 12.0, 0.5, start=3 * 384)
+    antenna_b = noise(rng, length, -60) + spur(length, -10, 400.5, 0.8) + spur(length, -36, 15.0, 0.1, start=3 * 384)
+    settings = {0: {model.THRESH_A: 0x0040, model.THRESH_B: 0x0040}}
+    return write_case("leakage", frames, antenna_a, antenna_b, settings, STATUS_FLAGS + FIRST_POSITIONS)
+
+
+def drift():
+    frames = 20
+    length = frames * SAMPLES_PER_FRAME
+    rng = np.random.default_rng(109)
+    drift_a = ramp(length, 2 * 384, 18 * 384, 200.3, 200.7)
+    drift_b = ramp(length, 2 * 384, 18 * 384, 333.7, 333.3)
+    antenna_a = noise(rng, length, -50) + spur(length, -12, drift_a, 0.4)
+    antenna_b = noise(rng, length, -50) + spur(length, -14, drift_b, 0.9)
+    return write_case("drift", frames, antenna_a, antenna_b, {}, STATUS_FLAGS + FIRST_POSITIONS)
+
+
 def main():
-    for make in (workload, passthrough, fullscale, acquire, shared, phaseflip, settings_moves):
+    for make in (workload, passthrough, fullscale, acquire, shared, phaseflip, settings_moves, leakage, drift):
         status = make()
         last = status[-1]
         print(

@@ -11,6 +11,8 @@ SLOTS = 32
 HISTORY = 8
 WEIGHT_WIDTH = 24
 POSITION_MODULUS = 1 << 15
+RANKED = 2
+SCAN_FRAMES = POINTS // 2
 
 FFT_SHIFT_FWD = 0x1FF
 FFT_SHIFT_INV = 0x000
@@ -247,24 +249,27 @@ class AntennaState:
         return [slot.pos for slot in self.slots]
 
 
-def collect_candidates(levels, start_centres, thresh, arrival_order):
-    """Keep the four largest bins above threshold that lie more than two bins from every slot."""
-    kept = []
+def collect_candidates(levels, start_centres, thresh, arrival_order, frame):
+    """Return the ranked candidates, then those of the frame's scan pair in bin order."""
+    ranked = []
+    scanned = []
     for bin_ in arrival_order:
         level = levels[bin_]
         if level < thresh:
             continue
         if any(distance(bin_, c) <= 2 for c in start_centres):
             continue
-        if len(kept) == 4:
-            if level <= kept[-1][1]:
+        if bin_ >> 1 == frame % SCAN_FRAMES:
+            scanned.append((bin_, level))
+        if len(ranked) == RANKED:
+            if level <= ranked[-1][1]:
                 continue
-            kept.pop()
-        rank = len(kept)
-        while rank > 0 and kept[rank - 1][1] < level:
+            ranked.pop()
+        rank = len(ranked)
+        while rank > 0 and ranked[rank - 1][1] < level:
             rank -= 1
-        kept.insert(rank, (bin_, level))
-    return kept
+        ranked.insert(rank, (bin_, level))
+    return ranked + sorted(scanned)
 
 
 def _lock_now(slot):
@@ -349,12 +354,13 @@ def cancel(spectrum, slot, old_centre, step, leak, width):
     slot.weights = weights_out
 
 
-def antenna_step(spectrum_by_bin, state, settings, frame_first=False, arrival_order=None):
-    """Track, acquire and cancel spurs in one antenna's spectrum and return the cleaned spectrum by bin."""
+def antenna_step(spectrum_by_bin, state, settings, frame, arrival_order=None):
+    """Track, acquire and cancel spurs in one antenna's spectrum and return the cleaned spectrum by bin; frame counts from core reset."""
     spectrum = np.array(spectrum_by_bin, dtype=np.int64).reshape(POINTS, 2)
     if arrival_order is None:
         arrival_order = ARRIVAL_ORDER
     levels = [int(level) for level in magnitude(spectrum)]
+    frame_first = frame == 0
     slots = state.slots
     start_active = [slot.active for slot in slots]
     start_centres = [centre(slot.pos) for slot in slots]
@@ -368,6 +374,7 @@ def antenna_step(spectrum_by_bin, state, settings, frame_first=False, arrival_or
             [c for c, active in zip(start_centres, start_active) if active],
             settings.thresh,
             arrival_order,
+            frame,
         )
 
     # tracking
@@ -466,7 +473,6 @@ class SpurCanceller:
 
     def run_frame(self, new_samples):
         """Process 384 new samples of both antennas, shape (2, 384, 2), and return the output samples."""
-        frame_first = self.frame == 0
         outputs = []
         for antenna in range(2):
             fresh = condition_input(new_samples[antenna], self.width)
@@ -474,7 +480,7 @@ class SpurCanceller:
             self.overlap[antenna] = block[-OVERLAP:]
             spectrum = by_bin(fft(block, False, self.width, self.shift_forward))
             cleaned = antenna_step(
-                spectrum, self.states[antenna], self.antenna_settings(antenna), frame_first
+                spectrum, self.states[antenna], self.antenna_settings(antenna), self.frame
             )
             inverse = fft(cleaned, True, self.width, self.shift_inverse)
             outputs.append(output_samples(inverse, self.width))

@@ -55,46 +55,58 @@ module spc_tracker_candidates
     .out_magnitude (magnitude)
   );
 
-  // within two bins of a tracked spur
-  logic [SLOTS-1:0] close;
-  logic             near;
-  logic             near_delayed;
-  logic             antenna_delayed [2];
-  logic [8:0]       bin_delayed [2];
-
-  // the centre is position bits 14:6 rounded by bit 5, folded into the bin side
-  logic [8:0] bin_up_one;
-  logic [8:0] bin_up_two;
-
-  assign bin_up_one = sample_bin + 9'd1;
-  assign bin_up_two = sample_bin + 9'd2;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_close
-    logic [9:0] position_high;
-    logic [8:0] offset;
-
-    assign position_high = slot_position[sample_antenna][s][14:5];
-    assign offset = (position_high[0] ? bin_up_one : bin_up_two) - position_high[9:1];
-    assign close[s] = slot_active[sample_antenna][s] && (offset < 9'd5);
-  end
+  // each slot's zone (centre - 2 to centre + 2) is registered for the antenna of the
+  // point, so the antenna select and the centre rounding stay out of the distance
+  // check, which has the next cycle to itself
+  logic [SLOTS-1:0]      zone_active;
+  logic [SLOTS-1:0][8:0] zone_first;
+  logic                  antenna_delayed [2];
+  logic [8:0]            bin_delayed [2];
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
-      near <= |close;
+      for (int s = 0; s < SLOTS; s++) begin
+        zone_active[s] <= slot_active[sample_antenna][s];
+        zone_first[s] <= slot_position[sample_antenna][s][14:6] + 9'(slot_position[sample_antenna][s][5]) - 9'd2;
+      end
       antenna_delayed[0] <= sample_antenna;
       bin_delayed[0] <= sample_bin;
     end
   end
 
+  // distance check
+  logic [SLOTS-1:0] close;
+  logic             near;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_close
+    logic [8:0] offset;
+
+    assign offset = bin_delayed[0] - zone_first[s];
+    assign close[s] = zone_active[s] && (offset < 9'd5);
+  end
+
   always_ff @(posedge clk) begin
-    near_delayed <= near;
+    near <= |close;
     antenna_delayed[1] <= antenna_delayed[0];
     bin_delayed[1] <= bin_delayed[0];
+  end
+
+  // scan pair of the frame
+  logic [7:0] scan_group;
+
+  // starts at all ones so that the first frame after reset scans bins 0 and 1
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_group <= '1;
+    end else if (frame_start) begin
+      scan_group <= scan_group + 8'd1;
+    end
   end
 
   // threshold
   logic               level_valid;
   logic               level_pass;
+  logic               level_scan;
   logic               level_antenna;
   logic [8:0]         level_bin;
   logic [FFT_WIDTH:0] level;
@@ -109,68 +121,77 @@ module spc_tracker_candidates
 
   always_ff @(posedge clk) begin
     if (magnitude_valid) begin
-      level_pass <= !near_delayed && (17'(threshold[antenna_delayed[1]]) <= 17'(magnitude));
+      level_pass <= !near && (17'(threshold[antenna_delayed[1]]) <= 17'(magnitude));
+      level_scan <= (bin_delayed[1][8:1] == scan_group);
       level_antenna <= antenna_delayed[1];
       level_bin <= bin_delayed[1];
       level <= magnitude;
     end
   end
 
-  // ranked insertion, ties keep the earlier bin above
-  logic                   antenna;
-  logic [3:0]             ranked_above;
-  logic                   accept;
-  logic [3:0]             next_valid;
-  logic [3:0][8:0]        next_bin;
-  logic [3:0][FFT_WIDTH:0] next_magnitude;
+  // ranked pair in entries 0 and 1, ties keep the earlier bin above
+  logic                    antenna;
+  logic [1:0]              ranked_above;
+  logic                    accept;
+  logic                    scan_take;
+  logic [1:0]              scan_entry;
+  logic [1:0]              next_valid;
+  logic [1:0][8:0]         next_bin;
+  logic [1:0][FFT_WIDTH:0] next_magnitude;
 
   assign antenna = level_antenna;
-  assign accept = level_valid && level_pass && !ranked_above[3];
+  assign accept = level_valid && level_pass && !ranked_above[1];
+  assign scan_take = level_valid && level_pass && level_scan;
+  assign scan_entry = {1'b1, level_bin[0]};
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 2; k++) begin
       ranked_above[k] = candidate_valid[antenna][k] && (candidate_magnitude[antenna][k] >= level);
     end
   end
 
   always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      if (ranked_above[k]) begin
-        next_valid[k] = candidate_valid[antenna][k];
-        next_bin[k] = candidate_bin[antenna][k];
-        next_magnitude[k] = candidate_magnitude[antenna][k];
-      end else if (k == 0 || ranked_above[(k+3)%4]) begin
-        next_valid[k] = 1'b1;
-        next_bin[k] = level_bin;
-        next_magnitude[k] = level;
-      end else begin
-        next_valid[k] = candidate_valid[antenna][(k+3)%4];
-        next_bin[k] = candidate_bin[antenna][(k+3)%4];
-        next_magnitude[k] = candidate_magnitude[antenna][(k+3)%4];
-      end
+    if (ranked_above[0]) begin
+      next_valid[0] = candidate_valid[antenna][0];
+      next_bin[0] = candidate_bin[antenna][0];
+      next_magnitude[0] = candidate_magnitude[antenna][0];
+      next_valid[1] = 1'b1;
+      next_bin[1] = level_bin;
+      next_magnitude[1] = level;
+    end else begin
+      next_valid[0] = 1'b1;
+      next_bin[0] = level_bin;
+      next_magnitude[0] = level;
+      next_valid[1] = candidate_valid[antenna][0];
+      next_bin[1] = candidate_bin[antenna][0];
+      next_magnitude[1] = candidate_magnitude[antenna][0];
     end
   end
 
+  // entries, scan pair in 2 and 3 by bin
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid <= '0;
     end else if (frame_start) begin
       candidate_valid <= '0;
     end else begin
-      for (int a = 0; a < 2; a++) begin
-        if (accept && (antenna == 1'(a))) begin
-          candidate_valid[a] <= next_valid;
-        end
+      if (accept) begin
+        candidate_valid[antenna][1:0] <= next_valid;
+      end
+      if (scan_take) begin
+        candidate_valid[antenna][scan_entry] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (accept && (antenna == 1'(a))) begin
-        candidate_bin[a] <= next_bin;
-        candidate_magnitude[a] <= next_magnitude;
-      end
+    if (accept) begin
+      candidate_bin[antenna][1:0] <= next_bin;
+      candidate_magnitude[antenna][1:0] <= next_magnitude;
+    end
+    if (scan_take) begin
+      candidate_bin[antenna][scan_entry] <= level_bin;
+      candidate_magnitude[antenna][scan_entry] <= level;
     end
   end
 

@@ -159,7 +159,9 @@ The status registers of antenna A change once a frame, about 1,400 cycles after 
 Resets
 ------
 
-Each reset input is asserted asynchronously and released through a two-stage synchronizer of its own clock. A domain leaves reset at the second rising edge of its clock after the reset input rises. The first cycle after a reset ends is the cycle that begins at that edge, and a transfer presented in that cycle is taken. Release the reset at least 100 ps before a rising edge to avoid a one-cycle uncertainty.
+Each reset input is asserted asynchronously and released through a two-stage synchronizer of its own clock. The ring domain leaves reset at the second rising edge of clk_ring after rst_ring_n rises. The core domain leaves reset at the third rising edge of clk_core after rst_core_n rises, because one register stage after the synchronizer carries the reset to the units. Every port of the core domain leaves reset at that same edge. The first cycle after a reset ends is the cycle that begins at that edge, and a transfer presented in that cycle is taken. Release the reset at least 100 ps before a rising edge to avoid a one-cycle uncertainty.
+
+An assertion acts at once. From the first rising edge of its clock after a reset input falls, the domain behaves as stated below for a reset that is asserted.
 
 ==========  =========================  =======================================================================
 Reset       Minimum length             While asserted, and after it ends
@@ -179,7 +181,7 @@ rst_ring_n  4 clk_ring cycles          ring_out_frame and ring_out_data are 0 an
 
 Both resets may be asserted together, which is the power-up case. Frames that arrive with their first byte in the first cycle after rst_ring_n's reset ends are handled normally, and so is a sample word accepted in the first cycle after rst_core_n's reset ends.
 
-In test mode (test_mode high) both synchronizers are bypassed, so the reset inputs act directly.
+In test mode (test_mode high) both synchronizers are bypassed. rst_ring_n then acts directly on the ring domain, and rst_core_n acts directly on the register stage that carries the core reset, so the core domain leaves reset at the first rising edge of clk_core after rst_core_n rises.
 
 Shared resources
 ----------------

@@ -17,7 +17,37 @@ clk_ring    10 ns                                     ring node and settings reg
 
 The modes are ``func`` and ``shift``. In shift, scan_en and test_mode are 1 and both clocks run at 10 ns. The two clocks are asynchronous. Every crossing is listed in the section Crossings.
 
-Every flip-flop behind a reset synchronizer has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous one. Control state is reset. Datapath registers are not, and are qualified by valid bits. The DFE pipe has no reset at all.
+Every flip-flop behind a reset synchronizer has a synchronous reset or none, because no ASAP7 scan flip-flop has an asynchronous one. The exceptions are the core reset's distribution registers below, which are cleared asynchronously like the synchronizer's own stages and, like them, have no scan twin and stay off the chains. Control state is reset. Datapath registers are not, and are qualified by valid bits. The DFE pipe has no reset at all.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The core reset synchronizer ``u_reset_core`` drives only a row of eight distribution registers in the top level (``unit_rst_n``), one for the sample port registers and one for each of u_sched, u_framer, u_fft, u_cfg, u_tracker, u_lms and u_reasm. Each is cleared asynchronously by rst_core_n and loads the synchronizer's output at every edge. The assertion therefore reaches every unit at the first edge, and the release reaches all of them together one edge after the synchronizer, at the third rising edge of clk_core after rst_core_n rises. In test mode the synchronizer is bypassed and rst_core_n drives the registers directly. The registers carry a keep attribute, because synthesis would otherwise merge them into one flop.
+
+The FFT engine registers its copy once more for each of its nine stages and once for its output (``stage_rst_n``), so the engine enters and leaves reset one cycle after the other units. No port can see this. While the other units are in reset they ignore the engine's output, and the engine's first block after a reset starts at least 3,447 cycles later, after 384 words at one word every nine cycles.
+
+The ring domain keeps its synchronizer output as its only reset net, which drives 154 flops at a period of 10 ns.
+
+The loads below are counted in the synthesized netlist at FFT_WIDTH 14 as the flops whose input depends on the register through logic alone.
+
+==================  ==============================================  =====
+Register            Unit                                            Flops
+==================  ==============================================  =====
+unit_rst_n[0]       sample port registers                           66
+unit_rst_n[1]       u_sched                                         17
+unit_rst_n[2]       u_framer                                        45
+unit_rst_n[3]       u_fft, its ten stage_rst_n registers            10
+unit_rst_n[4]       u_cfg                                           131
+unit_rst_n[5]       u_tracker                                       399
+unit_rst_n[6]       u_lms                                           53
+unit_rst_n[7]       u_reasm                                         35
+stage_rst_n[0..9]   u_fft stages 0 to 8 with their twiddles and     3 to 38
+                    delay lines, and the output
+==================  ==============================================  =====
+
+The minimum length of rst_core_n is 16 clk_core cycles. Every reset flop of the core domain is then in reset for at least 16 edges, including those behind the FFT's second register stage. The length covers the two cycles after which dfe_out_valid is known. The handshakes with the ring node need no particular length, because a core reset only drops the core's acknowledge levels and raises its move request, and the ring node follows those levels whenever it samples them.
+
+Synthesis turns an enable of four or more flops into a clock gate. Every reset in the core domain takes priority over its enable, so synthesis either leaves a flop with a reset on the free-running clock or folds the reset into the enable of its gate, which then opens while the reset is asserted. In the synthesized netlist 12 flops with a reset sit behind a gate (u_fft's output valid and inverse flops among them), and the enable of each of those gates contains that reset.
 
 Schedule
 --------
@@ -107,9 +137,16 @@ A spur slot holds: active, pos, count (frames written, 0 to 8), prev_above, and 
 Acquisition
 ~~~~~~~~~~~
 
-Acquisition runs when CTRL bit 1 is set, except in the first frame after a core reset. While the spectrum of an antenna is written, every bin b in the engine's output order is a candidate when M[b] is above the threshold and its distance to the centre of every slot active at the start of the frame is more than 2. Up to four candidates are kept, ranked by magnitude. A new candidate enters when the list is not full, or when its magnitude is strictly larger than the smallest kept, which then leaves. Among equal magnitudes the earlier candidate ranks higher.
+Acquisition runs when CTRL bit 1 is set, except in the first frame after a core reset. While the spectrum of an antenna is written, bin b is eligible when M[b] is above the threshold and its distance to the centre of every slot active at the start of the frame is more than 2. Two kinds of candidate are kept:
 
-After tracking, the candidates are taken in rank order. A candidate is skipped if its distance to the centre of any active slot (tracked slots and slots acquired just before) is at most 2. Otherwise the magnitudes of b - 1 and b + 1 are read, and b is a local maximum when M[b] > M[b - 1] and M[b] is at least M[b + 1]. A local maximum takes the lowest-numbered slot that is free (active = 0) and enabled, which may be a slot released earlier in the same frame. A candidate that finds no such slot is skipped. The slot starts with active = 1, pos from the interpolation of b, count = 1, prev_above = 1, lock = 0 and zero weights, and its history entry for the frame is written.
+* Up to two ranked candidates, the largest eligible bins. A new one enters when the list is not full, or when its magnitude is strictly larger than the smallest kept, which then leaves. Among equal magnitudes the earlier bin in the engine's output order ranks higher.
+* Up to two scan candidates, the eligible bins among 2g and 2g + 1, where g is the number of the frame since the core reset modulo 256. Frame 0 is the first frame after the reset.
+
+After tracking, the ranked candidates are taken in rank order and then the scan candidates in bin order. A bin that is both is taken twice. A candidate is skipped if its distance to the centre of any active slot (tracked slots and slots acquired just before) is at most 2. Otherwise the magnitudes of b - 1 and b + 1 are read, and b is a local maximum when M[b] > M[b - 1] and M[b] is at least M[b + 1]. A local maximum takes the lowest-numbered slot that is free (active = 0) and enabled, which may be a slot released earlier in the same frame. A candidate that finds no such slot is skipped. The slot starts with active = 1, pos from the interpolation of b, count = 1, prev_above = 1, lock = 0 and zero weights, and its history entry for the frame is written.
+
+The tracker holds the four candidates of an antenna as entries 0 and 1 (ranked, in rank order) and entries 2 and 3 (bins 2g and 2g + 1), each with a valid bit.
+
+The ranked candidates take a strong new spur in its first frame. They cannot take a spur that is weaker than the leakage of a tracked one, because that leakage holds both places with bins that fail the local-maximum test. A spur of amplitude A tracked at bin 100.5 leaks 0.127A into bins 98 and 103, so a second spur of 0.05A is reached only by the scan. The scan tests every bin once in 256 frames (0.8 ms), and a frame still reads the neighbours of at most four candidates.
 
 Cancellation
 ~~~~~~~~~~~~
@@ -129,6 +166,10 @@ Weights are 24-bit complex values with eight fraction bits. With cancellation of
     W3.im = sat_24((W2.re S + W2.im C + 8192) >>> 14)
 
 The angle is the phase that a spur at position pos advances over the 384 samples between frames, 2 pi (pos / 64) 384 / 512. Bins are cleaned strictly in slot order, so a bin in the windows of two slots gets both subtractions.
+
+The notch depth is set by how closely the rotation follows the spur. A position that is off by D bins misses the spur's phase advance by phi = 2 pi D 384 / 512 radians a frame, and a drift of r bins a frame adds about pi r, because the phase of a bin turns by about pi as the spur crosses it. Each update removes the fraction mu = STEP / 256 of a bin's error, so a converged bin keeps a residual of at most phi / mu of its uncancelled value. The interpolation steps of 1/64 bin give D up to 1/64 for a clean spur, which is phi = 0.074, and the reset STEP of 128 (mu = 1/2) then leaves 0.15 of the bin (16.6 dB).
+
+For a spur at least 40 dB above the noise in its bins that drifts by at most 0.002 bin a frame, every bin of a slot's window must be left with at most (1 - mu)^a + 0.2 of its uncancelled magnitude, where a is the number of earlier frames in which the bin was in that slot's window. The margin of 0.05 over the derived 0.15 covers rounding and noise in the interpolation. A bin that stays in the window when the centre moves keeps its weight and so its depth. The bin that enters starts from a zero weight and is not cleaned in that frame, like every bin of a slot acquired in the frame.
 
 Output
 ~~~~~~
@@ -153,7 +194,8 @@ u_ring      ring node and settings registers, on clk_ring
 u_cfg       settings shadow and active copy, status answers, on clk_core
 u_dfe       two register stages of the DFE bus
 u_sched     frame start, frame cycle counter, first-frame flag, engine clock enable
-spc         port registers, reset synchronizers, engine input selection
+spc         port registers, reset synchronizers, reset distribution registers,
+            engine input selection
 ==========  =========================================================================  ==================================
 
 Every memory sits behind a wrapper (spc_ram256x128, spc_ram256x64, spc_ram128x64, spc_ram256x34, spc_rf128x64, spc_rf64x64) that holds the macro as ``u_mem`` and a clock gate ``u_gate`` that opens only for an access. Clock gates are spc_clock_gate, synchronizers spc_sync and reset synchronizers spc_reset_sync, with registers ``meta_q`` (first stage) and ``sync_q``. The project's own simulation models of the macros are in rtl/models.

@@ -66,6 +66,8 @@ opt
 
 # enables of four or more flops become clock gates
 clockgate -pos $kit(clock_gate) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
+set clock_gate_cell $kit(clock_gate)
+source [file join [file dirname [info script]] check_gated_resets.tcl]
 
 # flops named after their registers
 splitnets

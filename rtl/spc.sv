@@ -41,6 +41,32 @@ module spc
     .rst_out_n (core_rst_n)
   );
 
+  // core reset copies, one per unit
+  // they clear with rst_core_n and release one edge after the synchronizer.
+  // keep stops synthesis from merging them back into one flop.
+  localparam int RESET_TOP = 0;
+  localparam int RESET_SCHED = 1;
+  localparam int RESET_FRAMER = 2;
+  localparam int RESET_FFT = 3;
+  localparam int RESET_CFG = 4;
+  localparam int RESET_TRACKER = 5;
+  localparam int RESET_LMS = 6;
+  localparam int RESET_REASM = 7;
+  localparam int RESET_COPIES = 8;
+
+  logic [RESET_COPIES-1:0] unit_rst_n;
+
+  for (genvar u = 0; u < RESET_COPIES; u++) begin : gen_reset_copy
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        unit_rst_n[u] <= 1'b0;
+      end else begin
+        unit_rst_n[u] <= core_rst_n;
+      end
+    end
+  end
+
   spc_reset_sync u_reset_ring (
     .clk       (clk_ring),
     .rst_in_n  (rst_ring_n),
@@ -53,7 +79,7 @@ module spc
   logic [63:0] smp_in_data_q;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!unit_rst_n[RESET_TOP]) begin
       smp_in_valid_q <= 1'b0;
     end else begin
       smp_in_valid_q <= smp_in_valid;
@@ -76,7 +102,7 @@ module spc
 
   spc_sched u_sched (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[RESET_SCHED]),
     .frame_ready   (frame_ready),
     .frame_start   (frame_start),
     .frame_cycle   (frame_cycle),
@@ -92,7 +118,7 @@ module spc
 
   spc_framer u_framer (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_rst_n[RESET_FRAMER]),
     .test_enable  (scan_en),
     .smp_in_valid (smp_in_valid_q),
     .smp_in_data  (smp_in_data_q),
@@ -127,7 +153,7 @@ module spc
 
   spc_fft u_fft (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[RESET_FFT]),
     .test_enable   (scan_en),
     .engine_enable (engine_enable),
     .in_start      (in_start),
@@ -181,7 +207,7 @@ module spc
 
   spc_cfg u_cfg (
     .clk                 (clk_core),
-    .rst_n               (core_rst_n),
+    .rst_n               (unit_rst_n[RESET_CFG]),
     .frame_start         (frame_start),
     .settings_req        (settings_req),
     .settings_data       (settings_data),
@@ -220,7 +246,7 @@ module spc
 
   spc_tracker u_tracker (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (unit_rst_n[RESET_TRACKER]),
     .test_enable        (scan_en),
     .frame_start        (frame_start),
     .frame_cycle        (frame_cycle),
@@ -255,7 +281,7 @@ module spc
 
   spc_lms u_lms (
     .clk               (clk_core),
-    .rst_n             (core_rst_n),
+    .rst_n             (unit_rst_n[RESET_LMS]),
     .test_enable       (scan_en),
     .frame_cycle       (frame_cycle),
     .fft_out_valid     (fft_out_valid),
@@ -289,7 +315,7 @@ module spc
 
   spc_reasm u_reasm (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_rst_n[RESET_REASM]),
     .test_enable   (scan_en),
     .frame_start   (frame_start),
     .frame_cycle   (frame_cycle),
@@ -307,7 +333,7 @@ module spc
   logic [63:0] smp_out_data_q;
 
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    if (!unit_rst_n[RESET_TOP]) begin
       smp_out_valid_q <= 1'b0;
       smp_out_data_q <= '0;
     end else begin

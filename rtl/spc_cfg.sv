@@ -71,10 +71,10 @@ module spc_cfg (
     if (!rst_n) begin
       cfg_cancel_enable <= 1'b1;
       cfg_acquire_enable <= 1'b1;
-      cfg_step <= 8'h20;
+      cfg_step <= 8'h80;
       cfg_leak <= 16'h0000;
-      cfg_thresh_a <= 16'h0400;
-      cfg_thresh_b <= 16'h0400;
+      cfg_thresh_a <= 16'h0200;
+      cfg_thresh_b <= 16'h0200;
       cfg_enable_a <= 32'hffff_ffff;
       cfg_enable_b <= 32'hffff_ffff;
     end else if (frame_start && !core_need) begin

@@ -54,6 +54,18 @@ module spc_fft
   localparam int OUTPUT_OFFSET = 511 + FFT_EXTRA;
   localparam int PAD = OUTPUT_OFFSET - LAST_STAGE_OFFSET - 1;
 
+  // reset copies, one per stage and one for the output
+  // they add a cycle of reset that no port can see, because the engine has no
+  // block to run for thousands of cycles after a reset.
+  logic [9:0] stage_rst_n;
+
+  for (genvar k = 0; k < 10; k++) begin : gen_reset_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stage_rst_n[k] <= rst_n;
+    end
+  end
+
   // input registers and conjugation
   logic                start_q;
   logic                input_valid;
@@ -66,7 +78,7 @@ module spc_fft
   logic signed [W-1:0] conjugate_im;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n[0]) begin
       start_q <= 1'b0;
       input_valid <= 1'b0;
       input_inverse <= 1'b0;
@@ -115,7 +127,7 @@ module spc_fft
       .START_COUNT(start_count(stage_offset(s)))
     ) u_stage (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (stage_rst_n[s]),
       .enable     (engine_enable),
       .start      (start_q),
       .x_valid    (x_valid[s]),
@@ -158,7 +170,7 @@ module spc_fft
         .START_COUNT(start_count(stage_offset(s) + (256 >> s) + 1))
       ) u_twiddle (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (stage_rst_n[s]),
         .enable   (engine_enable),
         .start    (start_q),
         .x_valid  (y_valid[s]),
@@ -177,7 +189,7 @@ module spc_fft
         .START_COUNT(start_count(stage_offset(s) + (256 >> s) + 1))
       ) u_twiddle (
         .clk      (clk),
-        .rst_n    (rst_n),
+        .rst_n    (stage_rst_n[s]),
         .enable   (engine_enable),
         .start    (start_q),
         .x_valid  (y_valid[s]),
@@ -206,7 +218,7 @@ module spc_fft
     .START_COUNT(start_count(stage_offset(0)))
   ) u_line256 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stage_rst_n[0]),
     .enable          (engine_enable),
     .start           (start_q),
     .in_re           (delay_re[0]),
@@ -245,7 +257,7 @@ module spc_fft
     .START_COUNT(start_count(stage_offset(1)))
   ) u_line128 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stage_rst_n[1]),
     .enable          (engine_enable),
     .start           (start_q),
     .in_re           (delay_re[1]),
@@ -284,7 +296,7 @@ module spc_fft
     .START_COUNT(start_count(stage_offset(2)))
   ) u_line64 (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (stage_rst_n[2]),
     .enable          (engine_enable),
     .start           (start_q),
     .in_re           (delay_re[2]),
@@ -311,14 +323,14 @@ module spc_fft
   );
 
   // output conjugation, then registers up to the fixed latency
-  logic                valid_pipe   [PAD+1];
-  logic                inverse_pipe [PAD+1];
+  logic [PAD:0]        valid_pipe;
+  logic [PAD:0]        inverse_pipe;
   logic signed [W-1:0] re_pipe      [PAD+1];
   logic signed [W-1:0] im_pipe      [PAD+1];
   logic [8:0]          output_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!stage_rst_n[9]) begin
       output_count <= '0;
       out_bin <= '0;
       for (int i = 0; i <= PAD; i++) begin

@@ -20,7 +20,6 @@ module spc_fft_twiddle
 
   localparam int W = FFT_WIDTH;
   localparam int COUNT_WIDTH = $clog2(SIZE);
-  localparam int PART_WIDTH = W + 8;
   localparam int PRODUCT_WIDTH = W + 16;
   localparam int SUM_WIDTH = W + 18;
   localparam int LATENCY = 5;
@@ -38,41 +37,53 @@ module spc_fft_twiddle
     return value[W-1:0];
   endfunction
 
-  // Four radix-4 digits of the twiddle give rows of 0, a or 2a. A negative
+  // Eight radix-4 digits of the twiddle give rows of 0, a or 2a. A negative
   // digit inverts its row, and the missing one goes into a free low bit of
-  // the next row. The one of the top digit is added in the next stage, so
-  // that only four rows are summed here.
-  function automatic logic signed [PART_WIDTH-1:0] booth_sum(input logic signed [W-1:0] a,
-                                                            input logic [11:0] code);
-    logic signed [PART_WIDTH-1:0] row [4];
-    for (int k = 0; k < 4; k++) begin
+  // the next row, or into a row of its own for the top digit. The rows are
+  // reduced to a sum and a carry in this stage and added in the next, because
+  // chained adders here did not fit the clock period.
+  function automatic logic [2*PRODUCT_WIDTH-1:0] compress(input logic [PRODUCT_WIDTH-1:0] x,
+                                                         input logic [PRODUCT_WIDTH-1:0] y,
+                                                         input logic [PRODUCT_WIDTH-1:0] z);
+    logic [PRODUCT_WIDTH-1:0] carry;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, x ^ y ^ z};
+  endfunction
+
+  function automatic logic [2*PRODUCT_WIDTH-1:0] booth_reduce(input logic signed [W-1:0] a,
+                                                             input logic [23:0] code);
+    logic [PRODUCT_WIDTH-1:0] row    [9];
+    logic [PRODUCT_WIDTH-1:0] first  [6];
+    logic [PRODUCT_WIDTH-1:0] second [4];
+    logic [PRODUCT_WIDTH-1:0] third  [2];
+
+    for (int k = 0; k < 8; k++) begin
       if (code[3*k]) begin
-        row[k] = PART_WIDTH'(a);
+        row[k] = PRODUCT_WIDTH'(a);
       end else if (code[3*k+1]) begin
-        row[k] = PART_WIDTH'(a) <<< 1;
+        row[k] = PRODUCT_WIDTH'(a) << 1;
       end else begin
         row[k] = '0;
       end
       if (code[3*k+2]) begin
         row[k] = ~row[k];
       end
-      row[k] = row[k] <<< (2 * k);
+      row[k] = row[k] << (2 * k);
       if (k > 0) begin
         row[k][2*k-2] = code[3*k-1];
       end
     end
-    return row[0] + row[1] + row[2] + row[3];
-  endfunction
+    row[8] = '0;
+    row[8][14] = code[23];
 
-  // digits 4 to 7 weigh 256 against digits 0 to 3
-  function automatic logic signed [PRODUCT_WIDTH-1:0] combine(input logic signed [PART_WIDTH-1:0] high,
-                                                              input logic signed [PART_WIDTH-1:0] low,
-                                                              input logic [1:0] top_negative);
-    logic [PRODUCT_WIDTH-1:0] ones;
-    ones = '0;
-    ones[14] = top_negative[1];
-    ones[6] = top_negative[0];
-    return (PRODUCT_WIDTH'(high) <<< 8) + PRODUCT_WIDTH'(low) + signed'(ones);
+    // carry-save levels
+    {first[1], first[0]} = compress(row[0], row[1], row[2]);
+    {first[3], first[2]} = compress(row[3], row[4], row[5]);
+    {first[5], first[4]} = compress(row[6], row[7], row[8]);
+    {second[1], second[0]} = compress(first[0], first[1], first[2]);
+    {second[3], second[2]} = compress(first[3], first[4], first[5]);
+    {third[1], third[0]} = compress(second[0], second[1], second[2]);
+    return compress(third[0], third[1], second[3]);
   endfunction
 
   logic [COUNT_WIDTH-1:0] count;
@@ -105,29 +116,21 @@ module spc_fft_twiddle
   end
 
   // partial products
-  logic signed [PART_WIDTH-1:0] re_c_high;
-  logic signed [PART_WIDTH-1:0] re_c_low;
-  logic signed [PART_WIDTH-1:0] im_d_high;
-  logic signed [PART_WIDTH-1:0] im_d_low;
-  logic signed [PART_WIDTH-1:0] re_d_high;
-  logic signed [PART_WIDTH-1:0] re_d_low;
-  logic signed [PART_WIDTH-1:0] im_c_high;
-  logic signed [PART_WIDTH-1:0] im_c_low;
-  logic [1:0]                   c_top_negative;
-  logic [1:0]                   d_top_negative;
+  logic [PRODUCT_WIDTH-1:0] re_c_sum;
+  logic [PRODUCT_WIDTH-1:0] re_c_carry;
+  logic [PRODUCT_WIDTH-1:0] im_d_sum;
+  logic [PRODUCT_WIDTH-1:0] im_d_carry;
+  logic [PRODUCT_WIDTH-1:0] re_d_sum;
+  logic [PRODUCT_WIDTH-1:0] re_d_carry;
+  logic [PRODUCT_WIDTH-1:0] im_c_sum;
+  logic [PRODUCT_WIDTH-1:0] im_c_carry;
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      c_top_negative <= {c[23], c[11]};
-      d_top_negative <= {d[23], d[11]};
-      re_c_high <= booth_sum(a_re, c[23:12]);
-      re_c_low <= booth_sum(a_re, c[11:0]);
-      im_d_high <= booth_sum(a_im, d[23:12]);
-      im_d_low <= booth_sum(a_im, d[11:0]);
-      re_d_high <= booth_sum(a_re, d[23:12]);
-      re_d_low <= booth_sum(a_re, d[11:0]);
-      im_c_high <= booth_sum(a_im, c[23:12]);
-      im_c_low <= booth_sum(a_im, c[11:0]);
+      {re_c_carry, re_c_sum} <= booth_reduce(a_re, c);
+      {im_d_carry, im_d_sum} <= booth_reduce(a_im, d);
+      {re_d_carry, re_d_sum} <= booth_reduce(a_re, d);
+      {im_c_carry, im_c_sum} <= booth_reduce(a_im, c);
     end
   end
 
@@ -139,10 +142,10 @@ module spc_fft_twiddle
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      re_c <= combine(re_c_high, re_c_low, c_top_negative);
-      im_d <= combine(im_d_high, im_d_low, d_top_negative);
-      re_d <= combine(re_d_high, re_d_low, d_top_negative);
-      im_c <= combine(im_c_high, im_c_low, c_top_negative);
+      re_c <= signed'(re_c_sum + re_c_carry);
+      im_d <= signed'(im_d_sum + im_d_carry);
+      re_d <= signed'(re_d_sum + re_d_carry);
+      im_c <= signed'(im_c_sum + im_c_carry);
     end
   end
 

@@ -24,7 +24,6 @@ module spc_fft_twiddle8
   localparam int W = FFT_WIDTH;
   localparam int PRODUCT_WIDTH = W + 17;
   localparam int ROUNDED_WIDTH = PRODUCT_WIDTH - 14;
-  localparam logic signed [PRODUCT_WIDTH-1:0] ROOT_HALF = PRODUCT_WIDTH'(11585);
   localparam logic signed [PRODUCT_WIDTH-1:0] ROUNDING = PRODUCT_WIDTH'(8192);
   localparam logic signed [ROUNDED_WIDTH-1:0] LARGEST = ROUNDED_WIDTH'((1 << (W - 1)) - 1);
   localparam logic signed [ROUNDED_WIDTH-1:0] SMALLEST = ROUNDED_WIDTH'(-(1 << (W - 1)));
@@ -37,6 +36,43 @@ module spc_fft_twiddle8
       return SMALLEST[W-1:0];
     end
     return value[W-1:0];
+  endfunction
+
+  // 11585 is 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1. the six shifted copies and
+  // the rounding constant pass carry-save levels ahead of a single adder,
+  // because the adder chain did not fit the clock period.
+  function automatic logic [2*PRODUCT_WIDTH-1:0] compress(input logic [PRODUCT_WIDTH-1:0] x,
+                                                         input logic [PRODUCT_WIDTH-1:0] y,
+                                                         input logic [PRODUCT_WIDTH-1:0] z);
+    logic [PRODUCT_WIDTH-1:0] carry;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, x ^ y ^ z};
+  endfunction
+
+  function automatic logic signed [ROUNDED_WIDTH-1:0] root_half(input logic signed [W+1:0] value);
+    logic [PRODUCT_WIDTH-1:0] row    [7];
+    logic [PRODUCT_WIDTH-1:0] first  [4];
+    logic [PRODUCT_WIDTH-1:0] second [2];
+    logic [PRODUCT_WIDTH-1:0] third  [2];
+    logic [PRODUCT_WIDTH-1:0] last   [2];
+    logic [PRODUCT_WIDTH-1:0] total;
+
+    row[0] = PRODUCT_WIDTH'(value);
+    row[1] = PRODUCT_WIDTH'(value) << 6;
+    row[2] = PRODUCT_WIDTH'(value) << 8;
+    row[3] = PRODUCT_WIDTH'(value) << 10;
+    row[4] = PRODUCT_WIDTH'(value) << 11;
+    row[5] = PRODUCT_WIDTH'(value) << 13;
+    row[6] = ROUNDING;
+
+    // carry-save levels
+    {first[1], first[0]} = compress(row[0], row[1], row[2]);
+    {first[3], first[2]} = compress(row[3], row[4], row[5]);
+    {second[1], second[0]} = compress(first[0], first[1], first[2]);
+    {third[1], third[0]} = compress(second[0], second[1], first[3]);
+    {last[1], last[0]} = compress(third[0], third[1], row[6]);
+    total = last[0] + last[1];
+    return total[PRODUCT_WIDTH-1:14];
   endfunction
 
   logic [2:0]          count;
@@ -81,9 +117,9 @@ module spc_fft_twiddle8
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      sum_rounded <= ROUNDED_WIDTH'((PRODUCT_WIDTH'(sum) * ROOT_HALF + ROUNDING) >>> 14);
-      sum_negated <= ROUNDED_WIDTH'((PRODUCT_WIDTH'(negated_sum) * ROOT_HALF + ROUNDING) >>> 14);
-      difference_rounded <= ROUNDED_WIDTH'((PRODUCT_WIDTH'(difference) * ROOT_HALF + ROUNDING) >>> 14);
+      sum_rounded <= root_half(sum);
+      sum_negated <= root_half(negated_sum);
+      difference_rounded <= root_half(difference);
       re_negated <= -ROUNDED_WIDTH'(a_re[1]);
     end
   end

@@ -369,36 +369,56 @@ module spc_lms
   assign cancel_read = phase && stage_valid[1];
   assign cancel_write = !phase && stage_valid[3];
 
+  // port selects in priority order: spectrum write, inverse read, tracker read,
+  // cancel read, cancel write. the tracker's read arrives late, so the others
+  // are resolved first and its select is the last mux. write data is loaded
+  // for every cancel write, because the macro ignores it on a read.
   for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic       stream_select;
+    logic       own_select;
+    logic       own_we;
+    logic [7:0] own_addr;
+    logic       cancel_select;
+    logic       cancel_we;
+    logic [7:0] cancel_addr;
+    logic       track_select;
+
+    assign stream_select = stream_write && (stream_buffer == 1'(b));
+    assign own_select = stream_select || (inverse_active && (inverse_buffer == 1'(b)));
+    assign own_we = stream_select;
+    assign own_addr = stream_select ? stream_bin[7:0] : inverse_bin[7:0];
+
+    assign cancel_select = (cancel_read && (stage[1].antenna == 1'(b))) || (cancel_write && (stage[3].antenna == 1'(b)));
+    assign cancel_we = !(cancel_read && (stage[1].antenna == 1'(b)));
+    assign cancel_addr = cancel_we ? stage[3].bin[7:0] : stage[1].bin[7:0];
+
+    assign track_select = spec_read_valid && (spec_read_antenna == 1'(b));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         spec_ce[b] <= 1'b0;
       end else begin
-        spec_ce[b] <= (stream_write && (stream_buffer == 1'(b)))
-                   || (inverse_active && (inverse_buffer == 1'(b)))
-                   || (spec_read_valid && (spec_read_antenna == 1'(b)))
-                   || (cancel_read && (stage[1].antenna == 1'(b)))
-                   || (cancel_write && (stage[3].antenna == 1'(b)));
+        spec_ce[b] <= own_select || track_select || cancel_select;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (stream_write && (stream_buffer == 1'(b))) begin
-        spec_we[b] <= 1'b1;
-        spec_addr[b] <= stream_bin[7:0];
-        spec_wdata[b] <= {stream_point, stream_low};
-      end else if (inverse_active && (inverse_buffer == 1'(b))) begin
-        spec_we[b] <= 1'b0;
-        spec_addr[b] <= inverse_bin[7:0];
-      end else if (spec_read_valid && (spec_read_antenna == 1'(b))) begin
+      if (own_select) begin
+        spec_we[b] <= own_we;
+        spec_addr[b] <= own_addr;
+      end else if (track_select) begin
         spec_we[b] <= 1'b0;
         spec_addr[b] <= spec_read_bin[7:0];
-      end else if (cancel_read && (stage[1].antenna == 1'(b))) begin
-        spec_we[b] <= 1'b0;
-        spec_addr[b] <= stage[1].bin[7:0];
+      end else if (cancel_select) begin
+        spec_we[b] <= cancel_we;
+        spec_addr[b] <= cancel_addr;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (stream_select) begin
+        spec_wdata[b] <= {stream_point, stream_low};
       end else if (cancel_write && (stage[3].antenna == 1'(b))) begin
-        spec_we[b] <= 1'b1;
-        spec_addr[b] <= stage[3].bin[7:0];
         spec_wdata[b] <= cleaned_word;
       end
     end

@@ -23,10 +23,10 @@ module spc_lms_update
   // The real and imaginary parts share each multiplier, real part first.
   // An update enters every other cycle at most.
 
-  // inputs, held for both lanes
-  logic signed [WW-1:0]        weight_re;
+  // inputs, real part into the lane registers first
+  logic signed [WW-1:0]        weight_lane;
   logic signed [WW-1:0]        weight_im;
-  logic signed [FFT_WIDTH-1:0] error_re;
+  logic signed [FFT_WIDTH-1:0] error_lane;
   logic signed [FFT_WIDTH-1:0] error_im;
   logic [7:0]                  angle;
   logic [7:0]                  angle_held;
@@ -42,12 +42,25 @@ module spc_lms_update
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      weight_re <= in_weight_re;
+      weight_lane <= in_weight_re;
       weight_im <= in_weight_im;
-      error_re <= in_error_re;
+      error_lane <= in_error_re;
       error_im <= in_error_im;
       angle <= in_angle;
+    end else if (lane_valid[0]) begin
+      weight_lane <= weight_im;
+      error_lane <= error_im;
     end
+  end
+
+  // settings change only at a frame start, when no update is in flight, so
+  // they are registered here to keep the wires from u_cfg off the products
+  logic [7:0]  step;
+  logic [16:0] keep;
+
+  always_ff @(posedge clk) begin
+    step <= cfg_step;
+    keep <= 17'h10000 - {1'b0, cfg_leak};
   end
 
   always_ff @(posedge clk) begin
@@ -58,16 +71,9 @@ module spc_lms_update
 
   // leakage and step products
   // W - ((W LEAK + 32768) >>> 16) is computed as (W (65536 - LEAK) + 32767) >>> 16, which is equal.
-  logic [16:0]                 keep;
-  logic signed [WW-1:0]        weight_lane;
-  logic signed [FFT_WIDTH-1:0] error_lane;
   logic signed [WW+17:0]       kept;
   logic signed [FFT_WIDTH+8:0] step_product;
   logic signed [FFT_WIDTH+8:0] step_held;
-
-  assign keep = 17'h10000 - {1'b0, cfg_leak};
-  assign weight_lane = lane_valid[0] ? weight_re : weight_im;
-  assign error_lane = lane_valid[0] ? error_re : error_im;
 
   spc_lms_multiplier #(
     .A_WIDTH  (WW),
@@ -85,7 +91,7 @@ module spc_lms_update
 
   always_ff @(posedge clk) begin
     if (lane_valid[0] || lane_valid[1]) begin
-      step_product <= error_lane * $signed({1'b0, cfg_step});
+      step_product <= error_lane * $signed({1'b0, step});
     end
   end
 
@@ -125,7 +131,6 @@ module spc_lms_update
   logic signed [15:0] sine;
   logic signed [15:0] rotate_cos;
   logic signed [15:0] rotate_sin;
-  logic signed [15:0] rotate_sin_negative;
 
   spc_lms_rotation_rom u_rom (
     .angle  (angle_held),
@@ -139,19 +144,29 @@ module spc_lms_update
       rotate_im <= stepped_sat;
       rotate_cos <= cosine;
       rotate_sin <= sine;
-      rotate_sin_negative <= -sine;
+    end
+  end
+
+  // the factors are loaded for each product in turn, so that no select sits
+  // in front of the multipliers. updates are two cycles apart, so
+  // lane_valid[3] and lane_valid[4] are never high together.
+  logic signed [15:0] factor_re;
+  logic signed [15:0] factor_im;
+
+  always_ff @(posedge clk) begin
+    if (lane_valid[3]) begin
+      factor_re <= cosine;
+      factor_im <= -sine;
+    end else if (lane_valid[4]) begin
+      factor_re <= rotate_sin;
+      factor_im <= rotate_cos;
     end
   end
 
   // rotation products, the rounding constant added with the first
-  logic signed [15:0]    factor_re;
-  logic signed [15:0]    factor_im;
   logic signed [WW+16:0] product_re;
   logic signed [WW+16:0] product_im;
   logic signed [WW+17:0] rotated_sum;
-
-  assign factor_re = lane_valid[4] ? rotate_cos : rotate_sin;
-  assign factor_im = lane_valid[4] ? rotate_sin_negative : rotate_cos;
 
   spc_lms_multiplier #(
     .A_WIDTH  (WW),

@@ -142,7 +142,6 @@ module spc_tracker
   logic       job_free;
 
   logic       release_valid;
-  logic [4:0] release_slot;
 
   assign work_start = (step == IDLE) && ((frame_cycle == 12'(WORK_A_START)) || (frame_cycle == 12'(WORK_B_START)));
   assign work_antenna = (frame_cycle == 12'(WORK_B_START));
@@ -158,14 +157,78 @@ module spc_tracker
     end
   end
 
-  // slot scan, shared by tracking and cancellation
-  logic scan_step;
-  logic scan_hit;
+  // Settings, candidates and free slots of the antenna at work are selected
+  // into registers that follow the antenna one cycle late, to keep the antenna
+  // flop off the wide selects. Nothing reads them in the first cycles of a
+  // work phase, and the candidates are complete before it starts.
+  logic                 antenna_late;
+  logic [15:0]          work_threshold;
+  logic [3:0]           work_candidate_valid;
+  logic [3:0][8:0]      work_candidate_bin;
+  logic [3:0][MAG-1:0]  work_candidate_magnitude;
+  logic [SLOTS-1:0]     work_free;
 
-  assign scan_hit = active[antenna][scan] && ((step == CANCEL) || enable[antenna][scan]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      antenna_late <= 1'b0;
+    end else begin
+      antenna_late <= antenna;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    work_threshold <= threshold[antenna_late];
+    work_candidate_valid <= candidate_valid[antenna_late];
+    work_candidate_bin <= candidate_bin[antenna_late];
+    work_candidate_magnitude <= candidate_magnitude[antenna_late];
+    work_free <= ~active[antenna_late] & enable[antenna_late];
+  end
+
+  // slot scan, shared by tracking and cancellation
+  logic                   scan_step;
+  logic                   scan_hit;
+  logic                   scan_restart;
+  logic [2*SLOTS-1:0]     scan_select;
+  logic [2*SLOTS-1:0]     slot_active;
+  logic [2*SLOTS-1:0]     slot_enable;
+  logic [2*SLOTS-1:0]     slot_release;
+  logic [14:0]            scan_position;
+  logic [3:0]             scan_count;
+  logic                   scan_above;
+
+  assign slot_active = active;
+  assign slot_enable = enable;
+  assign scan_restart = work_start || ((step == DECIDE) && (decide_index == 2'd3) && (decide_phase == 2'd2));
+
+  // the scan index also runs one-hot over both antennas, so that each select
+  // line of the slot fetch drives one slot
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_select <= '0;
+    end else if (scan_restart) begin
+      scan_select <= '0;
+      scan_select[(work_start ? work_antenna : antenna) ? SLOTS : 0] <= 1'b1;
+    end else if (scan_step) begin
+      scan_select <= {scan_select[2*SLOTS-2:SLOTS], scan_select[2*SLOTS-1], scan_select[SLOTS-2:0], scan_select[SLOTS-1]};
+    end
+  end
+
+  always_comb begin
+    scan_hit = 1'b0;
+    scan_position = '0;
+    scan_count = '0;
+    scan_above = 1'b0;
+    for (int k = 0; k < 2 * SLOTS; k++) begin
+      scan_hit = scan_hit | (scan_select[k] & slot_active[k] & (slot_enable[k] | (step == CANCEL)));
+      scan_position = scan_position | ({15{scan_select[k]}} & position[k / SLOTS][k % SLOTS]);
+      scan_count = scan_count | ({4{scan_select[k]}} & count[k / SLOTS][k % SLOTS]);
+      scan_above = scan_above | (scan_select[k] & prev_above[k / SLOTS][k % SLOTS]);
+    end
+  end
+
   assign scan_step = ((step == TRACK) || (step == CANCEL)) && !scan_done && (!fetch_valid || fetch_take);
-  assign release_valid = (step == TRACK) && scan_step && active[antenna][scan] && !enable[antenna][scan];
-  assign release_slot = scan;
+  assign slot_release = scan_select & slot_active & ~slot_enable;
+  assign release_valid = (step == TRACK) && scan_step && (|slot_release);
   assign read_last = read_busy && (read_index == 3'd4);
   assign fetch_take = fetch_valid && ((step == TRACK) ? (!read_busy || read_last) : job_free);
 
@@ -175,7 +238,7 @@ module spc_tracker
       scan_done <= 1'b0;
       fetch_valid <= 1'b0;
     end else begin
-      if (work_start || ((step == DECIDE) && (decide_index == 2'd3) && (decide_phase == 2'd2))) begin
+      if (scan_restart) begin
         scan <= '0;
         scan_done <= 1'b0;
       end else if (scan_step) begin
@@ -193,9 +256,9 @@ module spc_tracker
   always_ff @(posedge clk) begin
     if (scan_step && scan_hit) begin
       fetch_slot <= scan;
-      fetch_position <= position[antenna][scan];
-      fetch_count <= count[antenna][scan];
-      fetch_above <= prev_above[antenna][scan];
+      fetch_position <= scan_position;
+      fetch_count <= scan_count;
+      fetch_above <= scan_above;
     end
   end
 
@@ -259,7 +322,7 @@ module spc_tracker
   logic       acquire_read;
 
   assign acquire_rank = acquire_index[2:1];
-  assign acquire_read = (step == ACQUIRE) && candidate_valid[antenna][acquire_rank];
+  assign acquire_read = (step == ACQUIRE) && work_candidate_valid[acquire_rank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -351,12 +414,17 @@ module spc_tracker
       spec_read_bin <= read_centre + {6'd0, read_index} - 9'd2;
       read_tag <= '{acquire: 1'b0, last: read_last, index: read_slot, bin: read_centre};
     end else if (acquire_read) begin
-      spec_read_bin <= acquire_index[0] ? candidate_bin[antenna][acquire_rank] + 9'd1 : candidate_bin[antenna][acquire_rank] - 9'd1;
-      read_tag <= '{acquire: 1'b1, last: acquire_index[0], index: {3'd0, acquire_rank}, bin: candidate_bin[antenna][acquire_rank]};
+      spec_read_bin <= acquire_index[0] ? work_candidate_bin[acquire_rank] + 9'd1 : work_candidate_bin[acquire_rank] - 9'd1;
+      read_tag <= '{acquire: 1'b1, last: acquire_index[0], index: {3'd0, acquire_rank}, bin: work_candidate_bin[acquire_rank]};
     end
   end
 
-  assign spec_read_antenna = antenna;
+  // own copy of the antenna for the canceller's buffer select, loaded with each request
+  always_ff @(posedge clk) begin
+    if (read_busy || acquire_read) begin
+      spec_read_antenna <= antenna;
+    end
+  end
 
   // the canceller returns the bin four cycles after the request, the magnitude follows two later
   always_ff @(posedge clk) begin
@@ -428,9 +496,16 @@ module spc_tracker
   logic           right_beats_left;
   logic           move_right;
   logic           move_left;
-  assign left_wins = window[1] > window[2];
-  assign right_wins = window[3] > window[2];
-  assign right_beats_left = window[3] > window[1];
+
+  // compared on the entries as they shift in, so the choice starts from flops
+  always_ff @(posedge clk) begin
+    if (magnitude_valid) begin
+      left_wins <= window[2] > window[3];
+      right_wins <= window[4] > window[3];
+      right_beats_left <= window[4] > window[2];
+    end
+  end
+
   assign move_right = left_wins ? right_beats_left : right_wins;
   assign move_left = left_wins && !move_right;
 
@@ -445,13 +520,13 @@ module spc_tracker
 
   always_comb begin
     if (window_tag.acquire) begin
-      peak_flag = (candidate_magnitude[antenna][window_tag.index[1:0]] > window[3]) && (candidate_magnitude[antenna][window_tag.index[1:0]] >= window[4]);
+      peak_flag = (work_candidate_magnitude[window_tag.index[1:0]] > window[3]) && (work_candidate_magnitude[window_tag.index[1:0]] >= window[4]);
     end else if (move_right) begin
-      peak_flag = (17'(threshold[antenna]) <= 17'(window[3]));
+      peak_flag = (17'(work_threshold) <= 17'(window[3]));
     end else if (move_left) begin
-      peak_flag = (17'(threshold[antenna]) <= 17'(window[1]));
+      peak_flag = (17'(work_threshold) <= 17'(window[1]));
     end else begin
-      peak_flag = (17'(threshold[antenna]) <= 17'(window[2]));
+      peak_flag = (17'(work_threshold) <= 17'(window[2]));
     end
   end
 
@@ -469,10 +544,10 @@ module spc_tracker
     if (window_full) begin
       if (window_tag.acquire) begin
         peak_left <= window[3];
-        peak_centre <= candidate_magnitude[antenna][window_tag.index[1:0]];
+        peak_centre <= work_candidate_magnitude[window_tag.index[1:0]];
         peak_right <= window[4];
         peak_bin <= window_tag.bin;
-        peak_tag <= {window_tag.acquire, peak_flag, window_tag.index, candidate_magnitude[antenna][window_tag.index[1:0]]};
+        peak_tag <= {window_tag.acquire, peak_flag, window_tag.index, work_candidate_magnitude[window_tag.index[1:0]]};
       end else if (move_right) begin
         peak_left <= window[2];
         peak_centre <= window[3];
@@ -602,31 +677,40 @@ module spc_tracker
   logic [SLOTS-1:0][2:0] shift;
 
   // acquisition, one candidate every three cycles in rank order
-  logic        acquire_go;
-  logic [4:0]  acquire_slot;
-  logic        acquire_valid;
-  logic [8:0]  acquire_centre;
-  logic [SLOTS-1:0] free;
-  logic [4:0]  free_slot;
-  logic        free_found;
-
-  assign free = ~active[antenna] & enable[antenna];
+  logic               acquire_go;
+  logic [4:0]         acquire_slot;
+  logic [2*SLOTS-1:0] acquire_target;
+  logic [14:0]        acquire_position;
+  logic [MAG-1:0]     acquire_magnitude;
+  logic               acquire_valid;
+  logic [8:0]         acquire_centre;
+  logic [4:0]         free_slot;
+  logic [SLOTS-1:0]   free_first;
+  logic               free_found;
 
   always_comb begin
     free_slot = '0;
+    free_first = '0;
     free_found = 1'b0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (free[s]) begin
+      if (work_free[s]) begin
         free_slot = 5'(s);
+        free_first = '0;
+        free_first[s] = 1'b1;
         free_found = 1'b1;
       end
     end
   end
 
+  // the winner's position and magnitude are held here so that the slot write
+  // in the next phase does not go through the candidate select
   always_ff @(posedge clk) begin
     if ((step == DECIDE) && (decide_phase == 2'd0)) begin
-      acquire_go <= candidate_valid[antenna][decide_index] && candidate_peak[decide_index] && !blocked[decide_index] && free_found;
+      acquire_go <= work_candidate_valid[decide_index] && candidate_peak[decide_index] && !blocked[decide_index] && free_found;
       acquire_slot <= free_slot;
+      acquire_target <= antenna ? {free_first, {SLOTS{1'b0}}} : {{SLOTS{1'b0}}, free_first};
+      acquire_position <= candidate_position[decide_index];
+      acquire_magnitude <= work_candidate_magnitude[decide_index];
     end
   end
 
@@ -634,7 +718,7 @@ module spc_tracker
 
   always_ff @(posedge clk) begin
     if (acquire_valid) begin
-      acquire_centre <= centre_of(candidate_position[decide_index][14:5]);
+      acquire_centre <= centre_of(acquire_position[14:5]);
     end
   end
 
@@ -645,10 +729,10 @@ module spc_tracker
       blocked <= '0;
     end else begin
       for (int r = 0; r < 4; r++) begin
-        if (shift_valid && near(candidate_bin[antenna][r], shift_new_centre)) begin
+        if (shift_valid && near(work_candidate_bin[r], shift_new_centre)) begin
           blocked[r] <= 1'b1;
         end
-        if ((step == DECIDE) && (decide_phase == 2'd2) && acquire_go && near(candidate_bin[antenna][r], acquire_centre)) begin
+        if ((step == DECIDE) && (decide_phase == 2'd2) && acquire_go && near(work_candidate_bin[r], acquire_centre)) begin
           blocked[r] <= 1'b1;
         end
       end
@@ -685,13 +769,13 @@ module spc_tracker
   logic [7:0]       history_addr;
   logic [33:0]      history_wdata;
   logic [1:0][33:0] history_rdata;
-  logic [1:0][33:0] history_q;
+  logic [33:0]      history_q;
   logic [1:0]       history_read;
 
   always_comb begin
     history_write = 1'b0;
     history_write_address = {update_slot, frame_index};
-    history_write_data = {1'b0, 1'b1, 17'(candidate_magnitude[antenna][decide_index]), candidate_position[decide_index]};
+    history_write_data = {1'b0, 1'b1, 17'(acquire_magnitude), acquire_position};
     if (update_valid && update_keep) begin
       history_write = 1'b1;
       history_write_data = {1'b0, update_above, 17'(update_magnitude), update_position};
@@ -750,11 +834,10 @@ module spc_tracker
     end
   end
 
+  // only the memory of the antenna at work is read, so one register serves both
   always_ff @(posedge clk) begin
-    for (int a = 0; a < 2; a++) begin
-      if (history_read[a]) begin
-        history_q[a] <= history_rdata[a];
-      end
+    if (|history_read) begin
+      history_q <= history_read[1] ? history_rdata[1] : history_rdata[0];
     end
   end
 
@@ -764,7 +847,7 @@ module spc_tracker
     .pending         (pending),
     .frame_index     (frame_index),
     .grant           (!history_write),
-    .history_data    (history_q[antenna][32:0]),
+    .history_data    (history_q[32:0]),
     .request         (lock_request),
     .request_write   (lock_request_write),
     .request_address (lock_request_address),
@@ -791,15 +874,25 @@ module spc_tracker
     end
   end
 
-  // slot state updates, one write port for the antenna at work
-  logic [SLOTS-1:0] write_select;
-  logic [SLOTS-1:0] active_clear;
-  logic [SLOTS-1:0] active_set;
-  logic [SLOTS-1:0] lock_clear;
-  logic [SLOTS-1:0] lock_write;
-  logic [14:0]      write_position;
-  logic [3:0]       write_count;
-  logic             write_above;
+  // slot state updates, one write port for the antenna at work, with the
+  // antenna folded into each slot select
+  logic [2*SLOTS-1:0] update_target;
+  logic [2*SLOTS-1:0] lock_target;
+  logic [2*SLOTS-1:0] write_select;
+  logic [2*SLOTS-1:0] active_clear;
+  logic [2*SLOTS-1:0] active_set;
+  logic [2*SLOTS-1:0] lock_clear;
+  logic [2*SLOTS-1:0] lock_write;
+  logic [14:0]        write_position;
+  logic [3:0]         write_count;
+  logic               write_above;
+
+  always_comb begin
+    update_target = '0;
+    lock_target = '0;
+    update_target[{antenna, update_slot}] = 1'b1;
+    lock_target[{antenna, lock_result_slot}] = 1'b1;
+  end
 
   always_comb begin
     write_select = '0;
@@ -808,25 +901,25 @@ module spc_tracker
     lock_clear = '0;
     lock_write = '0;
     if (release_valid) begin
-      active_clear[release_slot] = 1'b1;
-      lock_clear[release_slot] = 1'b1;
+      active_clear = slot_release;
+      lock_clear = slot_release;
     end
     if (update_valid) begin
-      write_select[update_slot] = update_keep;
-      active_clear[update_slot] = !update_keep;
-      lock_clear[update_slot] = !update_lock_check;
+      write_select = write_select | (update_target & {2*SLOTS{update_keep}});
+      active_clear = active_clear | (update_target & {2*SLOTS{!update_keep}});
+      lock_clear = lock_clear | (update_target & {2*SLOTS{!update_lock_check}});
     end
     if (acquire_valid) begin
-      write_select[acquire_slot] = 1'b1;
-      active_set[acquire_slot] = 1'b1;
-      lock_clear[acquire_slot] = 1'b1;
+      write_select = write_select | acquire_target;
+      active_set = acquire_target;
+      lock_clear = lock_clear | acquire_target;
     end
     if (lock_result_valid) begin
-      lock_write[lock_result_slot] = 1'b1;
+      lock_write = lock_target;
     end
   end
 
-  assign write_position = acquire_valid ? candidate_position[decide_index] : update_position;
+  assign write_position = acquire_valid ? acquire_position : update_position;
   assign write_count = acquire_valid ? 4'd1 : update_count;
   assign write_above = acquire_valid || update_above;
 
@@ -837,7 +930,7 @@ module spc_tracker
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        if ((antenna == 1'(a)) && write_select[s]) begin
+        if (write_select[a*SLOTS+s]) begin
           position[a][s] <= write_position;
           count[a][s] <= write_count;
           prev_above[a][s] <= write_above;
@@ -854,18 +947,16 @@ module spc_tracker
     end else begin
       for (int a = 0; a < 2; a++) begin
         for (int s = 0; s < SLOTS; s++) begin
-          if (antenna == 1'(a)) begin
-            if (active_set[s]) begin
-              active[a][s] <= 1'b1;
-              acquired[a][s] <= 1'b1;
-            end else if (active_clear[s]) begin
-              active[a][s] <= 1'b0;
-            end
-            if (lock_write[s]) begin
-              lock[a][s] <= lock_result;
-            end else if (lock_clear[s]) begin
-              lock[a][s] <= 1'b0;
-            end
+          if (active_set[a*SLOTS+s]) begin
+            active[a][s] <= 1'b1;
+            acquired[a][s] <= 1'b1;
+          end else if (active_clear[a*SLOTS+s]) begin
+            active[a][s] <= 1'b0;
+          end
+          if (lock_write[a*SLOTS+s]) begin
+            lock[a][s] <= lock_result;
+          end else if (lock_clear[a*SLOTS+s]) begin
+            lock[a][s] <= 1'b0;
           end
         end
       end
@@ -900,6 +991,24 @@ module spc_tracker
   end
 
   // status answers
+  // The slot address is decoded to one line per slot before the position
+  // select, because the address arrives from the settings unit late and would
+  // otherwise fan out to every position bit.
+  logic [2*SLOTS-1:0] status_line;
+  logic [15:0]        status_position;
+
+  always_comb begin
+    status_line = '0;
+    status_line[status_addr[5:0]] = 1'b1;
+  end
+
+  always_comb begin
+    status_position = '0;
+    for (int k = 0; k < 2 * SLOTS; k++) begin
+      status_position = status_position | ({16{status_line[k] & acquired[k / SLOTS][k % SLOTS]}} & {1'b0, position[k / SLOTS][k % SLOTS]});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_data <= '0;
@@ -915,8 +1024,8 @@ module spc_tracker
         7'h16: status_data <= active[1][15:0];
         7'h17: status_data <= active[1][31:16];
         default: begin
-          if (status_addr[6] && acquired[status_addr[5]][status_addr[4:0]]) begin
-            status_data <= {1'b0, position[status_addr[5]][status_addr[4:0]]};
+          if (status_addr[6]) begin
+            status_data <= status_position;
           end
         end
       endcase

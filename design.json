@@ -80,13 +80,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=passthrough",
       "+test=overflow",
       "+test=acquire",
-      "+test=shared",
       "+test=settings",
+      "+test=drift",
+      "+test=leakage",
+      "+test=slots",
       "+test=ring",
-      "+test=dfe",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_sweep",

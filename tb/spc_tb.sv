@@ -12,17 +12,21 @@ module spc_tb;
   localparam int MAX_FRAMES = 64;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
   localparam string RESET_CASE = "passthrough";
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int RING_RELEASE_EDGES = 2;
 
   localparam logic [6:0] CTRL = 7'h00;
   localparam logic [6:0] STEP = 7'h01;
   localparam logic [6:0] LEAK = 7'h02;
   localparam logic [6:0] THRESH_A = 7'h03;
   localparam logic [6:0] THRESH_B = 7'h04;
+  localparam logic [6:0] ENABLE_A_LO = 7'h05;
   localparam logic [6:0] ENABLE_B_HI = 7'h08;
   localparam logic [6:0] ACTIVE_A_LO = 7'h14;
   localparam logic [6:0] ACTIVE_B_LO = 7'h16;
   localparam logic [6:0] LOCK_A_LO = 7'h10;
   localparam logic [6:0] POS_A = 7'h40;
+  localparam logic [6:0] POS_B = 7'h60;
 
   localparam logic [15:0] SETTINGS_RESET [9] = '{16'h0003, 16'h0080, 16'h0000, 16'h0200, 16'h0200,
                                                  16'hFFFF, 16'hFFFF, 16'hFFFF, 16'hFFFF};
@@ -253,6 +257,7 @@ module spc_tb;
   logic [63:0] last_sent = '0;
   int outputs_checked = 0;
   bit check_latency = 1;
+  bit check_symmetry = 0;
   longint latency_max = 0;
   longint first_output [MAX_FRAMES];
 
@@ -289,7 +294,7 @@ module spc_tb;
       clear_core_state();
     end else if (core_held) begin
       core_held = 0;
-      core_ready = cycle + 2;
+      core_ready = cycle + (test_mode ? 1 : CORE_RELEASE_EDGES);
     end
 
     if (smp_in_valid && rst_core_n && cycle >= core_ready
@@ -334,6 +339,8 @@ module spc_tb;
           if (index < case_output.size() && smp_out_data !== case_output[index])
             mismatch($sformatf("case %s word %0d (frame %0d, m %0d): expected %h, seen %h", case_name,
                                index, index / FRAME_WORDS, index % FRAME_WORDS, case_output[index], smp_out_data));
+          if (check_symmetry && smp_out_data[31:0] !== smp_out_data[63:32])
+            mismatch($sformatf("word %0d: antennas differ on equal inputs, %h", index, smp_out_data));
           last_sent = smp_out_data;
           outputs_checked++;
           latency = cycle - accept_cycle[index];
@@ -356,6 +363,8 @@ module spc_tb;
 
   // sample feed, acting just before the other core-side drivers in each cycle
   bit feed_active = 0;
+  bit feed_tones = 0;
+  int feed_hold = 0;
   int feed_index = 0;
   int feed_last = 0;
   longint feed_next = 0;
@@ -365,9 +374,11 @@ module spc_tb;
       @(posedge clk_core);
       #0.05;
       if (feed_active) begin
-        if (feed_index < feed_last && core_cycle >= feed_next && core_cycle >= core_ready) begin
+        if (feed_index < feed_last && core_cycle >= feed_next && core_cycle >= core_ready + feed_hold) begin
           smp_in_valid = 1;
-          smp_in_data = feed_index < case_input.size() ? case_input[feed_index] : {$urandom, $urandom};
+          if (feed_tones) smp_in_data = tone_word(feed_index);
+          else if (feed_index < case_input.size()) smp_in_data = case_input[feed_index];
+          else smp_in_data = {$urandom, $urandom};
           feed_index++;
           feed_next = core_cycle + WORD_GAP;
         end else begin
@@ -379,7 +390,9 @@ module spc_tb;
     end
   end
 
-  task automatic start_feed(int first, int last);
+  // hold delays the first word after a core reset
+  task automatic start_feed(int first, int last, int hold = 0);
+    feed_hold = hold;
     feed_index = first;
     feed_last = last;
     feed_next = 0;
@@ -452,6 +465,7 @@ module spc_tb;
   int ring_expect_capture [16];
   logic [15:0] ring_captured = '0;
   int ring_capture_count = 0;
+  logic [15:0] ring_answers [$];
 
   initial begin
     foreach (settings[i]) settings[i] = SETTINGS_RESET[i];
@@ -543,7 +557,7 @@ module spc_tb;
       foreach (settings[i]) settings[i] = SETTINGS_RESET[i];
     end else if (ring_held) begin
       ring_held = 0;
-      ring_ready = cycle + 2;
+      ring_ready = cycle + (test_mode ? 0 : RING_RELEASE_EDGES);
     end
     in_reset = !rst_ring_n || cycle < ring_ready;
 
@@ -575,6 +589,7 @@ module spc_tb;
       if (ring_expect_capture[slot] == 2) begin
         ring_captured[7:0] = ring_out_data;
         ring_capture_count++;
+        ring_answers.push_back(ring_captured);
       end
     end
   end
@@ -626,6 +641,70 @@ module spc_tb;
   // settings and status of a case
   longint write_done [MAX_FRAMES];
 
+  // A case can be replayed on other slots by enabling only those. Slots are taken
+  // lowest first and worked in slot order, so the case's slot k runs on the k-th
+  // enabled slot with the same output, and only the status addresses move. Slots
+  // that the case leaves unused map to disabled slots, whose POS stays zero.
+  bit remap = 0;
+  logic [31:0] slot_enable [2];
+  int slot_map [2][32];
+  int slot_count [2];
+
+  function automatic void map_slots(logic [31:0] enable_a, logic [31:0] enable_b);
+    remap = 1;
+    slot_enable[0] = enable_a;
+    slot_enable[1] = enable_b;
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      int next = 0;
+      for (int slot = 0; slot < 32; slot++)
+        if (slot_enable[antenna][slot]) slot_map[antenna][next++] = slot;
+      slot_count[antenna] = next;
+      for (int slot = 0; slot < 32; slot++)
+        if (!slot_enable[antenna][slot]) slot_map[antenna][next++] = slot;
+    end
+  endfunction
+
+  function automatic logic [31:0] moved_flags(int antenna, logic [31:0] flags);
+    logic [31:0] moved = '0;
+    for (int slot = 0; slot < 32; slot++) begin
+      if (!flags[slot]) continue;
+      if (slot >= slot_count[antenna]) begin
+        mismatch($sformatf("case %s uses slot %0d of antenna %0d, beyond the %0d enabled", case_name, slot,
+                           antenna, slot_count[antenna]));
+        continue;
+      end
+      moved[slot_map[antenna][slot]] = 1;
+    end
+    return moved;
+  endfunction
+
+  function automatic logic [15:0] case_status(int frame, logic [6:0] address);
+    for (int i = 0; i < entry_frame[1].size(); i++)
+      if (entry_frame[1][i] == frame && entry_address[1][i] == address) return entry_value[1][i];
+    mismatch($sformatf("case %s has no status %h for frame %0d", case_name, address, frame));
+    return '0;
+  endfunction
+
+  // address and value that the block must show for a status entry of the case
+  task automatic mapped_status(int frame, logic [6:0] address, logic [15:0] value, output logic [6:0] seen_address,
+                               output logic [15:0] seen_value);
+    int antenna;
+    logic [6:0] low;
+    logic [31:0] flags;
+    seen_address = address;
+    seen_value = value;
+    if (!remap) return;
+    if (address >= 7'h10 && address <= 7'h17) begin
+      antenna = address[1];
+      low = {address[6:1], 1'b0};
+      flags = moved_flags(antenna, {case_status(frame, low + 7'd1), case_status(frame, low)});
+      seen_value = address[0] ? flags[31:16] : flags[15:0];
+    end else if (address >= POS_A) begin
+      antenna = address >= POS_B;
+      seen_address = (antenna ? POS_B : POS_A) + 7'(slot_map[antenna][address[4:0]]);
+    end
+  endtask
+
   task automatic write_frame_settings(int frame);
     for (int i = 0; i < entry_frame[0].size(); i++)
       if (entry_frame[0][i] == frame) ring_write(entry_address[0][i], entry_value[0][i]);
@@ -646,6 +725,15 @@ module spc_tb;
         wanted[entry_address[0][i]] = entry_value[0][i] & SETTINGS_MASK[entry_address[0][i]];
         named[entry_address[0][i]] = 1;
       end
+    if (remap) begin
+      for (int i = 0; i < entry_frame[0].size(); i++)
+        if (entry_address[0][i] >= ENABLE_A_LO && entry_address[0][i] <= ENABLE_B_HI)
+          mismatch($sformatf("case %s writes slot enables and cannot be moved to other slots", case_name));
+      for (int i = 0; i < 4; i++) begin
+        wanted[ENABLE_A_LO + i] = slot_enable[i / 2][16 * (i % 2) +: 16];
+        named[ENABLE_A_LO + i] = 1;
+      end
+    end
     for (int i = 0; i < 9; i++)
       if (settings[i] !== wanted[i] || named[i]) begin
         ring_write(7'(i), wanted[i]);
@@ -655,15 +743,17 @@ module spc_tb;
 
   task automatic status_reads(int frame, bit zero);
     longint deadline;
+    logic [6:0] address;
+    logic [15:0] value;
     wait (frames_complete > frame);
     deadline = frame_end[frame] + STATUS_UNTIL - 40;
     wait_core(frame_end[frame] + STATUS_FROM + 10);
     for (int i = 0; i < entry_frame[1].size(); i++) begin
       if (entry_frame[1][i] != frame) continue;
-      status_expect.push_back(zero ? 16'h0000 : entry_value[1][i]);
-      status_note.push_back($sformatf("(case %s, register %h after frame %0d)", case_name,
-                                      entry_address[1][i], frame));
-      ring_bytes = '{8'h00, {1'b0, entry_address[1][i]}, 8'($urandom), 8'($urandom)};
+      mapped_status(frame, entry_address[1][i], entry_value[1][i], address, value);
+      status_expect.push_back(zero ? 16'h0000 : value);
+      status_note.push_back($sformatf("(case %s, register %h after frame %0d)", case_name, address, frame));
+      ring_bytes = '{8'h00, {1'b0, address}, 8'($urandom), 8'($urandom)};
       ring_idle(1);
       ring_send();
     end
@@ -769,6 +859,27 @@ module spc_tb;
       $display("FIGURE frame_cycles %0d", (first_output[frames - 1] - first_output[1]) / (frames - 2));
   endtask
 
+  // The acquire case moves its first slot between bins 100 and 101 in every frame and
+  // the shared case its second slot from bin 103 to 102, so a moving slot is worked
+  // before a steady one and after it. The shared case keeps its slots adjacent, because
+  // the canceller's handling of one spectrum word in consecutive cycles depends on it.
+  task automatic test_acquire();
+    watchdog_cycles = 80000;
+    map_slots(32'h0420_0000, 32'h5555_AAAA);
+    run_case("acquire");
+    core_reset(16);
+    map_slots(32'h6000_0000, 32'h0300_0000);
+    run_case("shared");
+  endtask
+
+  task automatic test_case(string name);
+    int frames;
+    load_case(name);
+    frames = case_frames();
+    watchdog_cycles = frames * 3456 + 20000;
+    run_case(name);
+  endtask
+
   task automatic test_overflow();
     watchdog_cycles = 120000;
     run_case("fullscale");
@@ -778,6 +889,7 @@ module spc_tb;
 
   task automatic test_ring();
     logic [15:0] value;
+    logic [8:0] cycles [$];
     logic [7:0] hops [4] = '{8'd1, 8'd2, 8'd255, 8'd128};
     logic [6:0] ignored [10] = '{7'h10, 7'h13, 7'h17, 7'h40, 7'h5F, 7'h60, 7'h7F, 7'h09, 7'h0F, 7'h3F};
     watchdog_cycles = 40000;
@@ -856,12 +968,20 @@ module spc_tb;
     rst_core_n = 1;
     wait_core_ready();
     expect_read(ACTIVE_A_LO, 16'h0000, "core just out of reset");
+
+    // test mode, where rst_ring_n acts directly and a frame in its release cycle is taken
+    test_mode = 1;
+    cycles = '{9'h000, 9'h000, 9'h000, 9'h000, 9'h000, {1'b1, 8'h00}, {2'b11, THRESH_B}, {1'b1, 8'h0F}, {1'b1, 8'hF0}};
+    ring_drive(cycles, 1, 5);
+    ring_idle(1);
+    expect_read(THRESH_B, 16'h0FF0, "write in the cycle that rst_ring_n rises in test mode");
+    expect_read(THRESH_A, 16'h0200, "after a ring reset in test mode");
+    test_mode = 0;
   endtask
 
   // The DFE bus streams through core and ring resets.
-  task automatic test_dfe();
+  task automatic dfe_densities();
     int densities [6] = '{100, 0, 50, 5, 95, 30};
-    watchdog_cycles = 8000;
     foreach (densities[i]) begin
       dfe_density = densities[i];
       repeat ($urandom_range(400, 200)) tick_core();
@@ -879,7 +999,8 @@ module spc_tb;
   task automatic test_reset_core();
     int frames;
     int checked;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 130000;
+    dfe_densities();
     load_case(RESET_CASE);
     frames = case_frames();
     write_case_settings();
@@ -919,6 +1040,62 @@ module spc_tb;
     if (outputs_checked - checked != frames * FRAME_WORDS)
       mismatch($sformatf("%0d output words after the last reset, expected %0d", outputs_checked - checked,
                          frames * FRAME_WORDS));
+
+    // test mode, where the core leaves reset one edge after rst_core_n rises
+    test_mode = 1;
+    core_reset(16);
+    checked = outputs_checked;
+    start_feed(0, 2 * FRAME_WORDS);
+    wait_outputs(2);
+    if (outputs_checked - checked != 2 * FRAME_WORDS)
+      mismatch($sformatf("%0d output words after a core reset in test mode, expected %0d", outputs_checked - checked,
+                         2 * FRAME_WORDS));
+    test_mode = 0;
+
+    core_with_ring_held();
+  endtask
+
+  // With the ring held in reset no move can land, so after a core reset the core
+  // must run on the reset values, although the ring had moved other settings before.
+  // It is done twice, with the first word one cycle later the second time, so that
+  // frame starts fall on both cycle parities after the reset.
+  task automatic core_with_ring_held();
+    for (int hold = 0; hold < 2; hold++) begin
+      ring_moved_then_held();
+      core_on_reset_values(hold);
+    end
+  endtask
+
+  task automatic ring_moved_then_held();
+    ring_write(CTRL, 16'h0000);
+    ring_idle(12);
+    ring_write(STEP, 16'h0010);
+    ring_idle(12);
+    ring_write(THRESH_A, 16'h7FFF);
+    ring_idle(12);
+    ring_write(THRESH_B, 16'h0040);
+    ring_idle(12);
+    tick_ring();
+    rst_ring_n = 0;
+    ring_idle(2);
+  endtask
+
+  task automatic core_on_reset_values(int hold);
+    int frames;
+    int checked;
+    core_reset(16);
+    load_case("workload");
+    frames = case_frames() < 3 ? case_frames() : 3;
+    checked = outputs_checked;
+    start_feed(0, frames * FRAME_WORDS, hold);
+    wait_outputs(frames);
+    if (outputs_checked - checked != frames * FRAME_WORDS)
+      mismatch($sformatf("%0d output words with the ring held in reset, expected %0d", outputs_checked - checked,
+                         frames * FRAME_WORDS));
+    tick_ring();
+    rst_ring_n = 1;
+    ring_idle(4);
+    expect_reset_settings("after a ring reset held over three frames");
   endtask
 
   task automatic expect_reset_settings(string what);
@@ -999,6 +1176,80 @@ module spc_tb;
     wait_outputs(frames);
     if (outputs_checked - checked != frames * FRAME_WORDS)
       mismatch($sformatf("%0d output words checked, expected %0d", outputs_checked - checked, frames * FRAME_WORDS));
+
+    ring_tails();
+  endtask
+
+  // one {frame, data} a ring cycle, with rst_ring_n low from one index to another
+  task automatic ring_drive(logic [8:0] cycles [$], int reset_from, int reset_until);
+    foreach (cycles[i]) begin
+      tick_ring();
+      if (i == reset_from) rst_ring_n = 0;
+      if (i == reset_until) rst_ring_n = 1;
+      ring_in_frame = cycles[i][8];
+      ring_in_data = cycles[i][7:0];
+    end
+    tick_ring();
+    ring_in_frame = 0;
+    ring_in_data = $urandom;
+  endtask
+
+  // A write to another node is cut by a ring reset, and its tail still passes when
+  // the reset ends. The tail must be dropped and not forwarded, whatever its bytes.
+  // A first tail byte of 00 would be taken as a frame for this node, one of 01 as a
+  // frame to forward. A frame that starts in the first cycle after the reset is
+  // taken, and one that starts in the last cycle of the reset is dropped.
+  task automatic ring_tails();
+    logic [8:0] cycles [$];
+    logic [7:0] tails [2] = '{8'h00, 8'h01};
+    int release_index = 5;
+    int first = release_index + RING_RELEASE_EDGES;
+
+    // tail passing when the reset ends
+    foreach (tails[t]) begin
+      cycles.delete();
+      for (int i = 0; i < first + 9; i++) cycles.push_back({1'b1, 8'($urandom)});
+      cycles[0] = {1'b1, 8'h02};
+      cycles[1] = {2'b11, STEP};
+      cycles[first] = {1'b1, tails[t]};
+      cycles[first + 1] = {2'b11, THRESH_A};
+      cycles[first + 2] = {1'b1, 8'h12};
+      cycles[first + 3] = {1'b1, 8'h34};
+      cycles[first + 4] = {1'b1, 8'h00};
+      cycles[first + 5] = {2'b11, CTRL};
+      cycles[first + 6] = {1'b1, 8'h00};
+      cycles[first + 7] = {1'b1, 8'h00};
+      ring_drive(cycles, 1, release_index);
+      ring_idle(1);
+      expect_reset_settings($sformatf("after a frame tail starting with %h", tails[t]));
+      ring_bytes = '{8'h01, {1'b1, CTRL}, 8'h00, 8'h00, 8'h5A};
+      ring_send();
+      expect_read(CTRL, 16'h0003, "after a write for the next node");
+    end
+
+    // frame in the first cycle after the reset, the cut frame having ended in the last
+    cycles.delete();
+    for (int i = 0; i < first; i++) cycles.push_back({1'b1, 8'($urandom)});
+    cycles[0] = {1'b1, 8'h02};
+    cycles[first - 1] = {1'b0, 8'h00};
+    cycles.push_back({1'b1, 8'h00});
+    cycles.push_back({2'b11, THRESH_B});
+    cycles.push_back({1'b1, 8'h0A});
+    cycles.push_back({1'b1, 8'hBC});
+    ring_drive(cycles, 1, release_index);
+    ring_idle(1);
+    expect_read(THRESH_B, 16'h0ABC, "write in the first cycle after a ring reset that cut a frame");
+
+    // frame that starts in the last cycle of the reset
+    cycles.delete();
+    for (int i = 0; i < first - 1; i++) cycles.push_back({1'b0, 8'($urandom)});
+    cycles.push_back({1'b1, 8'h00});
+    cycles.push_back({2'b11, THRESH_B});
+    cycles.push_back({1'b1, 8'h0D});
+    cycles.push_back({1'b1, 8'hEF});
+    ring_drive(cycles, 1, release_index);
+    ring_idle(1);
+    expect_read(THRESH_B, 16'h0200, "write that began in the last cycle of a ring reset");
   endtask
 
   // A core reset k ring cycles after a settings write lands. CTRL alternates between 0,
@@ -1046,6 +1297,281 @@ module spc_tb;
     join
     case_ring(3, 3, 0);
     wait_outputs(3);
+  endtask
+
+  // tones of the slots run, the same on both antennas
+  localparam int TONES = 32;
+  localparam int TONE_WEAK = 24;
+  localparam logic [15:0] TONE_THRESH = 16'h0100;
+  localparam logic [31:0] ALL_SLOTS = '1;
+
+  // A slot that keeps a wrong prev_above can copy it from the slot tracked just
+  // before, so the two-frame gap takes only a few tones, with every other tone present.
+  localparam logic [TONES-1:0] GAP_TONES = (1 << 0) | (1 << 9) | (1 << 18) | (1 << 27);
+
+  // Quarter-turn start phases keep every tone bin on an axis in every frame, so its
+  // magnitude does not depend on the frame. This set was picked for a crest factor
+  // that keeps the sum below 26,000.
+  localparam int TONE_QUADRANT [TONES] = '{3, 2, 2, 1, 0, 2, 3, 0, 1, 3, 1, 3, 0, 2, 1, 1,
+                                           1, 2, 2, 2, 1, 1, 0, 2, 0, 1, 0, 2, 1, 3, 3, 0};
+
+  real tone_cos [512];
+  real tone_sin [512];
+  int tone_gap_from [$];
+  int tone_gap_until [$];
+  logic [TONES-1:0] tone_gap_mask [$];
+
+  initial begin
+    for (int i = 0; i < 512; i++) begin
+      tone_cos[i] = $cos(2.0 * 3.14159265358979 * i / 512.0);
+      tone_sin[i] = $sin(2.0 * 3.14159265358979 * i / 512.0);
+    end
+  end
+
+  function automatic int tone_bin(int tone);
+    return 16 * tone + 5;
+  endfunction
+
+  // The weak tones sit one magnitude unit apart, so a threshold sweep meets one of
+  // them exactly at an even threshold.
+  function automatic int tone_amplitude(int tone);
+    return tone < TONE_WEAK ? 4800 - 110 * tone : 2000 - 4 * (tone - TONE_WEAK);
+  endfunction
+
+  function automatic logic [15:0] tone_part(real value);
+    int rounded = int'($floor(value + 0.5));
+    if (rounded > 32767) rounded = 32767;
+    if (rounded < -32768) rounded = -32768;
+    return 16'(rounded);
+  endfunction
+
+  function automatic logic [63:0] tone_word(int sample);
+    real re = 0.0;
+    real im = 0.0;
+    int phase;
+    logic [TONES-1:0] off = '0;
+    foreach (tone_gap_from[i])
+      if (sample >= tone_gap_from[i] && sample < tone_gap_until[i]) off |= tone_gap_mask[i];
+    for (int tone = 0; tone < TONES; tone++) begin
+      if (off[tone]) continue;
+      phase = (tone_bin(tone) * sample + 128 * TONE_QUADRANT[tone]) % 512;
+      re += tone_amplitude(tone) * tone_cos[phase];
+      im += tone_amplitude(tone) * tone_sin[phase];
+    end
+    return {tone_part(im), tone_part(re), tone_part(im), tone_part(re)};
+  endfunction
+
+  // tones off for the whole blocks of frames first to last
+  function automatic void tone_gap(int first, int last, logic [TONES-1:0] tones);
+    tone_gap_from.push_back(FRAME_WORDS * first - 128);
+    tone_gap_until.push_back(FRAME_WORDS * (last + 1));
+    tone_gap_mask.push_back(tones);
+  endfunction
+
+  function automatic int centre_of(logic [15:0] position);
+    return ((position[14:0] + 32) >> 6) % 512;
+  endfunction
+
+  // flags of both antennas and POS of both antennas for eight slots, read late in a frame
+  task automatic tone_status(int frame, int first_slot, output logic [31:0] active [2],
+                             output logic [31:0] lock [2], output logic [15:0] position [2][8]);
+    logic [6:0] addresses [$];
+    longint deadline;
+    wait (frames_complete > frame);
+    deadline = frame_end[frame] + STATUS_UNTIL - 40;
+    wait_core(frame_end[frame] + STATUS_FROM + 10);
+    for (int i = 0; i < 8; i++) addresses.push_back(LOCK_A_LO + 7'(i));
+    for (int i = 0; i < 8; i++) begin
+      addresses.push_back(POS_A + 7'(first_slot + i));
+      addresses.push_back(POS_B + 7'(first_slot + i));
+    end
+    ring_answers.delete();
+    foreach (addresses[i]) begin
+      ring_idle(1);
+      ring_bytes = '{8'h00, {1'b0, addresses[i]}, 8'($urandom), 8'($urandom)};
+      ring_send();
+    end
+    if (core_cycle > deadline) mismatch($sformatf("status reads of frame %0d ended late", frame));
+    while (ring_cycle < ring_last_byte + 7) tick_ring();
+    if (ring_answers.size() != addresses.size()) begin
+      mismatch($sformatf("%0d of %0d status reads came back", ring_answers.size(), addresses.size()));
+      while (ring_answers.size() < addresses.size()) ring_answers.push_back('0);
+    end
+    for (int antenna = 0; antenna < 2; antenna++) begin
+      lock[antenna] = {ring_answers[2 * antenna + 1], ring_answers[2 * antenna]};
+      active[antenna] = {ring_answers[2 * antenna + 5], ring_answers[2 * antenna + 4]};
+    end
+    for (int i = 0; i < 8; i++) begin
+      position[0][i] = ring_answers[8 + 2 * i];
+      position[1][i] = ring_answers[9 + 2 * i];
+    end
+  endtask
+
+  task automatic write_thresh(logic [15:0] value);
+    ring_write(THRESH_A, value);
+    ring_write(THRESH_B, value);
+  endtask
+
+  // 32 tones on both antennas fill every slot. Each antenna must show the other's
+  // status and output, because both get the same words and settings. On top of that
+  // the run checks the rules that clean, steady tones make simple: slots are taken
+  // lowest first and never given up while filling, every slot locks seven frames
+  // after its last acquisition, a one-frame gap keeps every slot and clears every
+  // lock for eight frames, and a two-frame gap releases every slot. Between the gaps
+  // the threshold climbs in steps of two through the weak tones.
+  task automatic test_slots();
+    logic [31:0] active [2];
+    logic [31:0] lock [2];
+    logic [15:0] position [2][8];
+    logic [31:0] active_before = '0;
+    logic [15:0] position_before [8];
+    logic [31:0] gapped = '0;
+    int slot_tone [32];
+    bit steady [32];
+    int group;
+    int full = -1;
+    int gap_one = -1;
+    int refill = -1;
+    int gap_two = -1;
+    int centre;
+    int tone;
+    int sweep;
+    int checked;
+
+    watchdog_cycles = MAX_FRAMES * 3456 + 20000;
+    case_name = "slots";
+    case_input.delete();
+    case_output.delete();
+    tone_gap_from.delete();
+    tone_gap_until.delete();
+    tone_gap_mask.delete();
+    foreach (slot_tone[i]) slot_tone[i] = -1;
+    check_symmetry = 1;
+    write_thresh(TONE_THRESH);
+    ring_idle(12);
+    feed_tones = 1;
+    checked = outputs_checked;
+    start_feed(0, MAX_FRAMES * FRAME_WORDS);
+
+    for (int frame = 0; frame < MAX_FRAMES - 1; frame++) begin
+      group = gap_two >= 0 && frame == gap_two + 1 ? gap_two % 4 : frame % 4;
+      tone_status(frame, 8 * group, active, lock, position);
+
+      // antennas against each other
+      if (active[0] !== active[1] || lock[0] !== lock[1])
+        mismatch($sformatf("frame %0d: ACTIVE %h and %h, LOCK %h and %h on antennas A and B", frame, active[0],
+                           active[1], lock[0], lock[1]));
+      for (int i = 0; i < 8; i++)
+        if (position[0][i] !== position[1][i])
+          mismatch($sformatf("frame %0d: POS of slot %0d is %h on A and %h on B", frame, 8 * group + i,
+                             position[0][i], position[1][i]));
+
+      // which tone each slot holds
+      for (int slot = 0; slot < 32; slot++)
+        if (!active[0][slot]) slot_tone[slot] = -1;
+      for (int i = 0; i < 8; i++) begin
+        if (!active[0][8 * group + i]) continue;
+        centre = centre_of(position[0][i]);
+        tone = (centre - 5) / 16;
+        if (centre % 16 != 5 || tone >= TONES) begin
+          mismatch($sformatf("frame %0d: slot %0d at %h, centre %0d, is on no tone", frame, 8 * group + i,
+                             position[0][i], centre));
+          continue;
+        end
+        slot_tone[8 * group + i] = tone;
+        for (int slot = 0; slot < 32; slot++)
+          if (slot != 8 * group + i && slot_tone[slot] == tone)
+            mismatch($sformatf("frame %0d: slots %0d and %0d hold the tone at bin %0d", frame, slot,
+                               8 * group + i, centre));
+      end
+      if ((lock[0] & ~active[0]) != 0) mismatch($sformatf("frame %0d: lock %h without active %h", frame, lock[0],
+                                                          active[0]));
+
+      // filling
+      if (frame == 0 && (active[0] != 0 || lock[0] != 0))
+        mismatch($sformatf("frame 0: ACTIVE %h, LOCK %h", active[0], lock[0]));
+      if (full < 0) begin
+        if ((active[0] & (active[0] + 1)) != 0 || (active[0] & active_before) != active_before)
+          mismatch($sformatf("frame %0d: ACTIVE %h after %h while filling", frame, active[0], active_before));
+        if (active[0] == ALL_SLOTS) begin
+          full = frame;
+          gap_one = full + 8;
+          tone_gap(gap_one, gap_one, '1);
+          $display("slots: every slot taken in frame %0d", full);
+        end else if (frame >= 34) begin
+          mismatch($sformatf("ACTIVE %h: slots still free after frame %0d", active[0], frame));
+          break;
+        end
+      end else if (frame < gap_one) begin
+        if (active[0] != ALL_SLOTS) mismatch($sformatf("frame %0d: ACTIVE %h, all slots were taken", frame,
+                                                       active[0]));
+        if (frame >= full + 7 && lock[0] != ALL_SLOTS)
+          mismatch($sformatf("frame %0d: LOCK %h, seven frames after the last acquisition", frame, lock[0]));
+        if (frame == gap_one - 1)
+          foreach (steady[slot]) begin
+            if (slot_tone[slot] < 0) mismatch($sformatf("slot %0d was never read", slot));
+            steady[slot] = slot_tone[slot] >= 0 && slot_tone[slot] < TONE_WEAK;
+          end
+      end
+
+      // one-frame gap, threshold sweep, and the strong slots through both
+      if (gap_one >= 0 && frame >= gap_one && (gap_two < 0 || frame < gap_two)) begin
+        if (frame <= gap_one + 1 && active[0] != ALL_SLOTS)
+          mismatch($sformatf("frame %0d: ACTIVE %h around a one-frame gap", frame, active[0]));
+        if (frame <= gap_one + 7 && lock[0] != 0)
+          mismatch($sformatf("frame %0d: LOCK %h within eight frames of a gap", frame, lock[0]));
+        foreach (steady[slot]) begin
+          if (!steady[slot]) continue;
+          if (!active[0][slot]) mismatch($sformatf("frame %0d: slot %0d of a strong tone released", frame, slot));
+          if (frame >= gap_one + 8 && !lock[0][slot])
+            mismatch($sformatf("frame %0d: slot %0d of a strong tone not locked again", frame, slot));
+        end
+      end
+      sweep = frame - gap_one;
+      if (gap_one >= 0 && sweep >= 0 && sweep <= 4) write_thresh(16'd492 + 16'(2 * sweep));
+      if (gap_one >= 0 && sweep == 5) write_thresh(TONE_THRESH);
+
+      // refill, then a two-frame gap
+      if (gap_one >= 0 && frame >= gap_one + 7 && refill < 0) begin
+        if (active[0] == ALL_SLOTS) begin
+          refill = frame;
+          gap_two = refill + 4;
+          tone_gap(gap_two, gap_two + 1, GAP_TONES);
+        end else if (frame >= gap_one + 16) begin
+          mismatch($sformatf("ACTIVE %h: weak tones not taken again by frame %0d", active[0], frame));
+          break;
+        end
+      end
+      if (gap_two >= 0 && frame == gap_two) begin
+        gapped = '0;
+        foreach (slot_tone[slot])
+          if (slot_tone[slot] >= 0 && GAP_TONES[slot_tone[slot]]) gapped[slot] = 1;
+        if ($countones(gapped) != $countones(GAP_TONES))
+          mismatch($sformatf("frame %0d: gapped tones found in slots %h only", frame, gapped));
+        if (active[0] != ALL_SLOTS || (lock[0] & gapped) != 0)
+          mismatch($sformatf("frame %0d: ACTIVE %h, LOCK %h in the first frame of a gap of slots %h", frame,
+                             active[0], lock[0], gapped));
+      end
+      if (gap_two >= 0 && frame == gap_two + 1) begin
+        if (active[0] != ~gapped || (lock[0] & gapped) != 0)
+          mismatch($sformatf("frame %0d: ACTIVE %h, LOCK %h in the second frame of a gap of slots %h", frame,
+                             active[0], lock[0], gapped));
+        for (int i = 0; i < 8; i++)
+          if (position[0][i] !== position_before[i])
+            mismatch($sformatf("slot %0d: POS %h after release, %h before", 8 * group + i, position[0][i],
+                               position_before[i]));
+        break;
+      end
+      active_before = active[0];
+      position_before = position[0];
+    end
+
+    feed_last = feed_index;
+    wait (!feed_active);
+    wait_outputs(frames_complete);
+    if (outputs_checked - checked != frames_complete * FRAME_WORDS)
+      mismatch($sformatf("%0d output words checked, expected %0d", outputs_checked - checked,
+                         frames_complete * FRAME_WORDS));
   endtask
 
   // Words closer than nine cycles are dropped, and late words move their frame.
@@ -1104,13 +1630,13 @@ module spc_tb;
     power_up();
     case (test_name)
       "workload": test_workload();
-      "passthrough": run_case("passthrough");
       "overflow": test_overflow();
-      "acquire": run_case("acquire");
-      "shared": run_case("shared");
+      "acquire": test_acquire();
       "settings": run_case("settings");
+      "drift": test_case("drift");
+      "leakage": test_case("leakage");
+      "slots": test_slots();
       "ring": test_ring();
-      "dfe": test_dfe();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "reset_sweep": test_reset_sweep();

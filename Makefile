@@ -15,12 +15,22 @@ vectors:
 	$(PYTHON) model/gen_vectors.py
 
 bench-signoff:
-	$(SIGNOFF) run signoff/spc.toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run signoff/spc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci
 
+# make targets of the project's own checks, run after the sign-off command
+OWN_CHECKS ?=
+
+# full rebuild of the block to GDS and views, then the sign-off command and the project's own checks
 signoff:
-	$(SIGNOFF) run signoff/spc.toml
+	rm -rf build/spc build/kit
+	$(MAKE) views BLOCK_DIR=build/spc
+	status=0; \
+	$(SIGNOFF) run signoff/spc.toml || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/spc build/signoff
 
 -include flow/flow.mk
+-include scripts/checks.mk

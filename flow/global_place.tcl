@@ -8,6 +8,9 @@ set_thread_count $::env(NUM_CORES)
 # scan flops and clock gates may be sized from here on
 unset_dont_use $kit(freed)
 
+# abc strings buffers in chains on high fanout nets, and the outline leaves them out
+remove_buffers
+
 # timing-driven mode rebuffers the whole netlist at every reweighting, which took over an hour here at 90,000 cells
 set mode {}
 if {$::env(GPL_TIMING_DRIVEN)} {

@@ -7,6 +7,8 @@ import os
 import re
 import sys
 
+import fit_layer_rc
+
 VT_TAGS = {"LVT": "L", "RVT": "R", "SLVT": "SL"}
 CORNERS = {"ss": "SS", "ff": "FF", "tt": "TT"}
 LIB_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
@@ -119,6 +121,7 @@ def main():
     macro_lefs = [existing(os.path.join(lef_dir, f"{macro}.lef")) for macro in MACROS]
 
     os.makedirs(args.out, exist_ok=True)
+    rc_tcl = fit_layer_rc.fit(args.out, openroad=os.environ.get("OPENROAD", "openroad"))
     with open(os.path.join(args.out, "kit.tcl"), "w") as out:
         out.write(f"set kit(platform) {platform}\n")
         out.write("set kit(site) asap7sc7p5t\n")
@@ -155,7 +158,7 @@ def main():
         out.write(f"set kit(max_layer) {args.layers[1]}\n")
         out.write("set kit(power_only_layers) {M8 M9}\n")
         out.write(f"set kit(tracks_tcl) {existing(os.path.join(platform, 'openRoad', 'make_tracks.tcl'))}\n")
-        out.write(f"set kit(rc_tcl) {existing(os.path.join(platform, 'setRC.tcl'))}\n")
+        out.write(f"set kit(rc_tcl) {rc_tcl}\n")
 
     with open(os.path.join(args.out, "setup.tcl"), "w") as out:
         out.write(SETUP)
@@ -188,7 +191,7 @@ foreach corner $kit_corners {
 DESIGN = """set_dont_use $kit(dont_use)
 
 source $kit(rc_tcl)
-# clock nets are estimated on M5, which the tree uses, not at the platform's 51 ohm/um
+# clock nets are estimated on M5, which the tree uses
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $kit(signal_layers) -clock $kit(clock_layers)
 """

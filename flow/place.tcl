@@ -20,6 +20,17 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 detailed_placement
+
+# setup repair with ideal clocks
+estimate_parasitics -placement
+repair_timing -setup \
+  -setup_margin $::env(PLACE_SETUP_MARGIN) \
+  -repair_tns $::env(PLACE_REPAIR_TNS)
+
+# electrical repair of what the timing moves left
+repair_design
+
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -34,7 +45,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set handle [open $reports/place_timing.txt w]
-puts $handle "placement at SS, ideal clocks, estimated parasitics"
+puts $handle "placement at SS, ideal clocks, estimated parasitics, setup margin $::env(PLACE_SETUP_MARGIN) ps"
 puts $handle "instances $instances, SLVT [format %.1f [expr {100.0 * $slvt / $instances}]]% (cap $kit(slvt_cap_pct)%)"
 close $handle
 report_design_area >> $reports/place_timing.txt

@@ -159,7 +159,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_$index"]
+      set net [odb::dbNet_create $block "scan_lockup_${index}_q"]
       [$latch findITerm Q] connect $net
       puts $report "$index $position scan_lockup_$index $previous_clock latch"
       incr position

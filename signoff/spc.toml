@@ -1,4 +1,4 @@
-include = "signoff/spc.limits.toml"
+include = ["signoff/spc.limits.toml", "signoff/spc.feeds.toml"]
 design = "design.json"
 patience = 4
 
@@ -41,6 +41,49 @@ model = ["rtl/models/fakeregfile_64x64.v"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from clk_ring flops to clk_core flops"
+
+# crossings between clk_ring and clk_core, as listed in the plan (Crossings)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.core_need_reg", "u_cfg.settings_ack_reg", "u_cfg.status_ack_reg", "u_ring.settings_req_reg", "u_ring.status_req_reg"]
+reason = "four-phase request and acknowledge levels, two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.settings_data[*]_reg"]
+to = ["u_cfg.shadow[*]_reg"]
+reason = "settings held while the request is high, taken by the core after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.status_addr[*]_reg"]
+to = ["u_cfg.tracker_status_addr[*]_reg"]
+reason = "status address held while the request is high, taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg.status_data[*]_reg"]
+to = ["u_ring.answer_value[*]_reg"]
+reason = "status data held while the acknowledge is high, taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n"]
+to = ["u_reset_core.meta_q_reg", "u_reset_core.sync_q_reg", "unit_rst_n[*]_reg"]
+reason = "asserted asynchronously, released through the core domain's reset synchronizer and one stage of distribution registers"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_ring_n"]
+to = ["u_reset_ring.meta_q_reg", "u_reset_ring.sync_q_reg"]
+reason = "asserted asynchronously, released through the ring domain's reset synchronizer"

@@ -25,3 +25,40 @@ MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.55
 PLACE_PAD = 0
 GPL_TIMING_DRIVEN ?= 0
+# setup margin in ps, and the share of failing endpoints that repair works on
+PLACE_SETUP_MARGIN = 30
+PLACE_REPAIR_TNS = 50
+
+# clock tree
+CLOCK_SCRIPT = $(FLOORPLAN_DIR)/cts.tcl
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 50
+# memories clocked this many ps ahead of the flops that drive them
+MEMORY_CLOCK_LEAD = 50
+MEMORY_GATE_CELL = ICGx5_ASAP7_75t_L
+# registers on these ports must lie within 30 ps of their mean arrival, leaves beyond the tolerance are moved
+SKEW_PORTS = smp_in_* smp_out_* dfe_in_* dfe_out_*
+PORT_CLOCK_TOLERANCE = 15
+# moved branches hang on a buffer of their own at a tap within reach (um)
+CLOCK_TAP_REACH = 200
+CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+# repair margins in ps
+CTS_SETUP_MARGIN = 20
+CTS_HOLD_MARGIN = 10
+CTS_REPAIR_TNS = 50
+
+# global route
+GRT_LAYER_ADJUSTMENT = 0.25
+# a share of zero skips setup repair here
+GRT_SETUP_MARGIN = 10
+GRT_HOLD_MARGIN = 5
+GRT_REPAIR_TNS = 50
+
+# detailed route and fill
+FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+	DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# layout and views
+GDS_ALLOW_EMPTY = fake.*
+VIEW_CORNERS = ss tt ff

@@ -77,3 +77,38 @@ The plan was reviewed before design work by readers who had only the requirement
      - minor
      - Every memory clock is gated by its access in its wrapper.
      - sign-off power check: open
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave four cases, found by reasoning and not by a run. Each was then checked on the design with a directed test or check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - A spur drifting from bin 100.49 to 100.51 moves its window from bins 99 to 101 to bins 100 to 102. Weights that stay with their slot position rather than their bin subtract the estimate of bin 100 from bin 101, which then leaves at about 1.27 times the spur.
+     - serious
+     - Already handled in the specification (Cancellation): each weight moves with its bin when the centre moves, and the entering bin starts at zero.
+     - model test of slow drift across a bin edge against the notch depth; bench run ``test=drift``
+   * - S2
+     - A strong tracked spur at bin 100.5 fills all four candidate places with its own leakage, none of which is a local maximum, so a weaker spur elsewhere is never acquired although slots are free.
+     - serious
+     - Fixed: two candidates by rank and two scan candidates from a pair of adjacent bins that moves every frame, so every bin is tested once in 256 frames with no more buffer reads.
+     - model test with spurs at bins 100.5 and 300 (acquired in frame 150, never by the old rule); bench run ``test=leakage``
+   * - S3
+     - A ring reset that ends inside a frame could take the frame's tail for a new command, or forward it with a hop count that the next block takes.
+     - serious
+     - Already handled: the frame input is sampled through the reset and the rest of a cut frame is dropped until ring_in_frame has been low.
+     - bench run ``test=reset_ring``: tails starting 00 and 01 of a frame for another node, a frame in the first cycle after the reset; seen to fail on tests/cases/bench_faults/ring_tail_taken.patch
+   * - S4
+     - A reset asserted while the engine clock is gated in idle could miss the engine's flops, whose valid bits then survive the reset.
+     - serious
+     - Fixed where it held: no flop whose reset comes from the domain reset may sit behind a clock gate. Synthesis now stops when one does. The first run found the engine's output valid and direction pipes, which Yosys had gated as a memory with a combined enable, and these are now plain registers.
+     - synthesis check (flow/check_gated_resets.tcl), seen to fail on tests/cases/gated_reset_flop.sv

@@ -108,7 +108,7 @@ The inverse transform conjugates its input, applies the same stages with the inv
 Magnitude
 ~~~~~~~~~
 
-M(z) = max(|re|, |im|) + (min(|re|, |im|) >>> 1), where |-2^(W-1)| = 2^(W-1). M is W + 1 bits wide and unsigned. A bin is above the threshold when M is at least the antenna's THRESH.
+``M(z) = max(|re|, |im|) + (min(|re|, |im|) >>> 1)``, where ``|-2^(W-1)| = 2^(W-1)``. M is W + 1 bits wide and unsigned. A bin is above the threshold when M is at least the antenna's THRESH.
 
 Centre of a position
 ~~~~~~~~~~~~~~~~~~~~
@@ -238,7 +238,7 @@ The handshakes are four-phase, so a reset of either side alone leaves both in a 
 Floorplan
 ---------
 
-The outline is a rectangle of 3:2, wider east to west. The core is sized so that the standard cells after the scan swap (each flop at its scan twin's area, synthesis buffers left out since placement removes them) and the 13 macros fill 52% of it at the start of placement. flow/spc/outline.py derives it from the synthesized netlist, and a margin of 2.16 um keeps the pins clear of macros that sit flush with the core edge. At FFT_WIDTH 14 the cells take 10,387 um2 and the macros 9,244 um2, so the core is 240.57 by 160.38 um. The outline is fixed at RTL freeze, which has not been declared.
+The outline is a rectangle of 3:2, wider east to west. The core is sized so that the standard cells after the scan swap (each flop at its scan twin's area, synthesis buffers left out since placement removes them) and the 13 macros fill 52% of it at the start of placement. flow/spc/outline.py derives it from the synthesized netlist, and a margin of 2.16 um keeps the pins clear of macros that sit flush with the core edge. RTL freeze was declared on the RTL of commit ca95cbe, and the outline is fixed from its netlist. At FFT_WIDTH 14 the scan-swapped cells take 10,310 um2 and the macros 9,244 um2, so the core is 237.33 by 158.22 um (37,550 um2) and the die 241.65 by 162.54 um (39,278 um2). Global placement of that netlist starts at 52.07%. Later RTL changes need a reason from a report, a review or a failing test.
 
 The samples flow west to east and the DFE bus north to south, so the block is cut into these regions:
 

@@ -193,9 +193,12 @@ flow-clean:
 
 FORCE:
 
-# layout picture of the placed block, for the README
+# layout pictures of the placed and the routed block, for the README
 picture: $(BLOCK_DIR)/3_global_place.odb
 	env IN_DB=$< OUT_PNG=runs/placed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
+
+picture-routed: $(BLOCK_DIR)/6_final.odb
+	env IN_DB=$< OUT_PNG=runs/routed.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl
 
 # feed points of the sign-off drop analysis, from the floorplan's M9 straps; committed in signoff/
 feeds: $(BLOCK_DIR)/2_floorplan.odb

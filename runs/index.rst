@@ -10,6 +10,13 @@ synth, width 16        6c09cf7  synthesis        n/a        n/a         n/a     
 synth, width 14        7726f7a  synthesis        n/a        n/a         n/a     n/a       n/a    10,787 (84,442 cells)
 place, width 14        (tree)   detailed place   -710       -148.4      n/a     n/a       n/a    20,320 with macros, 53%
 place, width 14        0620f78  detailed place   -653       -237.4      n/a     n/a       n/a    79,180 instances
+place, with repair     0620f78  detailed place   -33.6      -1.5        n/a     n/a       n/a    79,377 instances
+clock tree, first      0620f78  clock tree       -97.3      -4.4        -8.9    n/a       n/a    93,292 instances, 11,614 hold buffers
+global route, first    0620f78  global route     -136.7     -13.9       +3.2    0         n/a    93,901 instances, 58%
+synth, frozen RTL      ca95cbe  synthesis        n/a        n/a         n/a     n/a       n/a    9,745 (70,887 cells)
+place, frozen RTL      1d0f6bc  detailed place   +27.0      0.0         n/a     n/a       n/a    76,013 instances, 52.07% at start
+clock tree             1d0f6bc  clock tree       -18.0      -0.04       +0.7    n/a       n/a    91,047 instances, 58.8%
+global route           1d0f6bc  global route     -13.5      -0.02       +3.0    0         n/a    91,674 instances, 58.9%
 =====================  =======  ===============  =========  ==========  ======  ========  =====  ===========================
 
-(tree) is a working tree between commits 30fd71e and 0620f78. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placement of the whole block).
+(tree) is a working tree between commits 30fd71e and 0620f78. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL).

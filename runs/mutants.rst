@@ -21,12 +21,25 @@ all modules                27 of 30      26
 control logic              16 of 20      14
 =========================  ============  =========
 
-The survivors still need better tests:
+The five survivors of that run now fail a bench run. The slots run fills all 32 slots of both antennas, moves the centres of several slots in one frame and sweeps the threshold across a weak tone, so a suppressed slot write, threshold bit 0, history address bit 5 and the shift-slot select reach the status; reset_core resets the core alone while the ring is held in reset, so an inverted core_need leaves the core on its reset settings.
 
-- u_tracker.prev_above and u_tracker.position, the slot write select inverted or stuck at 0 (rtl/spc_tracker.sv, line 840). A slot whose state is never written keeps its old values, which the cases do not reach in a visible way within their frames.
-- u_cfg.cfg_thresh_a bit 0 stuck at 1. No case puts a spur magnitude exactly at an even threshold.
-- u_tracker history address bit 5 stuck at 1 at antenna A's history memory. The lock rule reads back what was written at the moved address, so only slots 4 to 7 and their aliases would show it.
-- u_cfg.core_need inverted. The ring starts a move anyway after its own reset, so the power-up case hides it; a core reset alone with settings that differ from the reset values would show it.
-- u_tracker.shift, ``shift_slot == s`` stuck at 1 (line 660).
+The RTL changes of commits 2feebd5 and ca95cbe gave a new draw. Result of ``signoff run signoff/spc.toml --only lock,design,bench,mutants,coverage -j 2`` on commit b4456bf (1,101 s for mutants):
 
-Coverage of lines and branches passed in an earlier run of the same check group on commit 50f9691; it has not been rerun on 30fd71e.
+=========================  ============  =========
+Item                       Caught        Bar
+=========================  ============  =========
+all modules                28 of 30      26
+control logic              20 of 20      14
+=========================  ============  =========
+
+Two survivors need better tests:
+
+- rtl/spc_tracker_candidates.sv, bit 53 of a scan candidate's stored magnitude stuck at 1. Only the leakage case makes scan candidates, and the stored magnitude is used only to rank, which scan entries are not.
+- rtl/spc_fft.sv, a constant bit of the conjugation's most-negative test inverted. It shows only when an imaginary part equals exactly -8,192 at the engine's input or output.
+
+Coverage in the same run: 99.5% of lines and 99.5% of branches against 90%, with no exclusion. Left uncovered:
+
+- rtl/spc_framer_condition.sv, the lower clip of the input scaling, which no 16-bit sample reaches at FFT_WIDTH 14 (-32,768 rounds to exactly -8,192).
+- rtl/spc_lms_update.sv, the 24-bit saturation of the weights (four lines). A weight would need about four times the largest bin, which no port stimulus was found to give. This is reasoning, not a proof.
+- rtl/spc_tracker.sv, a decide step that finds the canceller's job port busy, not reached and not shown unreachable.
+- rtl/spc_tracker.sv, the default arm of the step state machine, which no input reaches.

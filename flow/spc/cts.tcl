@@ -147,6 +147,27 @@ dict for {edge registers} $edges {
       puts "cts: warning, $pin is [format %.1f [expr {$arrival - $overall}]] ps from the port mean and has no leaf buffer"
       continue
     }
+    # a leaf behind a clock gate must stay there, or its registers lose the gate
+    set upstream [$driver getInst]
+    set gated 0
+    while {1} {
+      set input [$upstream findITerm A]
+      if {$input eq "NULL"} {
+        set input [$upstream findITerm CLK]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set source [[$input getNet] getFirstOutput]
+      if {$source eq "NULL"} break
+      set upstream [$source getInst]
+      if {[string match ICG* [[$upstream getMaster] getName]]} {
+        set gated 1
+        break
+      }
+    }
+    if {$gated} {
+      puts "cts: warning, $pin is [format %.1f [expr {$arrival - $overall}]] ps from the port mean behind clock gate [$upstream getName], left in place"
+      continue
+    }
     dict lappend leaves [[$driver getInst] getName] $pin
   }
 }

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below came with a failing case, was checked against the plan and the kit's files, and changed the plan as stated. The last column names the bench run or flow run that covers the finding. A run marked open has not been made yet.
+The plan was reviewed before design work by readers who had only the requirements and the plan. Each finding below came with a failing case, was checked against the plan and the kit's files, and changed the plan as stated. The last column names the bench run or flow run that covers the finding. 
 
 .. list-table::
    :header-rows: 1
@@ -61,22 +61,22 @@ The plan was reviewed before design work by readers who had only the requirement
      - The unit sizes summed to 48,000, the 52% left out the scan swap, and some 5,800 hold buffers on memory inputs were not counted.
      - serious
      - A top-level row, the core sized on the scan-swapped netlist, memory clocks tapped early.
-     - first synthesis cell count and floorplan utilization (run records); hold buffer count after the clock tree: open
+     - synthesis cell count and floorplan utilization (runs/clock_tree.rst); hold buffers after the clock tree: 13,041, nearly all on scan inputs, with the memories' inputs held by their early clock taps
    * - R11
      - A centred channel left the FFT region at 62 to 72% after growth.
      - serious
      - The channel sits at about 55% of the width, to be set from the first placement's density map.
-     - first placement density map (run records)
+     - first placement density map (runs/placement.rst); per-region density of the placed and final block (own check region-density)
    * - R12
      - The block took the whole IR-drop budget, and a feed over the whole length of its M9 straps hides the drop.
      - serious
      - 1.25% for the block, fed at the crossings with the modem's straps.
-     - sign-off ir check with those feed points: open
+     - sign-off ir check with those feed points (signoff/spc.feeds.toml): 1.58% on VDD and 1.91% on VSS at u_fft.u_delay64 in the first whole run, listed as pending (runs/routing.rst)
    * - R13
      - Free-running memory clocks added about 73 mW.
      - minor
      - Every memory clock is gated by its access in its wrapper.
-     - sign-off power check: open
+     - sign-off power check: 70.4 mW at the workload, memory power per instance in runs/routing.rst
 
 Second review
 -------------
@@ -110,5 +110,5 @@ A second reading of the plan against the requirements gave four cases, found by 
    * - S4
      - A reset asserted while the engine clock is gated in idle could miss the engine's flops, whose valid bits then survive the reset.
      - serious
-     - Fixed where it held: no flop whose reset comes from the domain reset may sit behind a clock gate. Synthesis now stops when one does. The first run found the engine's output valid and direction pipes, which Yosys had gated as a memory with a combined enable, and these are now plain registers.
+     - Already handled in effect: Yosys gates no flop whose reset has priority over its enable, and the only gated reset flops, the engine's output valid and direction pipes, had the reset folded into their gate's enable. A flop whose reset comes from a domain reset may now never sit behind a clock gate, synthesis stops when one does, and those pipes are plain registers.
      - synthesis check (flow/check_gated_resets.tcl), seen to fail on tests/cases/gated_reset_flop.sv

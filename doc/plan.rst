@@ -265,4 +265,14 @@ Power grid
 
 VDD and VSS run as M1 and M2 rails every 0.54 um, with straps of 0.12 um on M5 at a pair pitch of 2.7 um, 0.288 um on M6 at 5.4 um, and 0.544 um on M7 and 1.6 um on M8 and M9 at 10.8 um. M8 and M9 carry power only, and the M9 straps are the block's power pins. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 one of 0.114 um, to keep the via spacing rules.
 
-The block's share of the static drop is 1.25% of 0.70 V, 8.75 mV on each rail, because the modem's grid takes the other half of the 2.5%. The modem's straps cross each M9 strap of the block every 21.6 um, and those crossings are the feed points. The grid was sized for 125.5 mW: 100 mW of cells and 25.5 mW of memories (3 mW for each fakeram_256x128 and 1.5 mW for each other macro). Each strap segment is fed from both ends, so its drop is r i L^2 / 8. With the kit's sheet and via resistances this adds to 4.4 mV (0.63%) from the M9 feed to the rails, with M9 between feeds (1.1 mV), M7 (0.8 mV) and M6 (0.7 mV) the largest terms. OpenROAD's static analysis of the placed block with power spread by cell area gave 0.54% on VDD and 0.61% on VSS. These are estimates from area-weighted power and typical views; the sign-off drop with the workload's activity has not been run.
+The block's share of the static drop is 1.25% of 0.70 V, 8.75 mV on each rail, because the modem's grid takes the other half of the 2.5%. The modem's straps cross each M9 strap of the block every 21.6 um, and those crossings are the feed points. The grid was sized for 125.5 mW: 100 mW of cells and 25.5 mW of memories (3 mW for each fakeram_256x128 and 1.5 mW for each other macro). Each strap segment is fed from both ends, so its drop is r i L^2 / 8. With the kit's sheet and via resistances this adds to 4.4 mV (0.63%) from the M9 feed to the rails, with M9 between feeds (1.1 mV), M7 (0.8 mV) and M6 (0.7 mV) the largest terms. OpenROAD's static analysis of the placed block with power spread by cell area gave 0.54% on VDD and 0.61% on VSS. These were estimates from area-weighted power and typical views. The sign-off drop of the routed block at the workload's 70.4 mW is 1.58% on VDD and 1.91% on VSS, both at u_fft.u_delay64, so the estimate missed the path from the M5 straps into a memory's M4 supply pins. The VDD and VSS feed points for sign-off are written into signoff/spc.feeds.toml by flow/spc/feed_points.tcl from the floorplan's M9 straps, with VSS fed 10.8 um along each strap from VDD.
+
+Layer RC
+--------
+
+The per-layer resistance and capacitance used by placement, clock tree and global routing are written into the kit set-up by flow/fit_layer_rc.py. It fills an 80 um square on every layer from M1 to M7 with minimum-width wires, each track half occupied by segments of 2 to 20 um, extracts the pattern with OpenRCX and the platform's extraction rules, and takes each layer's resistance and its ground and coupling capacitance per um of wire. M8 and M9 get only the rules' resistance, for the drop analysis, and the vias keep the platform's resistances. The correlation target is 90% of nets over 20 um within 10% of the extracted wire delay. The routed block reaches 22.7%, because the global route's length is within 10% of the routed length for only about 60% of these nets, and the pattern's resistance leaves out the vias and pin-access jogs of real nets.
+
+Stage margins
+-------------
+
+Setup repair carries 30 ps at placement, 20 ps at the clock tree and 10 ps at global route (flow/spc/config.mk), and hold repair 10 ps at the tree and 5 ps at global route. On the frozen RTL placement ended at +27 ps and the global route at -26 ps, and sign-off with extracted parasitics at -73.3 ps, so the margins must grow by about 50 ps at placement and the tree to cover the loss.

@@ -15,8 +15,12 @@ clock tree, first      0620f78  clock tree       -97.3      -4.4        -8.9    
 global route, first    0620f78  global route     -136.7     -13.9       +3.2    0         n/a    93,901 instances, 58%
 synth, frozen RTL      ca95cbe  synthesis        n/a        n/a         n/a     n/a       n/a    9,745 (70,887 cells)
 place, frozen RTL      1d0f6bc  detailed place   +27.0      0.0         n/a     n/a       n/a    76,013 instances, 52.07% at start
-clock tree             1d0f6bc  clock tree       -18.0      -0.04       +0.7    n/a       n/a    91,047 instances, 58.8%
-global route           1d0f6bc  global route     -13.5      -0.02       +3.0    0         n/a    91,674 instances, 58.9%
+tree, leaves ungated   1d0f6bc  clock tree       -18.0      -0.04       +0.7    n/a       n/a    91,047 instances, 58.8%
+route, leaves ungated  1d0f6bc  global route     -13.5      -0.02       +3.0    0         n/a    91,674 instances, 58.9%
+clock tree             0ccf25f  clock tree       -18.0      -0.04       +0.7    n/a       n/a    90,163 instances, 13,041 hold buffers
+global route           0ccf25f  global route     -26.0      -0.04       +2.4    0         n/a    90,842 instances, 58.8%
+detailed route         0ccf25f  routed, GDS      -26.0 est  -0.04 est   +2.4    0         1      90,842 instances before fill
+sign-off, whole        0ccf25f  sign-off         -73.3      -3.39       -174.8  0         1      cells 12,660 um2, 70.4 mW
 =====================  =======  ===============  =========  ==========  ======  ========  =====  ===========================
 
-(tree) is a working tree between commits 30fd71e and 0620f78. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL).
+(tree) is a working tree between commits 30fd71e and 0620f78. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate.

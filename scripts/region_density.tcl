@@ -75,6 +75,8 @@ foreach inst [$block getInsts] {
     incr unplaced
     continue
   }
+  # filler and decap hold no logic, and fill covers every free site of the final block
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   set kind [expr {[[$inst getMaster] isBlock] ? "macro" : ([$inst isFixed] || [$inst getPlacementStatus] eq "FIRM" ? "fixed" : "movable")}]
   foreach {name x0 x1} $regions {
@@ -88,9 +90,10 @@ if {$unplaced} {
   fail "$unplaced instances of $::env(IN_DB) are not placed"
 }
 
-# Utilization is all standard cell area over the area that macros leave free.
+# Utilization is the area of standard cells other than filler and decap over
+# the area that macros leave free.
 # The movable share leaves out fixed cells, which in the channel are the DFE
-# flops and the spacers of their bands, so the channel is held to its
+# flops, so the channel is held to its
 # blockages' density on that share instead.
 set um2 [expr {double($dbu) * $dbu}]
 puts "database  $::env(IN_DB)"

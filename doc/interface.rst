@@ -140,6 +140,7 @@ Address    Name          Access  Reset        Function
 0x15       ACTIVE_A_HI   ro      0x0000       active flags of slots 16 to 31 of antenna A
 0x16       ACTIVE_B_LO   ro      0x0000       active flags of slots 0 to 15 of antenna B
 0x17       ACTIVE_B_HI   ro      0x0000       active flags of slots 16 to 31 of antenna B
+0x18       ENGINE        ro      0x0000       bits 11:0 engine cycles of the last complete frame
 0x40+s     POS_A         ro      0x0000       bits 14:0 tracked position of slot s of antenna A, in 1/64 bin, kept after release
 0x60+s     POS_B         ro      0x0000       bits 14:0 tracked position of slot s of antenna B
 =========  ============  ======  ===========  ==========================================================
@@ -155,6 +156,8 @@ Status updates
 ~~~~~~~~~~~~~~
 
 The status registers of antenna A change once a frame, about 1,400 cycles after t(j) + 3, and those of antenna B about 500 cycles later. A status read that meets an update returns either the old or the new value, whole.
+
+ENGINE counts the cycles of frame j in which a valid point enters the FFT engine, from cycle t(j) to cycle t(j + 1) - 1, and takes that count within 8 cycles after t(j + 1). Every frame, frame 0 after a core reset included, runs four transforms of 512 points, so ENGINE reads 2,048 from the end of frame 0 onwards. It reads 0 after a core reset until frame 0 ends, and holds its value while no new frame starts.
 
 Resets
 ------

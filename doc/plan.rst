@@ -146,6 +146,8 @@ After tracking, the ranked candidates are taken in rank order and then the scan 
 
 The tracker holds the four candidates of an antenna as entries 0 and 1 (ranked, in rank order) and entries 2 and 3 (bins 2g and 2g + 1), each with a valid bit.
 
+The distance check uses a zone for each slot, the first bin of its centre - 2 to centre + 2 and its active flag, registered for the antenna of each point one cycle before the compare. The antenna select of these 320 zone flops is held in eight copies (``zone_antenna``), one for each group of four slots, so that no select flop loads more than 40 of them. A single select flop was the worst setup path of the first sign-off run of the routed block (-73.3 ps at SS). The copies carry a keep attribute, because synthesis would otherwise merge them into one flop.
+
 The ranked candidates take a strong new spur in its first frame. They cannot take a spur that is weaker than the leakage of a tracked one, because that leakage holds both places with bins that fail the local-maximum test. A spur of amplitude A tracked at bin 100.5 leaks 0.127A into bins 98 and 103, so a second spur of 0.05A is reached only by the scan. The scan tests every bin once in 256 frames (0.8 ms), and a frame still reads the neighbours of at most four candidates.
 
 Cancellation
@@ -193,7 +195,8 @@ u_reasm     output rings, output stream and its timing                          
 u_ring      ring node and settings registers, on clk_ring
 u_cfg       settings shadow and active copy, status answers, on clk_core
 u_dfe       two register stages of the DFE bus
-u_sched     frame start, frame cycle counter, first-frame flag, engine clock enable
+u_sched     frame start, frame cycle counter, first-frame flag, engine clock enable,
+            engine cycle count
 spc         port registers, reset synchronizers, reset distribution registers,
             engine input selection
 ==========  =========================================================================  ==================================
@@ -205,7 +208,7 @@ Unit boundaries
 
 All of these are on clk_core and take the core reset unless stated. Widths use W for FFT_WIDTH.
 
-u_sched: frame_start (one-cycle pulse in frame cycle 0), frame_cycle[11:0], frame_first (high for the whole first frame after a core reset), engine_enable.
+u_sched: frame_start (one-cycle pulse in frame cycle 0), frame_cycle[11:0], frame_first (high for the whole first frame after a core reset), engine_enable, engine_cycles[11:0] (the engine cycles of the last complete frame). It takes engine_point, the engine's in_valid.
 
 u_fft: in_start (pulse with the first point of slot 0, frame cycle 8), in_valid, in_inverse, in_re and in_im (W bits); out_valid, out_inverse, out_bin[8:0] (the bin of the point, bitrev9 of its position), out_re and out_im. The first output point of a block follows its first input point by 511 + FFT_EXTRA cycles, and out_valid is high for the points of blocks whose input was valid. The engine clock is gated by engine_enable.
 
@@ -213,7 +216,14 @@ u_lms and u_tracker: take the forward output points (out_inverse low) in frame c
 
 u_reasm: takes the inverse output points (out_inverse high) of slots 3 and 4 and drives smp_out_valid and smp_out_data through the port registers.
 
-u_cfg: settings out (cfg_cancel_enable, cfg_acquire_enable, cfg_step[7:0], cfg_leak[15:0], cfg_thresh_a[15:0], cfg_thresh_b[15:0], cfg_enable_a[31:0], cfg_enable_b[31:0]), copied from the shadow at frame_start; status_addr out and status_data in, towards the tracker.
+u_cfg: settings out (cfg_cancel_enable, cfg_acquire_enable, cfg_step[7:0], cfg_leak[15:0], cfg_thresh_a[15:0], cfg_thresh_b[15:0], cfg_enable_a[31:0], cfg_enable_b[31:0]), copied from the shadow at frame_start; status_addr out and status_data in, towards the tracker; engine_cycles in, from u_sched.
+
+Status registers
+~~~~~~~~~~~~~~~~
+
+The ring node sends a read of 0x10 to 0x18 or 0x40 to 0x7F to the core and answers every other address itself. u_cfg passes the address to the tracker, which answers the lock, active and position registers one cycle later. ENGINE (0x18) is answered by u_cfg from engine_cycles, and the tracker returns zero for it.
+
+u_sched registers the engine's in_valid and counts the cycles in which it is high. At each frame start the count is copied to engine_cycles and restarts from zero, so ENGINE changes in cycle t(j + 1) + 4. The count runs from frame cycle 0 and not from t(j), which gives the same count because points enter the engine only in frame cycles 8 to 2,567. The count and its copy are reset with u_sched, and the copy taken at the start of frame 0 is zero, so ENGINE reads 0 until frame 0 ends. The reference model gives ENGINE in its status of each frame as the count of the frame before, which is 0 for frame 0 and 2,048 for every later frame. The generated status vectors leave ENGINE out, because a status read of frame f may fall after t(f + 1).
 
 Crossings
 ~~~~~~~~~

@@ -29,6 +29,7 @@ ENABLE_B_LO = 0x07
 ENABLE_B_HI = 0x08
 LOCK_A_LO = 0x10
 ACTIVE_A_LO = 0x14
+ENGINE = 0x18
 POS_A = 0x40
 POS_B = 0x60
 
@@ -437,6 +438,8 @@ class SpurCanceller:
         self.states = [AntennaState(width), AntennaState(width)]
         self.overlap = np.zeros((2, OVERLAP, 2), dtype=np.int64)
         self.frame = 0
+        self.engine = 0
+        self.engine_count = 0
 
     def write(self, address, value):
         """Write a settings register; read-only and unused addresses are ignored."""
@@ -469,10 +472,15 @@ class SpurCanceller:
             base = POS_A if antenna == 0 else POS_B
             for index, pos in enumerate(state.positions()):
                 values[base + index] = pos
+        values[ENGINE] = self.engine
         return values
 
     def run_frame(self, new_samples):
         """Process 384 new samples of both antennas, shape (2, 384, 2), and return the output samples."""
+        # the previous frame has ended, so ENGINE takes its count
+        self.engine = self.engine_count
+        self.engine_count = 0
+
         outputs = []
         for antenna in range(2):
             fresh = condition_input(new_samples[antenna], self.width)
@@ -484,6 +492,7 @@ class SpurCanceller:
             )
             inverse = fft(cleaned, True, self.width, self.shift_inverse)
             outputs.append(output_samples(inverse, self.width))
+            self.engine_count += len(block) + len(cleaned)
         self.frame += 1
         return np.stack(outputs)
 

@@ -99,16 +99,20 @@ module spc
   logic        frame_first;
   logic        engine_enable;
   logic        in_start;
+  logic        fft_in_valid;
+  logic [11:0] engine_cycles;
 
   spc_sched u_sched (
     .clk           (clk_core),
     .rst_n         (unit_rst_n[RESET_SCHED]),
     .frame_ready   (frame_ready),
+    .engine_point  (fft_in_valid),
     .frame_start   (frame_start),
     .frame_cycle   (frame_cycle),
     .frame_first   (frame_first),
     .engine_enable (engine_enable),
-    .in_start      (in_start)
+    .in_start      (in_start),
+    .engine_cycles (engine_cycles)
   );
 
   // input framer
@@ -134,7 +138,6 @@ module spc
   logic                inv_valid;
   logic signed [W-1:0] inv_re;
   logic signed [W-1:0] inv_im;
-  logic                fft_in_valid;
   logic                fft_in_inverse;
   logic signed [W-1:0] fft_in_re;
   logic signed [W-1:0] fft_in_im;
@@ -209,6 +212,7 @@ module spc
     .clk                 (clk_core),
     .rst_n               (unit_rst_n[RESET_CFG]),
     .frame_start         (frame_start),
+    .engine_cycles       (engine_cycles),
     .settings_req        (settings_req),
     .settings_data       (settings_data),
     .settings_ack        (settings_ack),

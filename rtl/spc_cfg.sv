@@ -2,6 +2,7 @@ module spc_cfg (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         frame_start,
+  input  logic [11:0]  engine_cycles,
   input  logic         settings_req,
   input  logic [121:0] settings_data,
   output logic         settings_ack,
@@ -90,6 +91,8 @@ module spc_cfg (
   end
 
   // status answers
+  localparam logic [6:0] ADDR_ENGINE = 7'h18;
+
   logic       status_start;
   logic [1:0] status_wait;
 
@@ -109,12 +112,16 @@ module spc_cfg (
     end
   end
 
+  // ENGINE is answered here, every other status address by the tracker
+  logic status_engine;
+
   always_ff @(posedge clk) begin
     if (status_start) begin
       tracker_status_addr <= status_addr;
+      status_engine <= status_addr == ADDR_ENGINE;
     end
     if (status_wait[1]) begin
-      status_data <= tracker_status_data;
+      status_data <= status_engine ? {4'd0, engine_cycles} : tracker_status_data;
     end
   end
 

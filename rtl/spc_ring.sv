@@ -29,6 +29,12 @@ module spc_ring (
   localparam logic [6:0] ADDR_ENABLE_A_HI = 7'h06;
   localparam logic [6:0] ADDR_ENABLE_B_LO = 7'h07;
   localparam logic [6:0] ADDR_ENABLE_B_HI = 7'h08;
+  localparam logic [6:0] ADDR_ENGINE = 7'h18;
+
+  // status of the core: 0x10 to 0x18 and 0x40 to 0x7f
+  function automatic logic core_status(input logic [6:0] address);
+    return address[6] || address[6:3] == 4'b0010 || address == ADDR_ENGINE;
+  endfunction
 
   // acknowledges from the core
   logic settings_ack_sync;
@@ -80,7 +86,7 @@ module spc_ring (
   assign command_byte = byte_accept && byte_count == 3'd1 && frame_taken;
   assign write_byte = byte_accept && byte_count == 3'd3 && frame_taken && command_write;
   assign settings_write = write_byte && command_address <= ADDR_ENABLE_B_HI;
-  assign status_command = command_byte && !ring_in_data[7] && (ring_in_data[6] || ring_in_data[6:3] == 4'b0010);
+  assign status_command = command_byte && !ring_in_data[7] && core_status(ring_in_data[6:0]);
 
   always_comb begin
     byte_role = ROLE_NONE;
@@ -335,7 +341,7 @@ module spc_ring (
     endcase
   end
 
-  assign read_status = read_address[6] || read_address[6:3] == 4'b0010;
+  assign read_status = core_status(read_address);
 
   always_comb begin
     read_value = settings_value;

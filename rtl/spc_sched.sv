@@ -4,11 +4,13 @@ module spc_sched
   input  logic        clk,
   input  logic        rst_n,
   input  logic        frame_ready,
+  input  logic        engine_point,
   output logic        frame_start,
   output logic [11:0] frame_cycle,
   output logic        frame_first,
   output logic        engine_enable,
-  output logic        in_start
+  output logic        in_start,
+  output logic [11:0] engine_cycles
 );
 
   localparam logic [11:0] LAST_CYCLE = 12'hfff;
@@ -61,10 +63,34 @@ module spc_sched
     end
   end
 
+  // engine cycles of the last complete frame
+  // the count restarts at frame cycle 0 and not at t(j), which is the same count
+  // because no point enters the engine before frame cycle 8.
+  logic        engine_point_q;
+  logic [11:0] engine_count_q;
+  logic [11:0] engine_cycles_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_point_q <= 1'b0;
+      engine_count_q <= '0;
+      engine_cycles_q <= '0;
+    end else begin
+      engine_point_q <= engine_point;
+      if (frame_start_q) begin
+        engine_count_q <= '0;
+        engine_cycles_q <= engine_count_q;
+      end else if (engine_point_q) begin
+        engine_count_q <= engine_count_q + 12'd1;
+      end
+    end
+  end
+
   assign frame_start = frame_start_q;
   assign frame_cycle = frame_cycle_q;
   assign frame_first = frame_first_q;
   assign engine_enable = engine_enable_q;
   assign in_start = in_start_q;
+  assign engine_cycles = engine_cycles_q;
 
 endmodule

@@ -17,6 +17,9 @@ module spc_tracker_candidates
   output logic [1:0][3:0][FFT_WIDTH:0]      candidate_magnitude
 );
 
+  localparam int ZONE_GROUPS = 8;
+  localparam int GROUP_SLOTS = SLOTS / ZONE_GROUPS;
+
   // input register
   logic                 sample_valid;
   logic                 sample_antenna;
@@ -41,6 +44,21 @@ module spc_tracker_candidates
     end
   end
 
+  // antenna select copies
+  // the select is copied for each group of four slots, because one flop that loaded
+  // all 320 zone registers was the worst setup path of the block. keep stops
+  // synthesis from merging the copies back into one flop.
+  logic [ZONE_GROUPS-1:0] zone_antenna;
+
+  for (genvar g = 0; g < ZONE_GROUPS; g++) begin : gen_zone_antenna
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (point_valid) begin
+        zone_antenna[g] <= point_antenna;
+      end
+    end
+  end
+
   // magnitude
   logic               magnitude_valid;
   logic [FFT_WIDTH:0] magnitude;
@@ -58,16 +76,21 @@ module spc_tracker_candidates
   // each slot's zone (centre - 2 to centre + 2) is registered for the antenna of the
   // point, so the antenna select and the centre rounding stay out of the distance
   // check, which has the next cycle to itself
+  logic [SLOTS-1:0]      slot_antenna;
   logic [SLOTS-1:0]      zone_active;
   logic [SLOTS-1:0][8:0] zone_first;
   logic                  antenna_delayed [2];
   logic [8:0]            bin_delayed [2];
 
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_slot_antenna
+    assign slot_antenna[s] = zone_antenna[s / GROUP_SLOTS];
+  end
+
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       for (int s = 0; s < SLOTS; s++) begin
-        zone_active[s] <= slot_active[sample_antenna][s];
-        zone_first[s] <= slot_position[sample_antenna][s][14:6] + 9'(slot_position[sample_antenna][s][5]) - 9'd2;
+        zone_active[s] <= slot_active[slot_antenna[s]][s];
+        zone_first[s] <= slot_position[slot_antenna[s]][s][14:6] + 9'(slot_position[slot_antenna[s]][s][5]) - 9'd2;
       end
       antenna_delayed[0] <= sample_antenna;
       bin_delayed[0] <= sample_bin;

@@ -278,3 +278,24 @@ def test_drift_check_catches_unmoved_weights(monkeypatch):
     frequency = np.interp(time, [10, 110], [100.4, 100.6])
     with pytest.raises(AssertionError):
         check_drift_notch(frames, frequency)
+
+
+# engine cycles status
+
+def test_engine_reads_previous_frame():
+    canceller = model.SpurCanceller(14)
+    assert canceller.status()[model.ENGINE] == 0
+    engine = []
+    for frame in range(4):
+        chunk = noise_block(10 + frame)[:384]
+        canceller.run_frame(np.stack((chunk, chunk)))
+        engine.append(canceller.status()[model.ENGINE])
+
+    # frame 0 has not ended while its own status is read
+    assert engine == [0, 2048, 2048, 2048]
+
+
+# a status read of frame f may come after t(f + 1), when ENGINE changes, so the
+# generated vectors leave ENGINE out
+def test_engine_not_in_status_vectors():
+    assert model.ENGINE not in vectors.STATUS_FLAGS + vectors.STATUS_A + vectors.FIRST_POSITIONS

@@ -9,6 +9,8 @@ import sys
 from pathlib import Path
 
 UTILIZATION = (51.0, 53.0)
+ASPECT = 1.5
+DIE_AREA_MAX = 39300.0
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 TOP_SIGNAL_LAYER = "M7"
 ROUTING_GAP = 5.0
@@ -150,6 +152,13 @@ def main():
     macros = {name: inst for name, inst in instances.items() if masters[inst["master"]]["class"].startswith("BLOCK")}
     logic = {name: inst for name, inst in instances.items()
              if masters[inst["master"]]["class"] == "CORE" and name not in macros}
+
+    # outline, exactly 3:2 and wider east to west, on the database grid
+    die_width, die_height = (design["die"][2] - design["die"][0]), (design["die"][3] - design["die"][1])
+    die_area = die_width * die_height / units ** 2
+    check("outline", die_width * 2 == die_height * 3 and die_area <= DIE_AREA_MAX,
+          f"die {die_width / units:g} x {die_height / units:g} um, ratio {die_width / die_height:.5f} "
+          f"(target exactly {ASPECT:g}), {die_area:.0f} um2 (at most {DIE_AREA_MAX:g})")
 
     # utilization
     cell_area = sum(inst["w"] * inst["h"] for inst in logic.values())

@@ -10,9 +10,10 @@ import sys
 
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
-UTILIZATION = 0.52
 ASPECT = 1.5
 MARGIN = 2.16
+# die of the freeze netlist at 52% starting utilization (commit ca95cbe)
+FREEZE_DIE_AREA = 39278.0
 
 
 def read_sizes(paths):
@@ -84,7 +85,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--top", default="spc")
     parser.add_argument("--lef", nargs="*", help="default: every LEF of the asap7 platform")
-    parser.add_argument("--utilization", type=float, default=UTILIZATION)
+    parser.add_argument("--die-area", type=float, default=FREEZE_DIE_AREA)
     arguments = parser.parse_args()
 
     lefs = arguments.lef or sorted(glob.glob(os.path.expandvars("$FLOW_HOME/platforms/asap7/lef/*.lef")))
@@ -117,20 +118,27 @@ def main():
         width, height = sizes[twin]
         cell_area += count * width * height
 
-    core_target = (cell_area + macro_area) / arguments.utilization
-    height = snap(math.sqrt(core_target / ASPECT), ROW_HEIGHT)
-    width = snap(height * ASPECT, SITE_WIDTH)
-    # A margin of 2.16 um holds the pins clear of macros flush with the core edge
-    # and puts every eighth row on an M4 track, where the macros' pins land.
+    # The outline is fixed at RTL freeze: a die of exactly 3:2 at the freeze area, with whole
+    # rows between margins of 2.16 um and whole sites from the west margin, so the east margin
+    # comes out slightly wider. A margin of 2.16 um holds the pins clear of macros flush with
+    # the core edge and puts every eighth row on an M4 track, where the macros' pins land.
     x0, y0 = snap(MARGIN, SITE_WIDTH), snap(MARGIN, ROW_HEIGHT)
+    rows = math.floor((math.sqrt(arguments.die_area / ASPECT) - 2 * y0) / ROW_HEIGHT)
+    die_height = round(rows * ROW_HEIGHT + 2 * y0, 3)
+    die_width = round(die_height * ASPECT, 4)
+    sites = math.floor((die_width - 2 * x0) / SITE_WIDTH + 1e-9)
+    width, height = round(sites * SITE_WIDTH, 3), round(rows * ROW_HEIGHT, 3)
     core = (x0, y0, round(x0 + width, 3), round(y0 + height, 3))
-    die = (0.0, 0.0, round(core[2] + x0, 3), round(core[3] + y0, 3))
+    die = (0.0, 0.0, die_width, die_height)
     utilization = (cell_area + macro_area) / (width * height)
+    if abs(die_width * 1000 - round(die_width * 1000)) > 1e-6:
+        sys.exit(f"outline: die width {die_width} is off the database grid")
 
     print(f"cells {cells} ({flops} flops at scan twin area), cell_area_um2 {cell_area:.0f}", file=sys.stderr)
     print(f"macros {macros}, macro_area_um2 {macro_area:.0f}", file=sys.stderr)
     print(f"core {width:g} x {height:g} um, {width * height:.0f} um2, {height / ROW_HEIGHT:.0f} rows, "
           f"utilization {100 * utilization:.2f}%", file=sys.stderr)
+    print(f"die {die_width:g} x {die_height:g} um, {die_width * die_height:.0f} um2", file=sys.stderr)
     print("DIE_AREA " + " ".join(f"{value:g}" for value in die))
     print("CORE_AREA " + " ".join(f"{value:g}" for value in core))
 

@@ -136,6 +136,9 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set logic_gap 14.04
 set route_gap 5.0
 set halo 1.08
+# Stacked memories are set apart by both halos. Abutted, the lowest pin of the upper one
+# lay 0.048 um above the lower one's obstruction, and its wire broke the M4 spacing rule.
+set stack_gap [expr {2 * $halo}]
 
 set channel_fraction [expr {[info exists ::env(DFE_CHANNEL_FRACTION)] ? $::env(DFE_CHANNEL_FRACTION) : 0.55}]
 set channel_width [expr {[info exists ::env(DFE_CHANNEL_WIDTH)] ? $::env(DFE_CHANNEL_WIDTH) : 12.0}]
@@ -181,9 +184,9 @@ spc_place $delay64 $x north E
 # LMS strip beside the channel, with the east-west crossing between the pairs
 set x [spc_site_x [expr {$channel_x1 + $logic_gap}] up]
 spc_place $weight_b $x south W
-spc_place $spec_1 $x [spc_top $weight_b] W
+spc_place $spec_1 $x [expr {[spc_top $weight_b] + $stack_gap}] W
 spc_place $weight_a $x north W
-spc_place $spec_0 $x [list below [spc_bottom $weight_a]] W
+spc_place $spec_0 $x [list below [expr {[spc_bottom $weight_a] - $stack_gap}]] W
 
 # east edge: output rings facing west, history memories at the opposite edges,
 # the north one facing the tracker logic that gathers east of it

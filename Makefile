@@ -13,6 +13,7 @@ model-test:
 
 vectors:
 	$(PYTHON) model/gen_vectors.py
+	$(PYTHON) tests/cases/make_lowbins.py
 
 bench-signoff:
 	$(SIGNOFF) run signoff/spc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci

@@ -8,6 +8,7 @@ module spc_tb;
   localparam int LATENCY = 6720;
   localparam int STATUS_FROM = 2203;
   localparam int STATUS_UNTIL = 3456 + 1303;
+  localparam int ENGINE_POINTS = 2048;
   localparam int MAX_WORDS = 16384;
   localparam int MAX_FRAMES = 64;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
@@ -25,6 +26,7 @@ module spc_tb;
   localparam logic [6:0] ACTIVE_A_LO = 7'h14;
   localparam logic [6:0] ACTIVE_B_LO = 7'h16;
   localparam logic [6:0] LOCK_A_LO = 7'h10;
+  localparam logic [6:0] ENGINE = 7'h18;
   localparam logic [6:0] POS_A = 7'h40;
   localparam logic [6:0] POS_B = 7'h60;
 
@@ -479,7 +481,7 @@ module spc_tb;
   end
 
   function automatic bit status_address(logic [6:0] address);
-    return (address >= 7'h10 && address <= 7'h17) || address >= 7'h40;
+    return (address >= 7'h10 && address <= ENGINE) || address >= 7'h40;
   endfunction
 
   function automatic void expect_idle(longint cycle);
@@ -741,6 +743,25 @@ module spc_tb;
       end
   endtask
 
+  // ENGINE of a steady stream
+  bit engine_check = 0;
+  int engine_max = 0;
+
+  // The read comes first in the status window, which keeps its answer clear of the
+  // update at t(frame + 1), where either the old or the new count may be returned.
+  task automatic engine_read(int frame);
+    logic [15:0] value;
+    logic [15:0] expected;
+    expected = frame == 0 ? 16'h0000 : 16'(ENGINE_POINTS);
+    ring_read(ENGINE, value);
+    if (frames_complete > frame + 1)
+      mismatch($sformatf("ENGINE read of frame %0d answered after t(%0d)", frame, frame + 1));
+    if (value !== expected)
+      mismatch($sformatf("ENGINE in frame %0d of case %s: read %h, expected %h", frame, case_name, value,
+                         expected));
+    if (int'(value) > engine_max) engine_max = value;
+  endtask
+
   task automatic status_reads(int frame, bit zero);
     longint deadline;
     logic [6:0] address;
@@ -748,6 +769,7 @@ module spc_tb;
     wait (frames_complete > frame);
     deadline = frame_end[frame] + STATUS_UNTIL - 40;
     wait_core(frame_end[frame] + STATUS_FROM + 10);
+    if (engine_check) engine_read(frame);
     for (int i = 0; i < entry_frame[1].size(); i++) begin
       if (entry_frame[1][i] != frame) continue;
       mapped_status(frame, entry_address[1][i], entry_value[1][i], address, value);
@@ -852,11 +874,13 @@ module spc_tb;
     int frames;
     dfe_density = 75;
     watchdog_cycles = 70000;
+    engine_check = 1;
     run_case("workload");
     frames = case_frames();
     $display("FIGURE latency_cycles %0d", latency_max);
     if (frames > 2)
       $display("FIGURE frame_cycles %0d", (first_output[frames - 1] - first_output[1]) / (frames - 2));
+    $display("FIGURE engine_cycles %0d", engine_max);
   endtask
 
   // The acquire case moves its first slot between bins 100 and 101 in every frame and
@@ -880,6 +904,14 @@ module spc_tb;
     run_case(name);
   endtask
 
+  // The core reset restarts the frame count, which selects the scan pairs of lowbins.
+  task automatic test_leakage();
+    watchdog_cycles = 100000;
+    run_case("leakage");
+    core_reset(16);
+    run_case("lowbins");
+  endtask
+
   task automatic test_overflow();
     watchdog_cycles = 120000;
     run_case("fullscale");
@@ -891,7 +923,7 @@ module spc_tb;
     logic [15:0] value;
     logic [8:0] cycles [$];
     logic [7:0] hops [4] = '{8'd1, 8'd2, 8'd255, 8'd128};
-    logic [6:0] ignored [10] = '{7'h10, 7'h13, 7'h17, 7'h40, 7'h5F, 7'h60, 7'h7F, 7'h09, 7'h0F, 7'h3F};
+    logic [6:0] ignored [11] = '{7'h10, 7'h13, 7'h17, ENGINE, 7'h40, 7'h5F, 7'h60, 7'h7F, 7'h09, 7'h0F, 7'h3F};
     watchdog_cycles = 40000;
     status_zero = 1;
 
@@ -961,7 +993,7 @@ module spc_tb;
     // status reads while the core is in reset
     tick_core();
     rst_core_n = 0;
-    for (int address = 8'h10; address < 8'h18; address++) expect_read(7'(address), 16'h0000, "core in reset");
+    for (int address = 8'h10; address <= 8'h18; address++) expect_read(7'(address), 16'h0000, "core in reset");
     expect_read(POS_A, 16'h0000, "core in reset");
     expect_read(THRESH_A, 16'h4321, "settings while the core is in reset");
     tick_core();
@@ -1634,7 +1666,7 @@ module spc_tb;
       "acquire": test_acquire();
       "settings": run_case("settings");
       "drift": test_case("drift");
-      "leakage": test_case("leakage");
+      "leakage": test_leakage();
       "slots": test_slots();
       "ring": test_ring();
       "reset_core": test_reset_core();

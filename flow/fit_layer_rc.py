@@ -5,17 +5,16 @@ import os
 import re
 import subprocess
 import sys
-import tempfile
 
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SIGNAL_VIAS = ["V1", "V2", "V3", "V4", "V5", "V6"]
 POWER_LAYERS = ["M8", "M9"]
-PATTERN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "rc_pattern.tcl")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CHECK = os.path.join(ROOT, "scripts", "rc_correlation.tcl")
+FITTED = os.path.join(ROOT, "flow", "spc", "layer_rc.tcl")
 
-# share of each routing track in use in the pattern
-OCCUPANCY = 0.5
-PATTERN_SIZE = 80.0
-PATTERN_MARGIN = 10.0
-SEED = 1
+# a layer with less routed wire than this keeps the platform's values
+MIN_FIT_LENGTH_UM = 1000.0
 
 
 def fail(message):
@@ -24,7 +23,7 @@ def fail(message):
 
 def existing(path):
     if not os.path.isfile(path):
-        fail(f"missing kit file {path}")
+        fail(f"missing file {path}")
     return path
 
 
@@ -37,85 +36,131 @@ def rule_resistance(rules, layer):
     return float(match.group(1))
 
 
-def platform_rc(set_rc):
-    layers, vias = {}, {}
-    for line in open(set_rc):
-        if match := re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line):
+def read_rc(path):
+    layers, vias, lines = {}, {}, []
+    for line in open(path):
+        if match := re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)\s*$", line):
             layers[match[1]] = (float(match[2]), float(match[3]))
-        elif match := re.match(r"set_layer_rc -via (\S+) -resistance (\S+)", line):
+        elif match := re.match(r"set_layer_rc -via (\S+) -resistance (\S+)\s*$", line):
             vias[match[1]] = float(match[2])
-    if not vias:
-        fail(f"{set_rc} gives no via resistance")
-    return layers, vias
+        elif line.startswith("set_wire_rc"):
+            lines.append(line.strip())
+    return layers, vias, lines
 
 
-def extract_pattern(platform, occupancy, openroad, work):
-    result = os.path.join(work, "rc_pattern.txt")
-    env = dict(os.environ,
-               TECH_LEF=existing(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")),
-               RULES=existing(os.path.join(platform, "rcx_patterns.rules")),
-               LAYERS=" ".join(SIGNAL_LAYERS), OCCUPANCY=str(occupancy), SEED=str(SEED),
-               PATTERN_SIZE=str(PATTERN_SIZE), PATTERN_MARGIN=str(PATTERN_MARGIN), OUT=result)
-    run = subprocess.run([openroad, "-no_splash", "-exit", PATTERN], env=env, cwd=work,
+def read_layer_sums(path):
+    sums = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header[:5] != ["layer", "length_um", "resistance_ohm", "capacitance_ff", "count"]:
+            fail(f"{path} does not start with the layer sums header")
+        for line in handle:
+            fields = line.split()
+            sums[fields[0]] = dict(zip(header[1:], map(float, fields[1:])))
+    return sums
+
+
+def extract_block(db, kit_dir, work, openroad, threads):
+    env = dict(os.environ, KIT_DIR=kit_dir, IN_DB=db, OUT_DIR=work, NUM_CORES=str(threads))
+    env.pop("LAYER_RC", None)
+    run = subprocess.run([openroad, "-no_splash", "-exit", "-threads", str(threads), CHECK], env=env,
                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if run.returncode != 0 or not os.path.isfile(result):
-        fail("extraction of the pattern failed:\n" + "\n".join(run.stdout.splitlines()[-20:]))
-    fitted = {}
-    for line in open(result):
-        name, length, resistance, capacitance = line.split()
-        # ohm/um to kohm/um, the kit's Liberty units
-        fitted[name] = (float(resistance) / 1000.0, float(capacitance), float(length))
-    missing = [layer for layer in SIGNAL_LAYERS if layer not in fitted]
-    if missing:
-        fail(f"the pattern gave no figure for {' '.join(missing)}")
-    return fitted
+    verdicts = [line for line in run.stdout.splitlines() if line.startswith("rc_correlation: ")]
+    # the check fails on the values being replaced, which is expected here
+    if not verdicts or "FAIL, " in verdicts[-1] and "nets within" not in verdicts[-1]:
+        fail("the extraction of the block did not finish:\n" + "\n".join(run.stdout.splitlines()[-20:]))
+    return read_layer_sums(os.path.join(work, "rc_layers.txt"))
 
 
-def fit(out_dir, occupancy=OCCUPANCY, openroad="openroad"):
+def fit(db, kit_dir, work, out, openroad, threads):
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        fail("FLOW_HOME is not set")
+    platform = os.path.join(flow_home, "platforms", "asap7")
+    stock, stock_vias, _ = read_rc(existing(os.path.join(platform, "setRC.tcl")))
+    os.makedirs(work, exist_ok=True)
+    sums = extract_block(existing(db), kit_dir, work, openroad, threads)
+
+    layers, vias, kept = {}, {}, []
+    for layer in SIGNAL_LAYERS:
+        total = sums.get(layer)
+        if total and total["length_um"] >= MIN_FIT_LENGTH_UM:
+            # ohm and fF over um, the resistance in the kit's kohm
+            layers[layer] = (total["resistance_ohm"] / total["length_um"] / 1000.0,
+                             total["capacitance_ff"] / total["length_um"])
+        else:
+            layers[layer] = stock[layer]
+            kept.append(layer)
+    for via in SIGNAL_VIAS:
+        total = sums.get(via)
+        if total and total["count"] > 0:
+            vias[via] = total["resistance_ohm"] / total["count"] / 1000.0
+        else:
+            vias[via] = stock_vias[via]
+            kept.append(via)
+
+    with open(out, "w") as handle:
+        handle.write(f"# generated by flow/fit_layer_rc.py from extract_parasitics of {os.path.basename(db)}\n")
+        handle.write("# with the platform's rcx_patterns.rules, coupling counted to ground\n")
+        handle.write("# kohm/um and fF/um over the wire of every routed net longer than 20 um\n")
+        for layer in SIGNAL_LAYERS:
+            resistance, capacitance = layers[layer]
+            handle.write(f"set_layer_rc -layer {layer} -resistance {resistance:.5e} -capacitance {capacitance:.5e}\n")
+        handle.write("\n# kohm a cut\n")
+        for via in SIGNAL_VIAS:
+            handle.write(f"set_layer_rc -via {via} -resistance {vias[via]:.5e}\n")
+        if kept:
+            handle.write(f"\n# the platform's values stand for {' '.join(kept)}, which the block routes no signal on\n")
+        handle.write("\n# placement estimates, on the two layers that carry most of the routed length\n")
+        handle.write("set_wire_rc -signal -layers {M2 M3}\n")
+
+    print(f"fit_layer_rc: {out}")
+    print(f"{'layer':6} {'R kohm/um':>10} {'platform':>10} {'C fF/um':>9} {'platform':>9} {'routed um':>10}")
+    for layer in SIGNAL_LAYERS:
+        resistance, capacitance = layers[layer]
+        stock_r, stock_c = stock[layer]
+        length = sums.get(layer, {}).get("length_um", 0.0)
+        print(f"{layer:6} {resistance:10.4e} {stock_r:10.4e} {capacitance:9.4f} {stock_c:9.4f} {length:10.0f}")
+
+
+def install(out_dir):
+    """Copy the committed fitted values into the kit set-up, with the power layers from the installed rules."""
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         fail("FLOW_HOME is not set")
     platform = os.path.join(flow_home, "platforms", "asap7")
     rules = existing(os.path.join(platform, "rcx_patterns.rules"))
-    stock, vias = platform_rc(existing(os.path.join(platform, "setRC.tcl")))
-    os.makedirs(out_dir, exist_ok=True)
-    with tempfile.TemporaryDirectory(dir=os.path.abspath(out_dir)) as work:
-        fitted = extract_pattern(platform, occupancy, openroad, work)
+    layers, vias, _ = read_rc(existing(FITTED))
+    for layer in SIGNAL_LAYERS:
+        if layer not in layers or min(layers[layer]) <= 0:
+            fail(f"{FITTED} gives {layer} no positive resistance and capacitance")
+    for via in SIGNAL_VIAS:
+        if vias.get(via, 0) <= 0:
+            fail(f"{FITTED} gives via {via} no positive resistance")
+    _, stock_vias, _ = read_rc(existing(os.path.join(platform, "setRC.tcl")))
 
     path = os.path.abspath(os.path.join(out_dir, "layer_rc.tcl"))
     with open(path, "w") as out:
-        out.write(f"# generated by flow/fit_layer_rc.py from {rules}\n")
-        out.write(f"# kohm/um and fF/um, from a random pattern at {occupancy:.0%} track occupancy extracted by OpenRCX\n")
-        for layer in SIGNAL_LAYERS:
-            resistance, capacitance, _ = fitted[layer]
-            out.write(f"set_layer_rc -layer {layer} -resistance {resistance:.5e} -capacitance {capacitance:.5e}\n")
-        out.write("\n# power only, for the drop analysis\n")
+        out.write(open(FITTED).read())
+        out.write(f"\n# power only, for the drop analysis, from {rules}\n")
         for layer in POWER_LAYERS:
             out.write(f"set_layer_rc -layer {layer} -resistance {rule_resistance(rules, layer):.5e}\n")
-        out.write("\n# the platform's via resistances\n")
-        for via, resistance in vias.items():
-            out.write(f"set_layer_rc -via {via} -resistance {resistance:.5e}\n")
-        out.write("\n# placement estimates, on the two layers that carry most of the routed length\n")
-        out.write("set_wire_rc -signal -layers {M2 M3}\n")
-
-    print(f"fit_layer_rc: {path}")
-    print(f"{'layer':6} {'R kohm/um':>10} {'platform':>10} {'C fF/um':>9} {'platform':>9} {'pattern um':>11}")
-    for layer in SIGNAL_LAYERS:
-        resistance, capacitance, length = fitted[layer]
-        stock_r, stock_c = stock.get(layer, (float("nan"), float("nan")))
-        print(f"{layer:6} {resistance:10.4e} {stock_r:10.4e} {capacitance:9.4f} {stock_c:9.4f} {length:11.0f}")
+        for via in ("V7", "V8"):
+            out.write(f"set_layer_rc -via {via} -resistance {stock_vias[via]:.5e}\n")
     return path
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--occupancy", type=float, default=OCCUPANCY)
+    parser.add_argument("--db", required=True)
+    parser.add_argument("--kit", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--out", default=FITTED)
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
+    parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_CORES", "3")))
     args = parser.parse_args()
-    if not 0.05 <= args.occupancy <= 0.95:
-        fail(f"occupancy {args.occupancy} is outside 0.05 to 0.95")
-    fit(args.out, args.occupancy, args.openroad)
+    fit(os.path.abspath(args.db), os.path.abspath(args.kit), os.path.abspath(args.work), args.out,
+        args.openroad, args.threads)
 
 
 if __name__ == "__main__":

@@ -50,7 +50,7 @@ KIT_ARGS = --vts $(KIT_VTS) --synth-vts $(SYNTH_VTS) --slvt-cap $(SLVT_CAP_PCT) 
 	--layers $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) --clock-layers $(MIN_CLOCK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(KIT_DIR)/kit.stamp: FORCE
-	@$(STAMP) $@ flow/kit_setup.py flow/fit_layer_rc.py flow/rc_pattern.tcl -- $(KIT_ARGS) FLOW_HOME=$(FLOW_HOME)
+	@$(STAMP) $@ flow/kit_setup.py flow/fit_layer_rc.py $(FLOORPLAN_DIR)/layer_rc.tcl -- $(KIT_ARGS) FLOW_HOME=$(FLOW_HOME)
 
 $(KIT_DIR)/kit.tcl: $(KIT_DIR)/kit.stamp
 	$(PYTHON) flow/kit_setup.py --out $(KIT_DIR) $(KIT_ARGS)

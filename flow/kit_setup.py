@@ -121,7 +121,7 @@ def main():
     macro_lefs = [existing(os.path.join(lef_dir, f"{macro}.lef")) for macro in MACROS]
 
     os.makedirs(args.out, exist_ok=True)
-    rc_tcl = fit_layer_rc.fit(args.out, openroad=os.environ.get("OPENROAD", "openroad"))
+    rc_tcl = fit_layer_rc.install(args.out)
     with open(os.path.join(args.out, "kit.tcl"), "w") as out:
         out.write(f"set kit(platform) {platform}\n")
         out.write("set kit(site) asap7sc7p5t\n")

@@ -277,12 +277,22 @@ VDD and VSS run as M1 and M2 rails every 0.54 um, with straps of 0.12 um on M5 a
 
 The block's share of the static drop is 1.25% of 0.70 V, 8.75 mV on each rail, because the modem's grid takes the other half of the 2.5%. The modem's straps cross each M9 strap of the block every 21.6 um, and those crossings are the feed points. The grid was sized for 125.5 mW: 100 mW of cells and 25.5 mW of memories (3 mW for each fakeram_256x128 and 1.5 mW for each other macro). Each strap segment is fed from both ends, so its drop is r i L^2 / 8. With the kit's sheet and via resistances this adds to 4.4 mV (0.63%) from the M9 feed to the rails, with M9 between feeds (1.1 mV), M7 (0.8 mV) and M6 (0.7 mV) the largest terms. OpenROAD's static analysis of the placed block with power spread by cell area gave 0.54% on VDD and 0.61% on VSS. These were estimates from area-weighted power and typical views. The sign-off drop of the routed block at the workload's 70.4 mW is 1.58% on VDD and 1.91% on VSS, both at u_fft.u_delay64, so the estimate missed the path from the M5 straps into a memory's M4 supply pins. The VDD and VSS feed points for sign-off are written into signoff/spc.feeds.toml by flow/spc/feed_points.tcl from the floorplan's M9 straps, with VSS fed 10.8 um along each strap from VDD.
 
-Layer RC
---------
+Layer RC and stage margins
+--------------------------
 
-The per-layer resistance and capacitance used by placement, clock tree and global routing are written into the kit set-up by flow/fit_layer_rc.py. It fills an 80 um square on every layer from M1 to M7 with minimum-width wires, each track half occupied by segments of 2 to 20 um, extracts the pattern with OpenRCX and the platform's extraction rules, and takes each layer's resistance and its ground and coupling capacitance per um of wire. M8 and M9 get only the rules' resistance, for the drop analysis, and the vias keep the platform's resistances. The correlation target is 90% of nets over 20 um within 10% of the extracted wire delay. The routed block reaches 22.7%, because the global route's length is within 10% of the routed length for only about 60% of these nets, and the pattern's resistance leaves out the vias and pin-access jogs of real nets.
+Placement, the clock tree and the global route estimate wire parasitics from one resistance and one capacitance per um for each layer from M2 to M7 and one resistance for each cut, in flow/spc/layer_rc.tcl. flow/fit_layer_rc.py fits them to the routed block: each layer's extracted resistance and capacitance, with coupling counted to ground, are summed over the routed wire of every net longer than 20 um and divided by that wire's length. The kit set-up copies the file and adds the rules' resistance of M8 and M9 for the drop analysis.
 
-Stage margins
--------------
+=====  ===========  =========
+Layer  R (ohm/um)   C (fF/um)
+=====  ===========  =========
+M2     30.72        0.1791
+M3     31.92        0.1631
+M4     18.29        0.1821
+M5     19.11        0.1672
+M6     11.91        0.1738
+M7     12.53        0.1826
+=====  ===========  =========
 
-Setup repair carries 30 ps at placement, 20 ps at the clock tree and 10 ps at global route (flow/spc/config.mk), and hold repair 10 ps at the tree and 5 ps at global route. On the frozen RTL placement ended at +27 ps and the global route at -26 ps, and sign-off with extracted parasitics at -73.3 ps, so the margins must grow by about 50 ps at placement and the tree to cover the loss.
+The layer RC figure is the share of routed nets longer than 20 um whose estimated wire delay lies within 10% of the extracted one, and it must be at least 90%. scripts/rc_correlation.tcl extracts the routed block with every wire and via kept as its own resistor and builds the same network a second time from the layer values. Half of each resistor's capacitance sits at either end, as in the estimator and in the SPEF. The Elmore delay from the driver to the slowest load, with the loads' pin capacitance, is compared for every net with one driver. The check also prints the share of the same nets whose global route length lies within 10% of the routed length. On the routed block of the first sign-off run the figure is 70.5%, with a median error of -0.3%, and the global route length is within 10% for 52.2% of the nets. Resistance matches exactly, while capacitance per um follows each net's neighbours, so the figure stays open.
+
+The stage margin figures compare the setup WNS at SS of each stage with that of the next. The margin carried at placement (PLACE_SETUP_MARGIN) and at the clock tree (CTS_SETUP_MARGIN) must be at least the WNS lost to the next stage, and sign-off WNS of mode func at SS with extracted parasitics must lie within 20 ps of the global route's estimate. scripts/stage_margins.py reads the margins from flow/spc/config.mk, the WNS from the stage reports and the sign-off figure from the sign-off report of the same 6_final.odb. On the first sign-off run placement lost 45 ps against 30, the tree 8 ps against 20, and sign-off landed 47.3 ps below the routed estimate, mostly in the wire delay of the antenna select's high-fanout buffer chain, where the global route's trees differ from the detailed route's.

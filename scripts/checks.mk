@@ -17,11 +17,10 @@ FINAL_DENSITY_LIMIT = 62
 
 .PHONY: rc-correlation slvt-share region-density stage-margins physical-checks-bad
 
-# LAYER_RC=file judges another layer RC file, SPEF=file takes the finishing stage's extraction
+# LAYER_RC=file judges another layer RC file than the kit's
 rc-correlation:
-	env KIT_DIR=$(KIT_DIR) IN_DB=$(ROUTED_DB) SDC_FUNC=$(SDC_FUNC) NUM_CORES=$(NUM_CORES) \
-		OUT_DIR=$(CHECKS_DIR)/rc_correlation $(if $(LAYER_RC),LAYER_RC=$(LAYER_RC)) $(if $(SPEF),SPEF=$(SPEF)) \
-		$(CHECK_OPENROAD) scripts/rc_correlation.tcl
+	env KIT_DIR=$(KIT_DIR) IN_DB=$(ROUTED_DB) NUM_CORES=$(NUM_CORES) OUT_DIR=$(CHECKS_DIR)/rc_correlation \
+		$(if $(LAYER_RC),LAYER_RC=$(LAYER_RC)) $(CHECK_OPENROAD) scripts/rc_correlation.tcl
 
 slvt-share:
 	env KIT_DIR=$(KIT_DIR) IN_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/slvt_share.tcl
@@ -31,7 +30,8 @@ region-density:
 	env IN_DB=$(FINAL_DB) DENSITY_LIMIT=$(FINAL_DENSITY_LIMIT) $(CHECK_OPENROAD) scripts/region_density.tcl
 
 stage-margins:
-	$(PYTHON) scripts/stage_margins.py --reports $(REPORTS_DIR) --settings flow/spc/config.mk --signoff $(SIGNOFF_REPORT)
+	$(PYTHON) scripts/stage_margins.py --reports $(REPORTS_DIR) --settings flow/spc/config.mk --signoff $(SIGNOFF_REPORT) \
+		--database $(FINAL_DB)
 
 # Each check on a bad input from tests/cases, where it must fail with its own
 # verdict line. The bad databases are made from the placed block.
@@ -50,7 +50,7 @@ physical-checks-bad:
 		$(CHECK_OPENROAD) scripts/region_density.tcl)
 	@$(call expect_fail,stage_margins,has no setup row,$(PYTHON) scripts/stage_margins.py --reports tests/cases/stage_margins_missing \
 		--settings tests/cases/stage_margins_missing/settings.mk --signoff tests/cases/stage_margins_missing/report.json)
-	@$(call expect_fail,rc_correlation,nets within,env KIT_DIR=$(KIT_DIR) IN_DB=$(ROUTED_DB) SDC_FUNC=$(SDC_FUNC) NUM_CORES=$(NUM_CORES) \
+	@$(call expect_fail,rc_correlation,nets within,env KIT_DIR=$(KIT_DIR) IN_DB=$(ROUTED_DB) NUM_CORES=$(NUM_CORES) \
 		OUT_DIR=$(BAD_DIR)/rc_correlation LAYER_RC=tests/cases/layer_rc_half_cap.tcl $(CHECK_OPENROAD) scripts/rc_correlation.tcl)
 
 # scan flush and four-state reset simulation

@@ -95,15 +95,19 @@ proc pin_cap {iterm} {
   return $::pin_cap($key)
 }
 
-# Elmore delay in ps from the driver node to each load, over one net's
-# resistors given as {from to ohm fF}, with the cap at the far node
+# Elmore delay in ps from the driver node to the slowest load, over one net's
+# resistors given as {from to ohm fF}. Half of each resistor's capacitance is
+# put at either end, as the global route's estimate builds its network and as
+# the extraction writes its SPEF.
 proc elmore {root edges node_caps loads} {
   array set cap $node_caps
   foreach edge $edges {
     lassign $edge from to resistance capacitance
     lappend next($from) [list $to $resistance]
     lappend next($to) [list $from $resistance]
-    set cap($to) [expr {[info exists cap($to)] ? $cap($to) + $capacitance : $capacitance}]
+    foreach node [list $from $to] {
+      set cap($node) [expr {([info exists cap($node)] ? $cap($node) : 0.0) + $capacitance / 2.0}]
+    }
   }
   set order [list $root]
   set seen($root) 1

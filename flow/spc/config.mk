@@ -26,7 +26,8 @@ PLACE_DENSITY = 0.55
 PLACE_PAD = 0
 GPL_TIMING_DRIVEN ?= 0
 # setup margin in ps, and the share of failing endpoints that repair works on
-PLACE_SETUP_MARGIN = 30
+# placement lost 45 ps to the tree and 53 ps to the routed estimate on the frozen RTL's first build
+PLACE_SETUP_MARGIN = 55
 PLACE_REPAIR_TNS = 50
 
 # clock tree
@@ -51,7 +52,8 @@ CTS_REPAIR_TNS = 50
 # global route
 GRT_LAYER_ADJUSTMENT = 0.25
 # a share of zero skips setup repair here
-GRT_SETUP_MARGIN = 10
+# sign-off landed 47.3 ps below the global route's estimate on the same build
+GRT_SETUP_MARGIN = 50
 GRT_HOLD_MARGIN = 5
 GRT_REPAIR_TNS = 50
 

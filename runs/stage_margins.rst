@@ -1,0 +1,57 @@
+Stage margins and the gap to sign-off
+=====================================
+
+The setup margins of commit 0ccf25f's flow were measured on the stage reports of the last whole build (flow/spc/config.mk as committed, trial pattern layer values) and on the whole sign-off run of its 6_final.odb. scripts/stage_margins.py gives the table below. It reads each margin from the settings, the SS setup WNS from each stage report and the sign-off figure setup_slack_func_SS_ns. It fails on a missing report, row, setting or figure, on a report made with another margin than the settings give, and on a sign-off report made from another 6_final.odb (SHA-256 of the input).
+
+::
+
+    stage          margin ps    wns ps  loss to next ps  covered
+    placement           30.0      27.0             45.0       no
+    clock tree          20.0     -18.0              8.0      yes
+    global route        10.0     -26.0             47.3       no
+    sign-off                     -73.3
+    stage_margins: FAIL, placement lost 45.0 ps against a margin of 30 ps; sign-off lands -47.3 ps
+    from the routed estimate, outside 20 ps
+
+The loss of a stage is its WNS minus that of the next stage. Placement times ideal clocks, so its loss to the tree includes the skew of the built tree. The global route row is judged against the 20 ps window between the routed estimate and sign-off. The bad input tests/cases/stage_margins_missing/ (a clock tree report without its SS row) fails with ``cts_timing.txt has no setup row for corner ss``.
+
+Where the 47.3 ps go
+--------------------
+
+The routed estimate's WNS (-26.0 ps, u_tracker.u_candidates.bin_delayed to near_reg) and sign-off's (-73.3 ps) lie on different paths. Sign-off's worst path, u_tracker.u_candidates.sample_antenna_reg to zone_first[143]_reg, was timed through the same pins in both views of 6_final.odb: the global route's estimate with the trial pattern's layer values (WNS -26.4 ps, so the finishing stages moved it by 0.4 ps), and the views' SPEF. On this path the estimate gives +16.9 ps and the SPEF -73.3 ps:
+
+=============================================  ============  ========  =======
+Part of the path                               Estimate ps   SPEF ps   Slack
+=============================================  ============  ========  =======
+launch clock latency                           483.2         450.4     +32.8
+data path, wire delay                          143.4         206.9     -63.5
+data path, cell delay                          634.4         647.2     -12.8
+capture clock latency                          412.7         367.9     -44.8
+clock reconvergence pessimism                  11.4          9.6       -1.8
+library setup time                             23.1          23.2      -0.1
+total                                          +16.9         -73.3     -90.2
+=============================================  ============  ========  =======
+
+Wire RC of the data path is the main part. The antenna select drives 320 zone registers through a chain of six BUFx16f buffers, each with 32 to 51 loads on 54 to 72 um of routed wire. Their wire delays at the next buffer grow by 9.6 to 14.9 ps each, and the slower slews add 12.8 ps of cell delay. The kit's layer values put on the routed wires of these six nets reproduce the extraction within 4% (for example net2289, 41.6 ps against 43.4 ps), while the global route ran 84 to 104 um for them. The error is therefore the global route's own tree and layer choice on high-fanout nets, not the per-layer values.
+
+The clock network extracts lighter than estimated at both ends (clk_core's port net 12.9 fF against 20.7 fF), so launch and capture both arrive earlier. The capture side gains 12 ps more, which with the smaller pessimism removal costs 13.8 ps. Derate and library contribute nothing. The flow's own timing on the views' SPEF (reports/final_ss.txt) gives the same path to 0.1 ps as sign-off, and both apply the constraints' 5% derates to the same Liberty files.
+
+With the fitted layer values now in flow/spc/layer_rc.tcl, the same estimate gives WNS -6.3 ps and +27.3 ps on this path, because the fitted capacitances are lower than the pattern's. A rebuild with them should therefore expect a gap of about 67 ps to sign-off unless the layout changes.
+
+Recommended margins
+-------------------
+
+==================  ==========  ==============================================  ===========
+Setting             Carried ps  Measured loss ps                                Recommended
+==================  ==========  ==============================================  ===========
+PLACE_SETUP_MARGIN  30          45 to the tree, 53 to the routed estimate       55
+CTS_SETUP_MARGIN    20          8 to the routed estimate                        20
+GRT_SETUP_MARGIN    10          47.3 to sign-off, about 67 with fitted values   70
+==================  ==========  ==============================================  ===========
+
+The placement margin covers the whole loss to the routed estimate, because repair at the tree reached only -18.0 ps against its 20 ps target. The tree margin covers its measured loss and stays. A global route margin of 70 ps lets repair aim above the loss that extraction will show, so sign-off can land at or above zero. No margin closes the 20 ps window, since the loss comes from the global route's wires on high-fanout nets. That needs either repair on extracted parasitics after detailed route or buffering of the antenna select tree before routing, and both are flow changes.
+
+Not checked
+-----------
+
+The recommended margins have not been built. The estimate with fitted values was taken on the routed database of the pattern values, not from a build that used them. The split of the gap rests on one path, the worst of 104 failing endpoints.

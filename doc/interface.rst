@@ -155,7 +155,7 @@ The core works from an active copy of the settings. A write lands in the ring do
 Status updates
 ~~~~~~~~~~~~~~
 
-The status registers of antenna A change once a frame, about 1,400 cycles after t(j) + 3, and those of antenna B about 500 cycles later. A status read that meets an update returns either the old or the new value, whole.
+The status registers of antenna A change once a frame, about 1,400 cycles after t(j) + 3, and those of antenna B about 500 cycles later. A read of a position register or of ENGINE that meets an update returns the old or the new value, whole. The lock and active flags are written slot by slot, so a read of LOCK or ACTIVE during an antenna's update can return new flags for some slots and old flags for others (see Shared resources).
 
 ENGINE counts the cycles of frame j in which a valid point enters the FFT engine, from cycle t(j) to cycle t(j + 1) - 1, and takes that count within 8 cycles after t(j + 1). Every frame, frame 0 after a core reset included, runs four transforms of 512 points, so ENGINE reads 2,048 from the end of frame 0 onwards. It reads 0 after a core reset until frame 0 ends, and holds its value while no new frame starts.
 
@@ -189,15 +189,48 @@ In test mode (test_mode high) both synchronizers are bypassed. rst_ring_n then a
 Shared resources
 ----------------
 
-The outcome where requests meet on one resource is fixed as follows.
+Where two requests can meet on one register, buffer or memory, the outcome is fixed as below, or the order is free and either outcome is allowed.
 
-* Settings write during a pending move: carried by the next move (see Settings moves).
-* Ring read and write to the same register in consecutive frames: frames are handled in order of arrival.
-* A status read during a status update: the old or the new value, whole.
-* Two spurs whose three-bin windows share a bin (slots at bins 100 and 102 share bin 101): the shared bin gets both subtractions in slot order, and each slot's weight update uses the error left after its own subtraction.
-* Two spurs whose bins share a spectrum buffer word (bins b and b + 256): both bins are cleaned as if they were in separate words.
-* Input ring: a sample write and a block read never change the order of samples; the framer's port is free to serve both without a visible effect.
-* Output ring: inverse points are written while earlier words are read, without a visible effect on the output stream.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Settings register (0x00 to 0x08)
+     - A write frame and a read frame to the same register
+     - Frames are handled in the order in which they arrive. A read in a frame after the write returns the written value, and a read in a frame ahead of it returns the old value. A frame carries one command, so it never both writes and reads.
+   * - Settings register and the core's active copy
+     - A write and a read-back of the same register within one frame of samples
+     - The read returns the ring domain's register, which the write has changed at once. The core keeps the settings of the frame in progress and takes the written value at the first frame start after its move lands (see Settings moves), so a read-back does not show which value the core works with.
+   * - Settings move
+     - A write while a move is pending, or in the clk_ring cycle in which a move starts
+     - The pending move carries the values from before the write. The write is carried by a second move, which starts as soon as the pending one ends.
+   * - Settings shadow in the core
+     - A move that lands in the clk_core cycle of a frame start
+     - The frame start takes the shadow as it was before that cycle, so the move takes effect at the frame start after it.
+   * - Position registers (0x40 to 0x7F)
+     - A status read while the tracker updates the slot
+     - The order is free. A slot's position is written in one cycle and a read samples it in one cycle, so the read returns the old or the new position, whole.
+   * - Lock and active registers (0x10 to 0x17)
+     - A status read while the tracker works through an antenna's slots
+     - The order is free. A read samples the 16 flags in one cycle, so each flag is old or new. The tracker writes the flags slot by slot, the tracked slots in slot order and then the acquired ones, so a read during the tracking of an antenna can return new flags for some slots beside old flags for the others. Tracking takes place within frame cycles 1,064 to 1,540 for antenna A and 1,576 to 2,052 for antenna B (plan, section Schedule), and a read outside them returns the flags of one frame.
+   * - ENGINE (0x18)
+     - A status read while the count is copied at a frame start
+     - The order is free. The count is copied in one cycle and a read samples it in one cycle, so the read returns the count of the frame that has just ended or the count before it, whole.
+   * - Spectrum buffer bin
+     - Two spurs whose three-bin windows share a bin (slots at bins 100 and 102 share bin 101)
+     - The shared bin gets both subtractions in slot order, and each slot's weight update uses the error left after its own subtraction.
+   * - Spectrum buffer word
+     - Two spurs whose bins share a word (bins b and b + 256)
+     - Both bins are cleaned as if they were in separate words.
+   * - Input ring
+     - A sample write and a block read of the same ring
+     - The order is free. The framer's port serves both, and the order of the samples is never changed.
+   * - Output ring
+     - Inverse points written while earlier words are read
+     - The order is free and has no visible effect on the output stream.
 
 Scan
 ----

@@ -161,26 +161,28 @@ $(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.odb
 # hand-off views, one corner or mode a session
 VIEW_DIR = $(BLOCK_DIR)/views
 VIEW_MODES = func shift
-VIEW_FILES = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib $(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+VIEW_LAYOUT = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_pg.v $(VIEW_DIR)/$(DESIGN).spef
+VIEW_FILES = $(VIEW_LAYOUT) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: handoff
 
 views: $(BLOCK_DIR)/6_final.gds $(VIEW_FILES)
 
-$(VIEW_DIR)/$(DESIGN).lef: $(BLOCK_DIR)/6_final.odb flow/views.tcl
-	$(call timed,view_abstract,env $(STAGE_ENV) IN_DB=$< VIEW_DIR=$(VIEW_DIR) $(OPENROAD_RUN) flow/views.tcl)
+# the chain order and polarity go with the views, for the modem's test patterns
+handoff: views
+	@ls -l $(BLOCK_DIR)/6_final.gds $(VIEW_FILES) $(BLOCK_DIR)/scan_chains.txt
 
-$(VIEW_DIR)/$(DESIGN).v: $(VIEW_DIR)/$(DESIGN).lef
+$(VIEW_LAYOUT) &: $(BLOCK_DIR)/6_final.odb flow/views.tcl
+	$(call timed,view_layout,env $(STAGE_ENV) IN_DB=$< VIEW_DIR=$(VIEW_DIR) $(OPENROAD_RUN) flow/views.tcl)
 
-$(VIEW_DIR)/$(DESIGN)_%.lib: $(BLOCK_DIR)/6_final.odb flow/corner_view.tcl flow/report.tcl $(SDC_FUNC)
-	$(call timed,view_$*,env $(STAGE_ENV) IN_DB=$< VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* SKEW_PORTS="$(SKEW_PORTS)" \
-		$(OPENROAD_RUN) flow/corner_view.tcl)
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN).spef $(BLOCK_DIR)/6_final.odb flow/corner_view.tcl flow/report.tcl \
+		$(SDC_FUNC)
+	$(call timed,view_$*,env $(STAGE_ENV) IN_DB=$(BLOCK_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_SPEF=$< \
+		SKEW_PORTS="$(SKEW_PORTS)" $(OPENROAD_RUN) flow/corner_view.tcl)
 
-$(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_DIR)/$(DESIGN)_%.lib ;
-
-$(VIEW_DIR)/$(DESIGN)_%.sdc: $(BLOCK_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN)_ss.spef flow/mode_view.tcl \
-		constraints/$(DESIGN)_%.sdc
-	$(call timed,view_sdc_$*,env $(STAGE_ENV) IN_DB=$< VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_ss.spef \
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/$(DESIGN).spef $(BLOCK_DIR)/6_final.odb flow/mode_view.tcl constraints/$(DESIGN)_%.sdc
+	$(call timed,view_sdc_$*,env $(STAGE_ENV) IN_DB=$(BLOCK_DIR)/6_final.odb VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* VIEW_SPEF=$< \
 		VIEW_SDC=constraints/$(DESIGN)_$*.sdc $(OPENROAD_RUN) flow/mode_view.tcl)
 
 # continuous integration: through global placement, then the floorplan targets and the early sign-off

@@ -1,0 +1,331 @@
+Integration of the spur canceller block
+=======================================
+
+The block ``spc`` is a hard macro of the modem, placed four times, once for each pair of receive antennas. It takes a sample stream at its west edge and returns the cleaned stream at its east edge, carries the transmit DFE bus from its north edge to its south edge through two register stages, and joins the register ring at its south-west corner. What is seen at the ports cycle by cycle is specified in the interface document (Interface of the spur canceller block). This document gives what the modem needs to place, supply, clock, reset, test and time the block.
+
+The block is not signed off. Its misses are listed at the end with their figures.
+
+Views
+-----
+
+``make handoff`` builds the GDS and every view from the final database of the build folder and lists them with the scan chain file. Nothing generated is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File (build/spc/)
+     - Content
+   * - 6_final.gds
+     - layout with fill. The six memory masters are empty cells, because the kit has no layout for them.
+   * - views/spc.lef
+     - abstract: the die, every signal pin, the VDD and VSS straps on M8 and M9 as pins, and obstructions over the whole die on M1 to M7
+   * - views/spc_ss.lib, spc_tt.lib, spc_ff.lib
+     - timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written in a session with that corner alone, from the extracted parasitics and the functional constraints without their driving cells. VDD and VSS are pg pins, and the area is the die.
+   * - views/spc.v
+     - final netlist without supply pins, less the filler, decap and tap cells
+   * - views/spc_pg.v
+     - final netlist with VDD and VSS and every cell, for LVS
+   * - views/spc.spef
+     - parasitics of the final database. The kit has one set of extraction rules, so this file serves SS, TT and FF alike.
+   * - views/spc_func.sdc, spc_shift.sdc
+     - the committed constraints of each mode as read on the final database, with the port budgets written against a register near the mean clock arrival at every corner
+   * - scan_chains.txt
+     - order and clock of every scan cell from scan_in to scan_out, one line a cell
+
+The Liberty files describe the functional mode only. Shift mode is timed on the netlist with the SPEF and the shift constraints. Note that OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so with scan_en at 1 it leaves every register behind a clock gate untimed in shift mode. The sign-off command times them, and a modem that times shift in OpenSTA must allow for it.
+
+Runs
+----
+
+Every figure below names the run it comes from. The flow of the current commit builds a new outline, clock tree and grid, which these runs do not have yet.
+
+====================================  ==================================================================================
+Run                                   Content
+====================================  ==================================================================================
+routed block of commit 0ccf25f        netlist of the frozen RTL (commit ca95cbe) taken to GDS by the flow of commit
+                                      0ccf25f (runs/routing.rst)
+sign-off run of commit 0ccf25f        the whole ``signoff run`` on that block and the project's own checks on it
+                                      (runs/routing.rst)
+views of commit 0ccf25f               ``make views`` on the final database of that block, with the view scripts
+                                      that are committed beside this document
+====================================  ==================================================================================
+
+Outline and pins
+----------------
+
+The routed block of commit 0ccf25f has a die of 241.65 by 162.54 um (39,278 um2). The core is inset by 2.16 um on every side, so that the pins stay clear of memories placed against the core edge. Pins are shapes of 0.024 by 0.3 um against the die edge, on the tracks of their layer.
+
+The table gives the pins of the views of commit 0ccf25f. Positions are pin centres along the edge, from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 7 20 8 28
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Pitch
+     - Order
+   * - dfe_in_data[255:0], dfe_in_valid
+     - north
+     - M5
+     - x 120.396 to 144.972
+     - 0.096
+     - bits 0 to 127, valid, bits 128 to 255, from west to east
+   * - dfe_out_data[255:0], dfe_out_valid
+     - south
+     - M5
+     - x 120.396 to 144.972
+     - 0.096
+     - the columns of dfe_in
+   * - clk_core, rst_core_n
+     - south
+     - M5
+     - x 118.380 and 117.420
+     -
+     -
+   * - scan_en, test_mode, scan_in[7:0], scan_out[7:0]
+     - south
+     - M5
+     - x 114.396 to 98.076
+     - 0.96
+     - in that order from east to west, bit 0 first
+   * - clk_ring, rst_ring_n, ring_in_frame, ring_in_data[7:0], ring_out_frame, ring_out_data[7:0]
+     - west
+     - M4
+     - y 4.14 to 13.26
+     - 0.48
+     - in that order from south to north, bit 0 first
+   * - smp_in_valid, smp_in_data[63:0]
+     - west
+     - M4
+     - y 73.596 to 61.308
+     - 0.192
+     - valid at the north end, then bits 0 to 63 southward
+   * - smp_out_valid, smp_out_data[63:0]
+     - east
+     - M4
+     - y 66.012 to 53.724
+     - 0.192
+     - valid at the north end, then bits 0 to 63 southward
+
+Bit i of dfe_in_data and bit i of dfe_out_data lie on one column, so that the bus runs straight through the modem's floorplan. The DFE band sits at 55% of the core width from the west edge, east of the middle, because the FFT engine west of it holds about twice the logic of the canceller east of it.
+
+Layers
+~~~~~~
+
+The block routes its signals on M2 to M7 and uses M8 and M9 for its supply straps only. The abstract obstructs M1 to M7 over the whole die and leaves M8 and M9 open outside the supply pins. The modem must not route signals over the block on M8 or M9.
+
+DFE channel
+-----------
+
+The transmit bus passes with exactly two register stages of clk_core and no logic. Stage 1 (``u_dfe.stage1_valid``, ``u_dfe.stage1_data``) is fenced in a band at 74% of the outline height and stage 2 at 24%, so that each hop from pin to stage, stage to stage and stage to pin is a wire of about half the outline height or less. Partial placement blockages keep other logic out of the channel, with a repeater opening every 2.7 um.
+
+The valid flops are clocked freely. The data flops of each stage sit behind a clock gate enabled by the valid bit of the stage before (``u_dfe.u_gate_stage1`` by dfe_in_valid, ``u_dfe.u_gate_stage2`` by stage 1's valid), so the data holds while no word passes. dfe_in_valid therefore drives a clock gate enable as well as a flop, and it has the tightest setup of all bus pins (see Timing at the edges).
+
+The pipe has no reset and keeps passing words while the core domain is in reset. The stage registers are on the scan chains like every other flop.
+
+The views of commit 0ccf25f, timed at SS with their own netlist, SPEF and functional constraints, give the channel these worst slacks:
+
+=============================  ==========  =======================================================
+Path                           Slack (ps)  Worst endpoint
+=============================  ==========  =======================================================
+dfe_in pins to stage 1         128.3       ``u_dfe.stage1_valid_reg``
+stage 1 to stage 2             578.7       ``u_dfe.stage2_data[95]_reg``
+stage 2 to dfe_out pins        114.7       dfe_out_data[224]
+=============================  ==========  =======================================================
+
+The worst hold of the stage-to-stage hop at SS is 29.3 ps.
+
+Clocks
+------
+
+==========  =========  ========================================================  ===========================
+Clock       Period     Pin                                                       Domain inside the block
+==========  =========  ========================================================  ===========================
+clk_core    0.904 ns   south edge                                                datapath, memories, DFE
+                                                                                 stages, sample ports
+clk_ring    10 ns      west edge, south end                                      ring node and settings
+==========  =========  ========================================================  ===========================
+
+The two clocks are asynchronous. In shift mode both come from the tester at 10 ns.
+
+The clock trees are built inside the block from its clock pins. The insertion at each pin is in the Liberty files as ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest clock arrival inside the block, without derating. The port budgets count from the mean clock arrival at the block's port registers, so the modem's registers on the other side of each port must be clocked at that arrival and not at the block's pin. A modem register clocked at the pin would break the hold of the block's inputs and lose the insertion, about 450 ps at SS, from the setup of its outputs.
+
+The figures are from the views of commit 0ccf25f (Liberty, rising edge) and the final timing reports of that block (build/spc/reports/final_clock_*.txt), whose register arrivals are the latest ones with the 5% late derate.
+
+=======  =======================  =======================  ===================  ========================
+Corner   clk_core at the pin,     clk_ring at the pin,     clk_core, mean over  clk_core, mean over the
+         Liberty (ps)             Liberty (ps)             12,360 registers     644 port registers (ps)
+                                                           (ps)
+=======  =======================  =======================  ===================  ========================
+SS       263.4 to 456.4           180.9 to 218.6           438.1                457.9
+TT       203.3 to 354.1           139.0 to 168.8           335.3                348.8
+FF       168.7 to 308.4           114.7 to 140.9           277.6                287.6
+=======  =======================  =======================  ===================  ========================
+
+Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of commit 0ccf25f measured 47.5 ps at SS, with 68 of 660 port registers over, the worst ``u_dfe.stage2_data[201]_reg``. The final report of that block gives the spread of each edge at SS as the largest distance from the mean of all port registers: 22.0 ps on the west edge, 55.1 ps on the east edge, 27.9 ps on the north edge and 31.2 ps on the south edge. The DFE and output registers behind clock gates cause the excess.
+
+The memories are clocked ahead of the flops that drive their inputs, to cover their 50 ps hold time. The clock tree of commit 0ccf25f's flow gave a lead of 31 to 79 ps for twelve memories and 4 ps for ``u_fft.u_delay64`` (runs/clock_tree.rst).
+
+Port budgets
+------------
+
+Timing assumes the budgets below outside the block, counted from the mean clock arrival at the block's port registers, with every minimum delay at 0. Every input is driven by a BUFx4_ASAP7_75t_L of the modem, and every output drives 5 fF, a repeater of the modem placed at the pin.
+
+===============================================  ======  ============================================
+Ports                                            Mode    Budget outside the block
+===============================================  ======  ============================================
+smp_in_valid, smp_in_data                        func    input 360 ps of clk_core
+smp_out_valid, smp_out_data                      func    output 410 ps of clk_core
+dfe_in_valid, dfe_in_data                        func    input 450 ps of clk_core
+dfe_out_valid, dfe_out_data                      func    output 450 ps of clk_core
+ring_in_frame, ring_in_data                      func    input 4 ns of clk_ring
+ring_out_frame, ring_out_data                    func    output 4 ns of clk_ring
+scan_en, test_mode, scan_in, scan_out            func    181 ps of clk_core (20% of the period)
+rst_core_n, rst_ring_n                           func    904 ps to the first register, no hold check
+every port                                       shift   2 ns of the 10 ns clock
+===============================================  ======  ============================================
+
+The reset inputs are asserted asynchronously and released through synchronizers, so the constraints bound them to one core period with ``set_max_delay -ignore_clock_latency`` and drop their hold check. scan_en and test_mode are held at 0 by case analysis in the functional mode.
+
+Timing at the edges
+~~~~~~~~~~~~~~~~~~~
+
+The Liberty arcs give the block's side of each port against the edge at its clock pin, for the worst bit of each group. The figures are from the views of commit 0ccf25f in ps, with clock to output at the 5 fF load. A negative setup lets the data reach the pin after the clock edge there, because the port registers are clocked about 450 ps later at SS.
+
+=============================  ============  ===========  ===========  ===================  ===================
+Ports                          Setup at SS   Hold at SS   Hold at FF   Clock to output,     Clock to output,
+                                                                       latest at SS         earliest at FF
+=============================  ============  ===========  ===========  ===================  ===================
+smp_in_valid, smp_in_data      -52.2         193.1        159.9
+dfe_in_valid                   -21.3         192.4        166.7
+dfe_in_data                    -156.9        261.0        189.3
+ring_in_frame, ring_in_data    270.4         137.2        87.3
+scan_in                        -162.7        280.8        186.0
+smp_out_valid, smp_out_data                                            562.6                303.1
+dfe_out_valid, dfe_out_data                                            695.0                357.7
+ring_out_frame, ring_out_data                                          436.7                222.0
+scan_out                                                               638.2                283.4
+=============================  ============  ===========  ===========  ===================  ===================
+
+Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of commit 0ccf25f give the same worst setup (-73.3 ps) and hold (-8.8 ps) as that block's sign-off run. At FF the constraints name one reference register for every corner, where sign-off picks one for each, and the worst setup reads 205.2 ps against 201.7 ps in the flow's own report.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a reset synchronizer of its clock. The minimum lengths and the behaviour of each reset are specified in the interface document (Interface of the spur canceller block, section Resets). For the modem they come to this:
+
+============  ====================  ==========================  ====================================================
+Reset         Minimum length        Domain leaves reset at      A reset of this domain alone
+============  ====================  ==========================  ====================================================
+rst_core_n    16 clk_core cycles    the third rising edge of    Samples are dropped and smp_out_valid is low, frames
+                                    clk_core after the release  in progress are lost, spur slots are released and
+                                                                status reads 0. The ring keeps forwarding frames and
+                                                                the DFE pipe keeps passing words. After the reset the
+                                                                core asks the ring node for a settings move.
+rst_ring_n    4 clk_ring cycles     the second rising edge of   Ring frames are dropped and ring_out is 0. The
+                                    clk_ring after the release  settings return to their reset values, are moved to
+                                                                the core when the reset ends and take effect at the
+                                                                next frame start. The core keeps processing samples.
+============  ====================  ==========================  ====================================================
+
+Both resets may be asserted together, which is the power-up case. A release less than 100 ps before a rising edge of the domain's clock can take effect one cycle later. In test mode the synchronizers are bypassed and each reset acts directly.
+
+Test
+----
+
+The block is fully scanned on eight chains, shifted at 100 MHz with scan_en and test_mode at 1 and both clocks from the tester. Chain i runs from scan_in[i] to scan_out[i]. Clock gates are ICG cells whose test enable is scan_en, so every gated register is clocked while shifting. The first stage of every synchronizer is left off the chains, and no chain ends on one. The reset synchronizers and the core reset's distribution registers have no scan twin and stay off the chains too.
+
+The chain lengths below are from the routed block of commit 0ccf25f (scan-flush check of its sign-off run).
+
+=========  =============  ===============================================================================
+Chains     Scan flops     Note
+=========  =============  ===============================================================================
+0 to 4     1,590 each
+5 and 6    1,591 each
+7          1,591          clk_core flops, then clk_ring flops, then the lockup latch ``scan_lockup_7``
+                          (DLLx1 on clk_ring) ahead of its last flop, which is on clk_core
+=========  =============  ===============================================================================
+
+Every scan flop of the kit has an inverting output only, so a bit is inverted at each flop and the lockup latch passes it unchanged. scan_chains.txt gives each chain's cells in order from scan_in, with their clocks, and the modem's patterns are built from it. In functional mode scan_out is driven by the chain ends and carries no function.
+
+Power
+-----
+
+VDD and VSS are the block's M9 straps, which are its supply pins, with the M8 straps below them as pins of the same nets. Signals use nothing above M7.
+
+=====  =====  ==============  ========  =========  =========================================================
+Net    Layer  Direction       Straps    Width      Positions in the views of commit 0ccf25f (um)
+=====  =====  ==============  ========  =========  =========================================================
+VDD    M9     north to south  22        1.6 um     x 8.836 to 235.636 every 10.8, y 2.151 to 160.389
+VSS    M9     north to south  22        1.6 um     x 6.196 to 232.996 every 10.8, y 2.151 to 160.389
+VDD    M8     west to east    15        1.6 um     y 6.436 to 157.636 every 10.8, x 4.928 to 237.236
+VSS    M8     west to east    15        1.6 um     y 3.796 to 154.996 every 10.8, x 4.288 to 234.596
+=====  =====  ==============  ========  =========  =========================================================
+
+The widths and the pitch of 10.8 um for each net are set by the grid script (flow/spc/pdn.tcl).
+
+The static drop allowed from the modem's bumps to the cells is 2.5% of the supply on each rail. The two levels' drops add, so the block takes 1.25% (8.75 mV at 0.70 V) from its M9 pins to its cells, and 1.25% is left for the modem's grid from its bumps to the block's M9 pins.
+
+The block's drop is judged with feed points where the modem's straps cross its M9 straps, every 21.6 um along each strap. VDD is fed from 5.4 um above the south end of each VDD strap and VSS from 16.2 um above the south end of each VSS strap, so the two nets are fed 10.8 um apart. flow/spc/feed_points.tcl writes the points into signoff/spc.feeds.toml from the floorplan's M9 straps (``make feeds``), and for the routed block of commit 0ccf25f it gave 176 VDD points and 154 VSS points. The points assume that the modem's straps cross the block's M9 straps on the layer above and join every strap at these crossings or closer together. A sparser feed adds drop that the block's figure does not contain.
+
+The sign-off run of commit 0ccf25f gave 70.4 mW at the workload's activity, and a drop of 1.58% on VDD and 1.91% on VSS, both at ``u_fft.u_delay64``. The drop does not meet the block's 1.25%.
+
+Memories
+--------
+
+The block holds 13 memories of the kit, each behind a wrapper with a clock gate that opens only for an access.
+
+==========================  ===================  ==============================================  ==========
+Instance                    Master               Function                                        Liberty mW
+==========================  ===================  ==============================================  ==========
+u_framer.u_ring_a.u_mem     fakeram_256x128      input ring, antenna A                           0.30
+u_framer.u_ring_b.u_mem     fakeram_256x128      input ring, antenna B                           0.30
+u_fft.u_delay256.u_mem      fakeregfile_128x64   FFT delay line of 256 points                    2.50
+u_fft.u_delay128.u_mem      fakeregfile_64x64    FFT delay line of 128 points                    2.50
+u_fft.u_delay64.u_mem       fakeregfile_64x64    FFT delay line of 64 points                     4.83
+u_lms.u_spec_0.u_mem        fakeram_256x64       spectrum buffer 0                               0.73
+u_lms.u_spec_1.u_mem        fakeram_256x64       spectrum buffer 1                               0.74
+u_lms.u_weight_a.u_mem      fakeram7_128x64      LMS weights, antenna A                          0.14
+u_lms.u_weight_b.u_mem      fakeram7_128x64      LMS weights, antenna B                          0.14
+u_tracker.u_hist_a.u_mem    fakeram7_256x34      spur history, antenna A                         0.14
+u_tracker.u_hist_b.u_mem    fakeram7_256x34      spur history, antenna B                         0.14
+u_reasm.u_ring_a.u_mem      fakeram_256x128      output ring, antenna A                          0.52
+u_reasm.u_ring_b.u_mem      fakeram_256x128      output ring, antenna B                          0.52
+==========================  ===================  ==============================================  ==========
+
+The power column is the Liberty power of each memory in the sign-off run of commit 0ccf25f. The drop analysis adds 3 mW for each fakeram_256x128 and 1.5 mW for each other memory, 25.5 mW in all.
+
+The kit's memories are abstract views with one typical Liberty view, which timing uses unchanged at SS, TT and FF with a 10% derate in place of 5%. Every figure that depends on them is an estimate: the slack of every path into or out of a memory, the Liberty arcs of ports whose paths pass a memory, the block's power and its drop. The GDS holds the memories as empty cells.
+
+Not signed off
+--------------
+
+The sign-off run of commit 0ccf25f ended ``SIGNOFF FAIL``. Each miss stands in signoff/pending. The shift figures were taken before the shift constraints gained the exceptions for the scan flops' data pins, the synchronizer first stages and the reset ports, and the rebuilt block has not been run with them.
+
+======================================  ==========================  ===============================================
+Check                                   Limit                       Figure in the sign-off run of commit 0ccf25f
+======================================  ==========================  ===============================================
+setup, func, SS                         0                           -73.3 ps, 104 endpoints, in the candidates'
+                                                                    antenna select of u_tracker
+hold, func                              0                           -8.8 ps at SS, -7.7 ps at FF, on scan inputs
+hold, shift                             0                           -174.8 ps on the crossings between the clocks
+removal, shift                          0                           -52.6 ps on the reset ports
+port-register skew, SS                  45.2 ps                     47.5 ps
+slew                                    0.32 ns                     41 pins over, worst 0.370 ns
+static drop                             1.25% a rail                1.58% on VDD, 1.91% on VSS
+routing                                 clean                       one M4 spacing marker at a pin of
+                                                                    u_lms.u_weight_b.u_mem
+equivalence with the RTL                every register proved       1,137 of 12,163 registers not proved
+layer RC correlation (own check)        90% of nets over 20 um      22.7%
+                                        within 10%
+stage margins (own check)               within 20 ps of the routed  47.3 ps below the routed estimate
+                                        estimate
+engine cycles (bench)                   at most 2,048               not printed, because the engine's input is not
+                                                                    visible at the ports
+======================================  ==========================  ===============================================
+
+DRC and LVS, the gate-level runs of both netlists and the equivalence of the synthesized and final netlists pass in that run.

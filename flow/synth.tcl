@@ -58,11 +58,40 @@ close $handle
 select -set registers t:\$*dff* %co:+\[Q\] w:* %i
 setattr -set keep 1 @registers
 
-# generic synthesis, adders as Kogge-Stone carry trees, no full-adder cells
-synth -top $top -flatten -booth -noabc -extra-map $kit(platform)/../common/lcu_kogge_stone.v
+# generic synthesis, registers kept apart
+# opt runs with -keepdc because opt_merge then leaves flops without an init value unmerged, and
+# every RTL register keeps a flop under its name for the proof against the RTL
+# no fsm pass, since a recoded state register has no partner in the RTL
+hierarchy -check -top $top
+yosys proc
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+opt -keepdc
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt -keepdc
+
+# flop arrays keep one word per element, and ROM output registers stay named flops
+memory -nomap -nowiden -nordff
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+
+# adders as Kogge-Stone carry trees, no full-adder cells
+techmap -map +/techmap.v -map $kit(platform)/../common/lcu_kogge_stone.v
+opt -fast -keepdc
+check
 chformal -remove
 delete t:\$print
-opt
+opt -keepdc
 
 # enables of four or more flops become clock gates
 clockgate -pos $kit(clock_gate) ENA:CLK:GCLK -tie_lo SE -min_net_size 4
@@ -75,7 +104,7 @@ yosys rename -wire -suffix _reg t:*DFF*
 setattr -unset keep w:*
 
 dfflibmap -liberty $kit(dff_lib) {*}$dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 set constraints $out_dir/abc.constr

@@ -273,9 +273,9 @@ The first placement pulled the LMS logic west of its memories, toward the engine
 Power grid
 ----------
 
-VDD and VSS run as M1 and M2 rails every 0.54 um, with straps of 0.12 um on M5 at a pair pitch of 2.7 um, 0.288 um on M6 at 5.4 um, and 0.544 um on M7 and 1.6 um on M8 and M9 at 10.8 um. M8 and M9 carry power only, and the M9 straps are the block's power pins. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 one of 0.114 um, to keep the via spacing rules.
+VDD and VSS run as M1 and M2 rails every 0.54 um, with straps of 0.12 um on M5 at a pair pitch of 2.7 um, 0.288 um on M6 at 2.7 um, 0.544 um on M7 at 5.4 um, and 1.6 um on M8 and M9 at 10.8 um. Over every memory the core's M5 straps give way to straps of 0.216 um at 1.08 um, which put about seven vias on each of the memory's M4 supply stripes and reach the core's M6. M8 and M9 carry power only, and the M9 straps are the block's power pins. Vias between M6 and M7 use a cut pitch of 0.34 by 0.08 um and those between M8 and M9 one of 0.114 um, to keep the via spacing rules.
 
-The block's share of the static drop is 1.25% of 0.70 V, 8.75 mV on each rail, because the modem's grid takes the other half of the 2.5%. The modem's straps cross each M9 strap of the block every 21.6 um, and those crossings are the feed points. The grid was sized for 125.5 mW: 100 mW of cells and 25.5 mW of memories (3 mW for each fakeram_256x128 and 1.5 mW for each other macro). Each strap segment is fed from both ends, so its drop is r i L^2 / 8. With the kit's sheet and via resistances this adds to 4.4 mV (0.63%) from the M9 feed to the rails, with M9 between feeds (1.1 mV), M7 (0.8 mV) and M6 (0.7 mV) the largest terms. OpenROAD's static analysis of the placed block with power spread by cell area gave 0.54% on VDD and 0.61% on VSS. These were estimates from area-weighted power and typical views. The sign-off drop of the routed block at the workload's 70.4 mW is 1.58% on VDD and 1.91% on VSS, both at u_fft.u_delay64, so the estimate missed the path from the M5 straps into a memory's M4 supply pins. The VDD and VSS feed points for sign-off are written into signoff/spc.feeds.toml by flow/spc/feed_points.tcl from the floorplan's M9 straps, with VSS fed 10.8 um along each strap from VDD.
+The block's share of the static drop is 1.25% of 0.70 V, 8.75 mV on each rail, because the modem's grid takes the other half of the 2.5%. The modem's straps cross each M9 strap of the block every 21.6 um, and those crossings are the feed points, written into signoff/spc.feeds.toml by flow/spc/feed_points.tcl from the floorplan's M9 straps, with VSS fed 10.8 um along each strap from VDD. The first grid, with M6 at 5.4 um and M7 at 10.8 um, dropped 1.58% on VDD and 1.91% on VSS at u_fft.u_delay64 on the first routed block at the workload's 70.4 mW. The three delay-line register files draw about 6 mW each side by side, and no M7 strap of VDD crossed the smallest of them. With the present grid the same block drops 0.53% and 0.98% (runs/power_grid.rst).
 
 Layer RC and stage margins
 --------------------------

@@ -277,6 +277,41 @@ VDD and VSS run as M1 and M2 rails every 0.54 um, with straps of 0.12 um on M5 a
 
 The block's share of the static drop is 1.25% of 0.70 V, 8.75 mV on each rail, because the modem's grid takes the other half of the 2.5%. The modem's straps cross each M9 strap of the block every 21.6 um, and those crossings are the feed points, written into signoff/spc.feeds.toml by flow/spc/feed_points.tcl from the floorplan's M9 straps, with VSS fed 10.8 um along each strap from VDD. The first grid, with M6 at 5.4 um and M7 at 10.8 um, dropped 1.58% on VDD and 1.91% on VSS at u_fft.u_delay64 on the first routed block at the workload's 70.4 mW. The three delay-line register files draw about 6 mW each side by side, and no M7 strap of VDD crossed the smallest of them. With the present grid the same block drops 0.53% and 0.98% (runs/power_grid.rst).
 
+Clock tree
+----------
+
+clk_core enters at the middle of the south edge and clocks 12,360 registers and the 13 memories. Of the registers, 1,451 are free-running and the others sit behind 178 clock gates fed straight from the clock port: the two DFE stage gates with 256 registers each, and 176 gates inferred by synthesis, of which the largest holds 3,909 registers and most hold 20 or fewer. Each memory has a gate of its own in its wrapper, which also clocks one register. clk_ring, with 8 gates of its own, keeps the tree that the builder gives it.
+
+The tree is built by flow/spc/cts.tcl in three steps.
+
+1. Every register gate is placed at the centre of its registers, or at the nearest edge of a macro or DFE fence that the centre falls on. Every memory gate is upsized to ICGx5, placed in the routing gap beside its macro's clock pin and taken off the tree.
+2. The tree builder runs with a BUFx24 root and clusters of up to 20 sinks within 50 um, with its own latency balancing off (-no_insertion_delay). That balancing pads every branch with delay buffers up to the latest gate, which had put the mean insertion at 466 ps.
+3. Every register gate, every free-running leaf buffer and every memory gate is moved onto a BUFx12f of its own at one of the seven buffer outputs of the tree's first three levels. The branch then gets one more BUFx12f for every 60 um of its length, spread along the way to its sink, and up to four more for delay. Eight rounds of timing at SS choose the tap and the number of stages, and a branch that lands within 5 ps of its target keeps them. Tree buffers left without loads are removed.
+
+==========================  ==============================================================
+Branch                      Target
+==========================  ==============================================================
+Register gate, leaf         the tree target, the same for all
+Memory gate                 50 ps ahead of the mean clock of the flops driving its inputs
+==========================  ==============================================================
+
+The tree target is the mean of the free-running registers after the build, or the earliest arrival of the largest gated branch when it hangs on the root, whichever is later. The root is kept for that branch. The target is fixed after the second round, so that the other branches aim at a still mark. On the placed block of the frozen RTL the largest branch set it at 371.7 ps, 285 ps after the root tap.
+
+The tree of the frozen RTL after repair, at SS with estimated parasitics:
+
+=================  =====  =========  ===========  ========  ===============  ===================
+Branches           Gates  Registers  Insertion    Mean      Means of gates   Spread within gate
+=================  =====  =========  ===========  ========  ===============  ===================
+free-running       none   1,451      332 to 432   371 ps                     100 ps
+DFE stage gates    2      512        400 to 407   404 ps    404 ps           6 ps
+inferred gates     176    10,384     345 to 431   381 ps    345 to 424 ps    77 ps
+memory wrappers    13     13         320 to 364   345 ps    320 to 364 ps
+=================  =====  =========  ===========  ========  ===============  ===================
+
+The trunk is thus the root buffer and the builder's next two levels. Hold repair at the tree inserted 7,649 buffers, against 13,041 with the earlier tree and chains, and the reasons are given in the run record Clock tree of the frozen RTL.
+
+A shift hop between registers of two gates sees the difference of their branch delays as skew. The chains are therefore stitched by clock-gate group first and by location second (flow/scan_stitch.tcl). The groups of clk_core are laid end to end in eight columns of about equal flop count, each group is ordered up and down columns of 10 um, and the eight chains are cut from that order at 1,590 or 1,591 flops. The clk_ring flops, also by group, follow the first flop of the westmost chain, and the one lockup latch sits at their hop back to clk_core. Synchronizer first stages are no scan flops, so no chain can end on one. On the frozen RTL 184 of the 12,714 hops between flops of one clock cross from one group to another, against 5,447 with chains by location alone.
+
 Layer RC and stage margins
 --------------------------
 

@@ -28,6 +28,51 @@ repair_timing -setup \
 set before [llength [[ord::get_db_block] getInsts]]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+
+# failing hold endpoints before repair, by pin and by whether both ends share a gate
+set owner {}
+dict for {group registers} [clock_groups clk_core] {
+  foreach pin [dict keys $registers] {
+    dict set owner [string range $pin 0 [string last / $pin]-1] $group
+  }
+}
+set classes {}
+set failing [sta::endpoint_violation_count min]
+set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1]
+foreach end $ends {
+  set endpoint [get_full_name [get_property $end endpoint]]
+  set start [get_full_name [get_property $end startpoint]]
+  set to [string range $endpoint 0 [string last / $endpoint]-1]
+  set from [string range $start 0 [string last / $start]-1]
+  set pin [string range $endpoint [string last / $endpoint]+1 end]
+  if {![dict exists $owner $to]} {
+    set class "$pin, no clk_core register"
+  } elseif {![dict exists $owner $from]} {
+    set class "$pin, from a port or other clock"
+  } elseif {[dict get $owner $from] eq "free" && [dict get $owner $to] eq "free"} {
+    set class "$pin, both free-running"
+  } elseif {[dict get $owner $from] eq [dict get $owner $to]} {
+    set class "$pin, same gate"
+  } else {
+    set class "$pin, other gate or none"
+  }
+  set slack [get_property $end slack]
+  if {[dict exists $classes $class]} {
+    lassign [dict get $classes $class] count worst
+    dict set classes $class [list [incr count] [expr {min($worst, $slack)}]]
+  } else {
+    dict set classes $class [list 1 $slack]
+  }
+}
+set handle [open $reports/cts_hold_before_repair.txt w]
+puts $handle "hold before repair with scan_en and test_mode free, $failing failing endpoints, the worst [llength $ends] below"
+puts $handle [format "%-40s %9s %10s" endpoints count worst_ps]
+foreach class [lsort [dict keys $classes]] {
+  puts $handle [format "%-40s %9d %10.1f" $class {*}[dict get $classes $class]]
+}
+close $handle
+report_checks -path_delay min -group_path_count 10 -digits 1 >> $reports/cts_hold_before_repair.txt
+
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

@@ -107,6 +107,32 @@ proc mean {values} {
   return [expr {$total / [llength $values]}]
 }
 
+# {group {clock pin arrival}} of a clock's registers, where the group is the nearest clock gate
+# above the register (its database name) or free for a register with none
+proc clock_groups {clock} {
+  set groups {}
+  dict for {pin arrival} [clock_arrivals $clock] {
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
+    if {![info exists gate($net)]} {
+      set gate($net) free
+      set parent $net
+      for {set depth 0} {$depth < 40 && ![llength [$parent getBTerms]]} {incr depth} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+          set gate($net) [$inst getName]
+          break
+        }
+        set parent [[$inst findITerm A] getNet]
+        if {$parent eq "NULL"} break
+      }
+    }
+    dict set groups $gate($net) $pin $arrival
+  }
+  return $groups
+}
+
 proc clock_report {path clock ports} {
   set block [ord::get_db_block]
   set values [dict values [clock_arrivals $clock]]
@@ -143,6 +169,42 @@ proc clock_report {path clock ports} {
     set high [tcl::mathfunc::max {*}$values]
     puts $handle [format "%-5s %9d %9.1f %9.1f %9.1f %12.1f" $edge [llength $values] $low [mean $values] \
       $high [expr {max($high - $overall, $overall - $low)}]]
+  }
+
+  # insertion by kind of branch, where a gate's spread is the skew among its own registers
+  set kinds {}
+  dict for {group registers} [clock_groups $clock] {
+    if {$group eq "free"} {
+      set kind free-running
+    } elseif {[string match u_dfe.* $group]} {
+      set kind "DFE stage gates"
+    } elseif {[string match _* $group]} {
+      set kind "inferred gates"
+    } else {
+      set kind "RTL gates"
+    }
+    set values [dict values $registers]
+    dict lappend kinds $kind [list [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [llength $values]]
+  }
+  puts $handle [format "%-16s %6s %9s %9s %9s %9s %14s %10s" branch gates registers min_ps mean_ps max_ps \
+    gate_means_ps spread_ps]
+  foreach kind {free-running "DFE stage gates" "inferred gates" "RTL gates"} {
+    if {![dict exists $kinds $kind]} continue
+    set members [dict get $kinds $kind]
+    set count 0
+    set total 0.0
+    foreach member $members {
+      incr count [lindex $member 3]
+      set total [expr {$total + [lindex $member 0] * [lindex $member 3]}]
+    }
+    set means [lmap member $members {lindex $member 0}]
+    set spreads [lmap member $members {expr {[lindex $member 2] - [lindex $member 1]}}]
+    puts $handle [format "%-16s %6d %9d %9.1f %9.1f %9.1f %6.1f-%-7.1f %10.1f" [string map {" " _} $kind] \
+      [expr {$kind eq "free-running" ? 0 : [llength $members]}] $count \
+      [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]] [expr {$total / $count}] \
+      [tcl::mathfunc::max {*}[lmap member $members {lindex $member 2}]] \
+      [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [tcl::mathfunc::max {*}$spreads]]
   }
   close $handle
   report_clock_skew -digits 1 >> $path

@@ -2,11 +2,12 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 8
 
-# the clock port behind a flop, through clock gates and buffers
-proc clock_port {net} {
+# the clock port behind a flop, and the first clock gate on the way to it
+proc clock_source {net} {
+  set gate free
   for {set depth 0} {$depth < 32} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
-      return [[lindex [$net getBTerms] 0] getName]
+      return [list [[lindex [$net getBTerms] 0] getName] $gate]
     }
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -15,18 +16,21 @@ proc clock_port {net} {
       }
     }
     if {$driver eq "NULL"} {
-      return ""
+      return {}
     }
     set master [[$driver getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$gate eq "free"} {
+        set gate [$driver getName]
+      }
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
       set net [[$driver findITerm A] getNet]
     } else {
-      return ""
+      return {}
     }
   }
-  return ""
+  return {}
 }
 
 # buffers and ties that drove a net nobody reads any more
@@ -70,9 +74,10 @@ proc scan_port {name} {
   return $bterm
 }
 
-# scan flops by clock, with their placed centres
-set ring {}
-set core {}
+# scan flops by clock and clock-gate group, with their placed centres
+set ring_groups {}
+set groups {}
+set core_count 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
@@ -80,14 +85,21 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [clock_source [[$inst findITerm CLK] getNet]] clock gate
   switch -- $clock {
-    clk_ring { lappend ring [list $inst $x $y] }
-    clk_core { lappend core [list $inst $x $y] }
+    clk_ring { dict lappend ring_groups $gate [list $inst $x $y] }
+    clk_core {
+      dict lappend groups $gate [list $inst $x $y]
+      incr core_count
+    }
     default { error "scan_stitch: [$inst getName] is clocked by '$clock'" }
   }
 }
-set total [expr {[llength $ring] + [llength $core]}]
+set ring_count 0
+dict for {gate entries} $ring_groups {
+  incr ring_count [llength $entries]
+}
+set total [expr {$ring_count + $core_count}]
 if {$total < $chain_count} {
   error "scan_stitch: only $total scan flops"
 }
@@ -97,29 +109,81 @@ set sizes {}
 for {set i 0} {$i < $chain_count} {incr i} {
   lappend sizes [expr {$total / $chain_count + ($i < $total % $chain_count ? 1 : 0)}]
 }
-if {[llength $ring] > [lindex $sizes 0] - 2} {
-  error "scan_stitch: [llength $ring] clk_ring flops do not fit one chain"
+if {$ring_count > [lindex $sizes 0] - 2} {
+  error "scan_stitch: $ring_count clk_ring flops do not fit one chain"
 }
-set ring [lsort -integer -index 2 [lsort -integer -index 1 $ring]]
-set core [lsort -integer -index 1 $core]
 
-# each chain takes a stripe of the core flops, up its west half and down its east half, so both ends lie south
+# flops in columns of this width, up one column and down the next
+set column [expr {10 * [$block getDefUnits]}]
+proc snake {entries column} {
+  set columns {}
+  foreach entry $entries {
+    dict lappend columns [expr {[lindex $entry 1] / $column}] $entry
+  }
+  set order {}
+  set up 1
+  foreach key [lsort -integer [dict keys $columns]] {
+    if {$up} {
+      lappend order {*}[lsort -integer -index 2 [dict get $columns $key]]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 2 [dict get $columns $key]]
+    }
+    set up [expr {!$up}]
+  }
+  return $order
+}
+
+set ring {}
+foreach gate [lsort [dict keys $ring_groups]] {
+  lappend ring {*}[snake [dict get $ring_groups $gate] $column]
+}
+
+# A shift hop between two clock-gate groups sees the difference of their branch delays as skew,
+# so each group's flops are kept together and the groups are laid end to end by location.
+set centres {}
+dict for {gate entries} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  set count [llength $entries]
+  lappend centres [list $gate [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}] $count]
+}
+set stripe_size [expr {double($core_count) / $chain_count}]
+set stripes {}
+set placed 0
+foreach centre [lsort -integer -index 1 $centres] {
+  dict lappend stripes [expr {min($chain_count - 1, int(($placed + [lindex $centre 3] / 2) / $stripe_size))}] $centre
+  incr placed [lindex $centre 3]
+}
+set core {}
+set up 1
+foreach stripe [lsort -integer [dict keys $stripes]] {
+  set members [lsort -integer -index 2 [dict get $stripes $stripe]]
+  if {!$up} {
+    set members [lreverse $members]
+  }
+  foreach centre $members {
+    lappend core {*}[snake [dict get $groups [lindex $centre 0]] $column]
+  }
+  set up [expr {!$up}]
+}
+
+# chains cut from that order
 set chains {}
 set start 0
 for {set i 0} {$i < $chain_count} {incr i} {
-  set stripe_size [lindex $sizes $i]
+  set length [lindex $sizes $i]
   if {$i == 0} {
-    set stripe_size [expr {$stripe_size - [llength $ring]}]
+    set length [expr {$length - $ring_count}]
   }
-  set stripe [lrange $core $start [expr {$start + $stripe_size - 1}]]
-  incr start $stripe_size
-  set half [expr {[llength $stripe] / 2}]
-  set up [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-  set chain [concat $up $down]
-  # the westmost chain picks up the clk_ring flops near its south end, so that both its ports see clk_core flops
+  set chain [lrange $core $start [expr {$start + $length - 1}]]
+  incr start $length
+  # the westmost chain picks up the clk_ring flops after its first flop, so that both its ports see clk_core flops
   if {$i == 0} {
-    set chain [concat [lrange $chain 0 end-1] $ring [lrange $chain end end]]
+    set chain [concat [lrange $chain 0 0] $ring [lrange $chain 1 end]]
   }
   lappend chains $chain
 }
@@ -135,6 +199,7 @@ set report [open $::env(CHAINS) w]
 puts $report "# chain position instance clock; every flop inverts from SI to QN, the lockup latch does not"
 set lockups 0
 set removed 0
+set crossings 0
 for {set i 0} {$i < $chain_count} {incr i} {
   set index [lindex $pins $i 0]
   set chain [lindex $chains $i]
@@ -150,7 +215,10 @@ for {set i 0} {$i < $chain_count} {incr i} {
   set previous ""
   foreach entry $chain {
     set inst [lindex $entry 0]
-    set clock [clock_port [[$inst findITerm CLK] getNet]]
+    lassign [clock_source [[$inst findITerm CLK] getNet]] clock gate
+    if {$previous ne "" && $previous_clock eq $clock && $previous_gate ne $gate} {
+      incr crossings
+    }
     # into clk_ring the shift is timed as one synchronous clock and needs no latch
     if {$previous ne "" && $previous_clock eq "clk_ring" && $clock eq "clk_core"} {
       # a latch open while clk_ring is low holds the last clk_ring bit across the core edge
@@ -175,6 +243,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
     incr position
     set previous $inst
     set previous_clock $clock
+    set previous_gate $gate
   }
 
   # the RTL ties scan_out low until now
@@ -189,4 +258,5 @@ for {set i 0} {$i < $chain_count} {incr i} {
 }
 close $report
 global_connect
-puts "scan_stitch: $total flops on $chain_count chains, $lockups lockup latches, $removed tie and buffer cells removed"
+puts "scan_stitch: $total flops on $chain_count chains, $lockups lockup latches, $crossings hops between clock-gate groups,\
+  $removed tie and buffer cells removed"

@@ -1,7 +1,7 @@
 Clock tree of the frozen RTL
 ============================
 
-The netlist of commit ca95cbe (RTL freeze) was built with the flow of commit 1d0f6bc through ``make gds`` on 8 threads. This record covers placement and the clock tree stage (flow/cts.tcl with the block script flow/spc/cts.tcl).
+The netlist of commit ca95cbe (RTL freeze) was built with the flow of commit 1d0f6bc through ``make gds`` on 8 threads. This record covers placement and the clock tree stage (flow/cts.tcl with the block script flow/spc/cts.tcl), and the redesign of the tree and of the scan chains that followed.
 
 Placement
 ---------
@@ -15,48 +15,106 @@ Synthesis gave 70,887 cells (66,185 without buffers and ties): engine 32,973, tr
     worst slack max 27.0
     tns max 0.0
 
-The reset distribution registers, the tracker's one-hot selects and the carry-save twiddle stages removed every path of the earlier placement (runs/placement.rst), whose worst slack was -653 ps.
+Tree of the full build
+----------------------
 
-Tree
-----
-
-The tree builder runs with the memories' clock gates taken off the tree. Each gate is then upsized, placed beside its macro's clock pin and hung on a tap chosen to clock the memory about 50 ps ahead of the flops that drive its inputs, and port-register leaves far from the mean are moved the same way.
-
-The first tree (flow of commit 1d0f6bc, 999 s) also moved 34 port-register leaf buffers that sat behind clock gates, the DFE stage leaves and 64 output registers behind an inferred gate, onto taps of the free-running tree. Sign-off's gate-level runs on the globally routed netlist then failed in every run:
-
-::
-
-    fail final/test=workload: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: MISMATCH workload
-      at 4000 ps (core cycle 4, ring cycle 0): dfe_out_data 684d6e15... not held at 06d91957...
-
-The detailed route of that netlist was stopped. From commit 0ccf25f a leaf is moved only when no clock gate lies between it and the root, and the 576 port registers behind the two DFE gates and that output gate stay where the builder put them. The second tree took 785 s and 2.1 GB:
+The tree builder ran with the memories' clock gates taken off the tree, and each memory gate was then hung on a tap chosen to clock its memory about 50 ps ahead of the flops that drive its inputs. A first version also moved port-register leaves that sat behind clock gates onto taps of the free-running tree, and sign-off's gate-level runs on that netlist failed (``dfe_out_data ... not held``), so a leaf is never moved out from behind its gate. The second tree took 785 s on 12 threads:
 
 ::
 
     clock clk_core, 12360 registers, 465.8 ps mean insertion
     insertion 344.6 to 530.8 ps, skew 186.1 ps
-    clock buffers (all clocks) 1413
-    edge  registers    min_ps   mean_ps    max_ps from_mean_ps
-    W            65     508.2     522.9     523.9         39.0
-    E            65     432.6     467.2     477.2         52.4
-    N           257     450.8     453.4     482.3         34.2
-    S           257     468.9     511.3     515.2         30.3
+    [INFO RSZ-0046] Found 6582 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 13041 hold buffers.
 
-Memory clock lead over their input flops (build/spc/reports/cts_memory_clocks.txt) came to 31 to 79 ps for twelve macros, and 4 ps for u_fft.u_delay64, which found no earlier tap within reach.
+The builder balanced the gated branches against the free-running ones only coarsely. The means of the 178 register gates' branches lay between 413 and 530 ps, the free-running registers between 430 and 518 ps, and its latency balancing had added 57 delay buffers. The chains were stitched by location alone, so 5,447 of the 12,714 hops between flops of one clock crossed from one gate's branch to another's. Most failing hold endpoints were such scan inputs.
 
-Setup and hold were repaired at SS and FF with margins of 20 and 10 ps. Hold repair found 6,582 failing endpoints, most of them scan inputs (-91 ps at worst), and inserted 13,041 hold buffers (R10 of the design review). The memory inputs are not the cause: the early memory taps hold them, and the failing endpoints are scan inputs between registers on differently delayed gated branches.
+Redesigned tree
+---------------
 
-========================  =========  ==============  ==============
-Figure at the tree        Target     First tree      Second tree
-========================  =========  ==============  ==============
-setup WNS, SS             0          -18.0 ps        -18.0 ps
-setup TNS, SS                        -37.8 ps        -37.8 ps
-hold WNS, SS / FF         0          +12.8 / +0.7    +12.8 / +0.7
-port registers from mean  30 ps      28.4 to 44.7    30.3 to 52.4
-hold buffers                         1,778           13,041
-instances                            91,047          90,163
-utilization                          58.8%           58.6%
-SLVT share                28%        9.5%            9.6%
-========================  =========  ==============  ==============
+The tree and the chains were changed as described in the section Clock tree of the block specification (Spur canceller block). The gates are placed at the centre of their registers before the build, the builder's latency balancing is off, and every gate, free-running leaf and memory gate hangs on a branch of its own from the tree's first three levels. The chains are stitched by clock-gate group, which leaves 184 of those 12,714 hops crossing between groups.
 
-Open: the port registers of every edge lie beyond the 30 ps rule, by up to 22 ps on the east edge, because the gated DFE and output register groups can no longer be moved leaf by leaf. Moving their clock gates to a tap, as is done for the memories, is the next step. u_fft.u_delay64 keeps a lead of 4 ps, so its inputs depend on hold buffers. The hold buffer count of the first tree is from a netlist whose gated leaves had been pulled onto the free-running tree, so it is not comparable.
+The run used the placed database of the full build. Its chains were cut and stitched again with the new flow/scan_stitch.tcl and legalized, and ``make cts`` then ran on 4 threads in 1,055 s (2.2 GB). The tree before repair:
+
+::
+
+    cts: 99 buffer outputs on the clk_core tree, 7 in its first three levels
+    cts: free-running registers at 264.5 ps after the build
+    cts: 13 memory branches, 178 gate branches, 83 free-running leaves
+    cts: round 2, target 371.7 ps, 22.2 ps a stage
+
+    clock clk_core, 12360 registers, 380.4 ps mean insertion
+    insertion 316.9 to 432.8 ps, skew 115.9 ps
+
+Repair then found 3,992 failing hold endpoints and inserted 7,649 hold buffers (RSZ-0032 reports 3,205 for the same step, and the count here is of the new instances). The tree after repair:
+
+=================  =====  =========  ===========  ========  ===============  ===================
+Branches           Gates  Registers  Insertion    Mean      Means of gates   Spread within gate
+=================  =====  =========  ===========  ========  ===============  ===================
+free-running       none   1,451      332 to 432   371 ps                     100 ps
+DFE stage gates    2      512        400 to 407   404 ps    404 ps           6 ps
+inferred gates     176    10,384     345 to 431   381 ps    345 to 424 ps    77 ps
+memory wrappers    13     13         320 to 364   345 ps    320 to 364 ps
+=================  =====  =========  ===========  ========  ===============  ===================
+
+==============================  ============  ===============  ================
+Figure at the tree              Target        Full build       Redesigned tree
+==============================  ============  ===============  ================
+mean insertion                                465.8 ps         380.6 ps
+insertion spread                              344.6 to 530.8   319.5 to 432.3
+means of gated branches                       413 to 530 ps    345 to 424 ps
+hops between gate groups                      5,447            184
+failing hold endpoints          0             6,582            3,992
+hold buffers                                  13,041           7,649
+setup WNS, SS                   0             -18.0 ps         +6.1 ps
+setup TNS, SS                                 -37.8 ps         0.0 ps
+hold WNS, SS / FF               0             +12.8 / +0.7     +4.0 / -2.0
+port registers from mean        45.2 ps       30.3 to 52.4     17.6 to 46.4
+memory lead, u_fft.u_delay64    50 ps         4.2 ps           -7.8 ps
+memory lead, other memories     50 ps         31 to 79 ps      14 to 83 ps
+instances                                     90,163           85,261
+clock buffers (all clocks)                    1,413            1,876
+==============================  ============  ===============  ================
+
+Before repair the setup WNS at SS was -233.2 ps, against -78.1 ps in the full build, and repair brought it to +6.1 ps.
+
+Why hold buffers remain
+-----------------------
+
+The hold buffers fell by 41%, not by the order of magnitude sought. The failing endpoints before repair were sorted by ``report_checks -path_delay min`` on the worst 2,139 of them (build folder, reports/cts_hold_before_repair.txt):
+
+=========================================  =========
+Failing endpoints                          Count
+=========================================  =========
+D pin, other gate's branch                 585
+SI pin, both registers free-running        470
+memory inputs                              457
+D pin, from a port or clk_ring             322
+D pin, at a clk_ring register              138
+D pin, same gate                           118
+SI pin, other gate's branch                29
+other                                      20
+=========================================  =========
+
+The worst paths are scan hops between free-running registers on different leaves:
+
+::
+
+    Startpoint: u_cfg.cfg_leak[11]_reg
+    Endpoint: u_cfg.cfg_leak[10]_reg
+     285.7  285.7   clock network delay (propagated)
+     426.0  426.0   clock network delay (propagated)
+            -72.5   slack (VIOLATED)
+
+Three causes remain, in this order of weight:
+
+1. The 83 free-running leaves did not settle on the target. After eight rounds the free-running registers spread over 100 ps, because each moved leaf changes the load, and so the arrival, of the trunk buffers that the others hang on. Both registers of the path above are free-running, at 331 and 409 ps.
+2. The largest inferred gate (``_095105_``, 3,909 registers spread over the block) keeps the builder's own subtree below it, whose registers lie between 329 and 403 ps when the saved database is timed again. Its scan hops and its paths into other branches see that spread.
+3. The memory branches aim at the mean clock of their input flops, which moves while those flops' branches are being placed. u_fft.u_delay64 ended 7.8 ps after its flops, and four more memories had leads of 14 to 21 ps, so their inputs took hold buffers.
+
+Port registers lie within 46.4 ps of their mean, which is over the sign-off limit of 45.2 ps on the north edge because of one register at 352.7 ps. The DFE stage registers themselves lie between 400 and 407 ps.
+
+Not run
+-------
+
+Only the tree stage was run, on the placed database of the previous outline. Global route, detailed route and sign-off were not run on the new tree, so its clock slew, port skew and hold with extracted parasitics are unchecked, and the gate-level runs were not repeated. The scan chains were stitched on the legalized placement, not in global placement where the flow stitches them, and not flushed. The tree stage reported 155 slew violations before repair and 122 after it, against 6 in the full build, and these were not sorted into clock and signal nets.

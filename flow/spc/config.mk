@@ -38,12 +38,13 @@ CTS_CLUSTER_DIAMETER = 50
 # memories clocked this many ps ahead of the flops that drive them
 MEMORY_CLOCK_LEAD = 50
 MEMORY_GATE_CELL = ICGx5_ASAP7_75t_L
-# registers on these ports must lie within 30 ps of their mean arrival, leaves beyond the tolerance are moved
+# registers on these ports must lie within 30 ps of their mean arrival
 SKEW_PORTS = smp_in_* smp_out_* dfe_in_* dfe_out_*
-PORT_CLOCK_TOLERANCE = 15
 # moved branches hang on a buffer of their own at a tap within reach (um)
 CLOCK_TAP_REACH = 200
 CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+# a branch that lands within this many ps of its target keeps its tap in the next round
+CLOCK_TAP_TOLERANCE = 5
 # repair margins in ps
 CTS_SETUP_MARGIN = 20
 CTS_HOLD_MARGIN = 10

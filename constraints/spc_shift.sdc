@@ -45,18 +45,24 @@ set_output_delay {*}$ring -max 2000 $ring_out
 set_output_delay {*}$ring -min 0 $ring_out
 
 # data pins of the scan flops
-# scan_en selects the scan input of every scan flop, so a data pin captures nothing in shift and its paths are false.
-# The scan inputs stay timed, among them the hop from clk_ring flops through scan_lockup_* to clk_core flops.
+# scan_en selects the scan input of every scan flop, so a data pin captures nothing from another register in
+# shift and has no hold relation to it. Setup stays timed within the shift period, which bounds the crossings,
+# paths from the ports keep their hold budget, and the scan inputs stay timed, among them the hop from clk_ring
+# flops through scan_lockup_* to clk_core flops. scripts/shift_exceptions.tcl proves every scan enable is scan_en.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 if {[llength $scan_flops]} {
-  set_false_path -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+  set_false_path -hold -from [all_registers -clock_pins] -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
 }
 
 # synchronizer first stages
 # A first stage takes an asynchronous input by design and is kept off the chains. In shift its output reaches only
 # the data pin of the second stage, which captures nothing, so a hold miss at its input has no effect.
+# scripts/shift_exceptions.tcl proves that fan-out.
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *meta_q_reg] -filter "lib_pin_name == D"]
 
 # resets
-# the tester holds rst_core_n and rst_ring_n inactive through shift, so they have no hold or removal relation
-set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
+# the tester holds rst_core_n and rst_ring_n inactive through shift, so they have no hold or removal relation,
+# and they are bounded to one core period as asynchronous inputs, as in mission mode
+set resets [get_ports {rst_core_n rst_ring_n}]
+set_max_delay 904 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets

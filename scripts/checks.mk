@@ -1,5 +1,5 @@
 # physical checks on the block's databases
-OWN_CHECKS += rc-correlation slvt-share region-density stage-margins
+OWN_CHECKS += rc-correlation slvt-share region-density stage-margins shift-exceptions
 
 CHECKS_DIR ?= $(BLOCK_DIR)/checks
 PLACED_DB ?= $(BLOCK_DIR)/3_place.odb
@@ -15,12 +15,16 @@ CHECK_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(NUM_CORES)
 PLACED_DENSITY_LIMIT = 50
 FINAL_DENSITY_LIMIT = 62
 
-.PHONY: rc-correlation slvt-share region-density stage-margins physical-checks-bad
+.PHONY: rc-correlation slvt-share region-density stage-margins shift-exceptions physical-checks-bad
 
 # LAYER_RC=file judges another layer RC file than the kit's
 rc-correlation:
 	env KIT_DIR=$(KIT_DIR) IN_DB=$(ROUTED_DB) NUM_CORES=$(NUM_CORES) OUT_DIR=$(CHECKS_DIR)/rc_correlation \
 		$(if $(LAYER_RC),LAYER_RC=$(LAYER_RC)) $(CHECK_OPENROAD) scripts/rc_correlation.tcl
+
+# the scan enables and first synchronizer stages that the shift constraints' hold exceptions rest on
+shift-exceptions:
+	env IN_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/shift_exceptions.tcl
 
 slvt-share:
 	env KIT_DIR=$(KIT_DIR) IN_DB=$(FINAL_DB) $(CHECK_OPENROAD) scripts/slvt_share.tcl
@@ -44,6 +48,8 @@ expect_fail = if $(3) > $(BAD_DIR)/$(1).log 2>&1; then echo "$(1) passed a bad i
 physical-checks-bad:
 	@mkdir -p $(BAD_DIR)
 	env IN_DB=$(PLACED_DB) OUT_DB=$(BAD_DIR)/slvt_swapped.odb $(CHECK_OPENROAD) tests/cases/slvt_swap.tcl
+	env IN_DB=$(PLACED_DB) OUT_DB=$(BAD_DIR)/scan_enable_cut.odb $(CHECK_OPENROAD) tests/cases/scan_enable_cut.tcl
+	@$(call expect_fail,shift_exceptions,scan enable that is not scan_en,env IN_DB=$(BAD_DIR)/scan_enable_cut.odb $(CHECK_OPENROAD) scripts/shift_exceptions.tcl)
 	@$(call expect_fail,slvt_share,SLVT against,env KIT_DIR=$(KIT_DIR) IN_DB=$(BAD_DIR)/slvt_swapped.odb $(CHECK_OPENROAD) scripts/slvt_share.tcl)
 	env IN_DB=$(PLACED_DB) OUT_DB=$(BAD_DIR)/region_crowded.odb $(CHECK_OPENROAD) tests/cases/region_crowd.tcl
 	@$(call expect_fail,region_density,fft .* against,env IN_DB=$(BAD_DIR)/region_crowded.odb DENSITY_LIMIT=$(PLACED_DENSITY_LIMIT) \

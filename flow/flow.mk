@@ -145,13 +145,31 @@ $(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/5_route.stamp
 		$(OPENROAD_RUN) flow/detail_route.tcl)
 	@cat $(REPORTS_DIR)/route_drc_count.txt
 
+# post-route ECO on extracted parasitics, func mode in the first session and shift mode in the second
+SDC_SHIFT = constraints/$(DESIGN)_shift.sdc
+ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_ROUNDS=$(ECO_ROUNDS)
+
+.PHONY: eco
+eco: $(BLOCK_DIR)/5_eco.odb
+
+$(BLOCK_DIR)/5_eco.stamp: $(BLOCK_DIR)/5_route.odb FORCE
+	@$(STAMP) $@ $< flow/eco.tcl flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT) $(KIT_DIR)/design.tcl -- $(ECO_VARS)
+
+$(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco.stamp
+	$(call timed,eco,env $(STAGE_ENV) IN_DB=$(BLOCK_DIR)/5_route.odb OUT_DB=$@ ECO_SPEF=$(BLOCK_DIR)/5_eco.spef \
+		ECO_MODE=func $(ECO_VARS) $(OPENROAD_RUN) flow/eco.tcl)
+	$(call timed,eco_shift,env $(STAGE_ENV) IN_DB=$@ ECO_SPEF=$(BLOCK_DIR)/5_eco.spef ECO_MODE=shift \
+		ECO_SDC=$(SDC_SHIFT) $(OPENROAD_RUN) flow/eco.tcl)
+	@head -12 $(REPORTS_DIR)/eco_timing.txt
+
 # fill, final database and layout
-$(BLOCK_DIR)/6_final.stamp: $(BLOCK_DIR)/5_route.odb FORCE
+$(BLOCK_DIR)/6_final.stamp: $(BLOCK_DIR)/5_eco.odb FORCE
 	@$(STAMP) $@ $< flow/finish.tcl flow/stream.py $(KIT_DIR)/kit.tcl -- FILL_CELLS="$(FILL_CELLS)" \
 		GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)"
 
 $(BLOCK_DIR)/6_final.odb: $(BLOCK_DIR)/6_final.stamp
-	$(call timed,finish,env $(STAGE_ENV) IN_DB=$(BLOCK_DIR)/5_route.odb OUT_DB=$@ OUT_DEF=$(BLOCK_DIR)/6_final.def \
+	$(call timed,finish,env $(STAGE_ENV) IN_DB=$(BLOCK_DIR)/5_eco.odb OUT_DB=$@ OUT_DEF=$(BLOCK_DIR)/6_final.def \
 		FILL_CELLS="$(FILL_CELLS)" $(OPENROAD_RUN) flow/finish.tcl)
 
 $(BLOCK_DIR)/6_final.gds: $(BLOCK_DIR)/6_final.odb

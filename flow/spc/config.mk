@@ -58,6 +58,15 @@ GRT_SETUP_MARGIN = 50
 GRT_HOLD_MARGIN = 5
 GRT_REPAIR_TNS = 50
 
+# post-route ECO, margins in ps, slew and capacitance margins in percent of the limit
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN = 5
+ECO_SLEW_MARGIN = 10
+ECO_CAP_MARGIN = 10
+ECO_REPAIR_TNS = 100
+# a second round runs only if the first left fewer violations than it found
+ECO_ROUNDS = 1
+
 # detailed route and fill
 # filler and decap of every flavour in use, since each flavour's implant takes its own
 FILL_CELLS = $(foreach flavour,L R SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \

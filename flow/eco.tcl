@@ -1,0 +1,318 @@
+set mode $::env(ECO_MODE)
+set kit_corners [expr {$mode eq "extract" ? "ss" : "ss ff"}]
+source $::env(KIT_DIR)/setup.tcl
+read_db $::env(IN_DB)
+source $::env(KIT_DIR)/design.tcl
+set_thread_count $::env(NUM_CORES)
+unset_dont_use $kit(freed)
+source $::env(FLOW_DIR)/report.tcl
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set spef $::env(ECO_SPEF)
+
+# Extraction rewrites every wire of the block into the order of its RC network, and the router then
+# reads them as millions of violations. The ECO session never extracts, and leaves it to a child session.
+if {$mode eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
+  write_spef $spef
+  exit
+}
+
+# Another mode is timed in a session of its own on the database and parasitics that the ECO wrote,
+# because constraints read into one session add up.
+if {$mode ne "func"} {
+  foreach corner $kit_corners {
+    read_spef -corner $corner $spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  stage_report $reports/eco_timing_$mode.txt "after ECO, $mode mode, SS and FF, extracted parasitics"
+  set handle [open $reports/eco_timing_$mode.txt]
+  set text [read $handle]
+  close $handle
+  set handle [open $reports/eco_timing.txt a]
+  puts $handle "\n$text"
+  close $handle
+  exit
+}
+
+set eco_script [file normalize [info script]]
+proc extract {database spef corners} {
+  exec env ECO_MODE=extract IN_DB=$database ECO_SPEF=$spef [info nameofexecutable] -exit -no_splash \
+    -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# {corner {setup_wns setup_tns hold_wns}} in ps, then the electrical and endpoint counts
+proc figures {} {
+  set result {}
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    dict set result $name [list \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+  }
+  dict set result slew [sta::max_slew_violation_count]
+  dict set result capacitance [sta::max_capacitance_violation_count]
+  dict set result setup_endpoints [sta::endpoint_violation_count max]
+  dict set result hold_endpoints [sta::endpoint_violation_count min]
+  return $result
+}
+
+proc violations {figures} {
+  expr {[dict get $figures setup_endpoints] + [dict get $figures hold_endpoints] + [dict get $figures slew] \
+    + [dict get $figures capacitance]}
+}
+
+# {instance {master x y orient {pin net ...}}}
+proc snapshot {block} {
+  set result {}
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set result [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $result
+}
+
+# instances that are new or changed since the snapshot, and the nets that they touch or touched
+proc changes {block before} {
+  set after [snapshot $block]
+  set instances {}
+  set nets {}
+  dict for {name state} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+    lappend instances $name
+    foreach {pin net} [lindex $state 4] {
+      dict set nets $net 1
+    }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 4] {
+        dict set nets $net 1
+      }
+    }
+  }
+  set removed 0
+  dict for {name state} $before {
+    if {[dict exists $after $name]} continue
+    incr removed
+    foreach {pin net} [lindex $state 4] {
+      dict set nets $net 1
+    }
+  }
+  return [list $instances [dict keys $nets] $removed]
+}
+
+proc slvt_count {block} {
+  set instances 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match FILLER* $name] || [string match DECAP* $name]} continue
+    incr instances
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  return [list $slvt $instances]
+}
+
+proc destroy_wires {block names} {
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set markers 0
+  set handle [open $path]
+  foreach line [split [read $handle] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $handle
+  return $markers
+}
+
+proc summary_lines {label figures instances slvt} {
+  set lines {}
+  foreach corner {ss ff} {
+    lassign [dict get $figures $corner] setup total hold
+    lappend lines [format "%-16s %-6s %10.1f %12.1f %10.1f %6d %6d %6d %9d %5.1f" $label $corner $setup $total $hold \
+      [dict get $figures setup_endpoints] [dict get $figures hold_endpoints] [dict get $figures slew] $instances \
+      [expr {100.0 * $slvt / $instances}]]
+  }
+  return $lines
+}
+
+proc check_slvt_cap {block} {
+  global kit
+  lassign [slvt_count $block] slvt instances
+  if {100.0 * $slvt / $instances > $kit(slvt_cap_pct)} {
+    error [format "SLVT on %d of %d instances (%.1f%%), over the cap of %.1f%%" $slvt $instances \
+      [expr {100.0 * $slvt / $instances}] $kit(slvt_cap_pct)]
+  }
+}
+
+check_slvt_cap $block
+set started [clock seconds]
+set log {}
+lappend log [format "%-16s %-6s %10s %12s %10s %6s %6s %6s %9s %5s" stage corner setup_wns setup_tns hold_wns \
+  setup hold slew instances slvt%]
+
+# parasitics of the routed database
+extract $::env(IN_DB) $spef $kit_corners
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+stage_report $reports/eco_before.txt "before ECO, func mode, SS and FF, extracted parasitics"
+set figures [figures]
+lassign [slvt_count $block] slvt instances
+lappend log {*}[summary_lines "routed" $figures $instances $slvt]
+set markers_before [count_markers $reports/route_drc.rpt]
+
+set rounds_done 0
+set rounds {}
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  if {![violations $figures]} break
+  set round_started [clock seconds]
+  set before [snapshot $block]
+  global_route -start_incremental
+
+  # electrical repair
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+
+  # Repair may use SLVT only while the block stays 2% of its instances below the cap, because the
+  # resizer knows no cap and is checked only when it is done.
+  lassign [slvt_count $block] slvt instances
+  set slvt_barred [expr {100.0 * ($slvt + $instances / 50) / $instances > $kit(slvt_cap_pct)}]
+  if {$slvt_barred} {
+    set_dont_use [get_lib_cells *_SL]
+  }
+
+  # setup at SS
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS)
+
+  # hold at SS and FF, shift paths too, as at global route
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  if {$slvt_barred} {
+    unset_dont_use [get_lib_cells *_SL]
+    set_dont_use $kit(dont_use)
+    unset_dont_use $kit(freed)
+  }
+  check_slvt_cap $block
+
+  # legalize new and resized cells only
+  set repaired {}
+  foreach name [lindex [changes $block $before] 0] {
+    dict set repaired $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $repaired [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # wires of every net whose pins changed or moved are routed again
+  lassign [changes $block $before] changed nets removed
+  set added 0
+  set resized 0
+  foreach name $changed {
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[[$block findInst $name] getMaster] getName]} {
+      incr resized
+    }
+  }
+  set destroyed [destroy_wires $block $nets]
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  # An ECO route can stop on a pin without an access point (DRT-1231) on a net that was not touched.
+  # Its wires are destroyed too and the route is run again.
+  set drc_report $reports/eco_route_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    set route_log $reports/eco_route_$round.log
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
+    set handle [open $route_log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
+    close $handle
+    if {$attempt == 3 || ![llength $pins]} {
+      error "ECO route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        error "ECO route failed: $message on $pin"
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+      puts "rerouting [[$iterm getNet] getName] for $pin"
+      destroy_wires $block [list [[$iterm getNet] getName]]
+    }
+  }
+  set markers [count_markers $drc_report]
+
+  # parasitics and timing of the round
+  write_db $::env(OUT_DB)
+  extract $::env(OUT_DB) $spef $kit_corners
+  set previous [violations $figures]
+  set figures [figures]
+  lassign [slvt_count $block] slvt instances
+  lappend log {*}[summary_lines "round $round" $figures $instances $slvt]
+  lappend rounds [format "round %d: %d cells added, %d resized, %d removed, %d changed in all, %d nets rerouted, %d router markers, %.1f min" \
+    $round $added $resized $removed [llength $changed] $destroyed $markers [expr {([clock seconds] - $round_started) / 60.0}]]
+  set rounds_done $round
+  if {[violations $figures] >= $previous} break
+}
+
+if {!$rounds_done} {
+  write_db $::env(OUT_DB)
+}
+
+# final timing, func mode; the shift session appends its own
+stage_report $reports/eco_timing.txt "after ECO, func mode, SS and FF, extracted parasitics"
+set handle [open $reports/eco_timing.txt]
+set text [read $handle]
+close $handle
+set handle [open $reports/eco_timing.txt w]
+puts $handle "ECO rounds $rounds_done, [format %.1f [expr {([clock seconds] - $started) / 60.0}]] min"
+if {$rounds_done} {
+  puts $handle [join $rounds \n]
+  puts $handle "router markers $markers after ECO, $markers_before after detailed route"
+} else {
+  puts $handle "the routed database is written unchanged"
+}
+puts $handle "\n[join $log \n]\n"
+puts $handle $text
+close $handle

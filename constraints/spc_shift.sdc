@@ -31,13 +31,13 @@ set core [at_mean_arrival clk_core]
 set ring [at_mean_arrival clk_ring]
 
 # every port at 20% of the period
-set core_in [get_ports {smp_in_valid smp_in_data[*] dfe_in_valid dfe_in_data[*] scan_en test_mode scan_in[*] rst_core_n}]
+set core_in [get_ports {smp_in_valid smp_in_data[*] dfe_in_valid dfe_in_data[*] scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 2000 $core_in
 set_input_delay {*}$core -min 0 $core_in
 set core_out [get_ports {smp_out_valid smp_out_data[*] dfe_out_valid dfe_out_data[*] scan_out[*]}]
 set_output_delay {*}$core -max 2000 $core_out
 set_output_delay {*}$core -min 0 $core_out
-set ring_in [get_ports {ring_in_frame ring_in_data[*] rst_ring_n}]
+set ring_in [get_ports {ring_in_frame ring_in_data[*]}]
 set_input_delay {*}$ring -max 2000 $ring_in
 set_input_delay {*}$ring -min 0 $ring_in
 set ring_out [get_ports {ring_out_frame ring_out_data[*]}]
@@ -62,7 +62,11 @@ set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *meta_q_
 
 # resets
 # the tester holds rst_core_n and rst_ring_n inactive through shift, so they have no hold or removal relation,
-# and they are bounded to one core period as asynchronous inputs, as in mission mode
+# and they are bounded to one core period as asynchronous inputs from a zero input delay, as in mission mode
 set resets [get_ports {rst_core_n rst_ring_n}]
+set_input_delay {*}$core -max 0 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -max 0 [get_ports rst_ring_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
 set_max_delay 904 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -118,3 +118,35 @@ Not run
 -------
 
 Only the tree stage was run, on the placed database of the previous outline. Global route, detailed route and sign-off were not run on the new tree, so its clock slew, port skew and hold with extracted parasitics are unchecked, and the gate-level runs were not repeated. The scan chains were stitched on the legalized placement, not in global placement where the flow stitches them, and not flushed. The tree stage reported 155 slew violations before repair and 122 after it, against 6 in the full build, and these were not sorted into clock and signal nets.
+
+Tree of the closure build
+-------------------------
+
+The closure build (commit 3812da4 for the tree, on the netlist with the antenna select copies and the registers kept apart, 72,066 cells, 52.68% at the start of placement on the 3:2 outline) ran ``make global-route`` on 10 threads. Placement with its margin of 55 ps ended at +55.9 ps (77,403 instances, 1,287 s). The tree took 1,078 s and 2.3 GB:
+
+::
+
+    clock clk_core, 12575 registers, 370.4 ps mean insertion
+    insertion 284.4 to 445.1 ps, skew 160.7 ps
+    port registers 644, mean arrival 413.2 ps
+    edge  registers    min_ps   mean_ps    max_ps from_mean_ps
+    W            65     385.7     386.5     395.3         27.5
+    E            65     312.5     323.0     326.4        100.7
+    N           257     398.5     437.7     440.5         27.3
+    S           257     319.6     418.1     421.1         93.5
+    hold buffers 9402
+
+=================  =====  =========  ===========  ========  ===============  ===================
+Branches           Gates  Registers  Insertion    Mean      Means of gates   Spread within gate
+=================  =====  =========  ===========  ========  ===============  ===================
+free-running       none   1,483      306 to 422   365 ps                     115 ps
+DFE stage gates    2      512        416 to 441   428 ps    419 to 438 ps    5 ps
+inferred gates     176    10,567     319 to 445   368 ps    322 to 428 ps    78 ps
+memory wrappers    13     13         284 to 387   338 ps    284 to 387 ps
+=================  =====  =========  ===========  ========  ===============  ===================
+
+Before repair 2,455 hold endpoints failed (worst -122.9 ps at SS, on scan inputs between free-running registers, and -103.7 ps on data pins between registers of different gates), and setup WNS at SS was -57.9 ps. Repair inserted 9,402 hold buffers and left setup at -35.3 ps and hold at -16.4 ps (SS) and -38.9 ps (FF). The worst setup path now starts at a copy of the antenna select (u_tracker.u_candidates.zone_antenna[2]_reg) and passes four hold buffers that repair put on the copy's output, ahead of its fan-out, to mend the scan hop from it.
+
+The redesigned tree did not carry over to the new placement as it did on the test database. Its taps aim every register gate at one target of about 370 ps, while the DFE stage gates landed at 428 ps and the output registers of the east edge at 323 ps, so the port registers spread over 128 ps (100.7 ps from their mean on the east edge, against 45.2 ps). The taps are chosen by rounds of timing that move the trunk loads under the other branches, and the free-running leaves still spread over 115 ps. The hold buffers fell from 13,041 to 9,402, not by the order of magnitude expected, because most remaining hold endpoints are scan hops between free-running registers and data paths between gates whose branch means lie up to 106 ps apart.
+
+The global route that followed (1,382 s) repaired setup to +26.2 ps and hold to +12.1 ps (SS) and -6.5 ps (FF), with no overflow and 101 slew violations left. Open for the tree: one target per edge group of port registers, leaves left on the builder's tree rather than moved, and a split of the largest gate (3,909 registers), each judged at the tree stage.

@@ -21,6 +21,12 @@ clock tree             0ccf25f  clock tree       -18.0      -0.04       +0.7    
 global route           0ccf25f  global route     -26.0      -0.04       +2.4    0         n/a    90,842 instances, 58.8%
 detailed route         0ccf25f  routed, GDS      -26.0 est  -0.04 est   +2.4    0         1      90,842 instances before fill
 sign-off, whole        0ccf25f  sign-off         -73.3      -3.39       -174.8  0         1      cells 12,660 um2, 70.4 mW
+synth, closure         3812da4  synthesis        n/a        n/a         n/a     n/a       n/a    9,937 (72,066 cells)
+place, closure         3812da4  detailed place   +55.9      0.0         n/a     n/a       n/a    77,403 instances, 52.68% at start
+tree, closure          3812da4  clock tree       -35.3      -0.20       -38.9   n/a       n/a    88,478 instances, 9,402 hold buffers
+route, closure         3812da4  global route     +26.2      0.0         -6.5    0         n/a    90,098 instances, 59.3%
+detail, closure        3812da4  routed, GDS      +26.2 est  0.0 est     -6.5    0         0      90,098 instances before fill
+sign-off, closure      3812da4  sign-off         -59.0      -1.06       -60.3   0         0      cells 12,811 um2, 77.2 mW
 =====================  =======  ===============  =========  ==========  ======  ========  =====  ===========================
 
-(tree) is a working tree between commits 30fd71e and 0620f78. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate.
+(tree) is a working tree between commits 30fd71e and 0620f78. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run), power_grid.rst (the grid over the memories), rc_correlation.rst and stage_margins.rst (the two measured flow targets), closure.rst (the closure build and its sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate.

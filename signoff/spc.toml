@@ -65,8 +65,8 @@ reason = "settings held while the request is high, taken by the core after its s
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.status_addr[*]_reg"]
-to = ["u_cfg.tracker_status_addr[*]_reg"]
-reason = "status address held while the request is high, taken after the synchronized request"
+to = ["u_cfg.tracker_status_addr[*]_reg", "u_cfg.status_engine_reg"]
+reason = "status address held while the request is high, taken (and decoded for ENGINE) after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,5 +1,5 @@
 set mode $::env(ECO_MODE)
-set kit_corners [expr {$mode eq "extract" ? "ss" : "ss ff"}]
+set kit_corners [dict get {extract ss clock_slew tt func {ss ff} shift {ss ff}} $mode]
 source $::env(KIT_DIR)/setup.tcl
 read_db $::env(IN_DB)
 source $::env(KIT_DIR)/design.tcl
@@ -16,6 +16,69 @@ if {$mode eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit(platform)/rcx_patterns.rules
   write_spef $spef
+  exit
+}
+
+# nets of the clock trees, from the clock sources through buffers, inverters and clock gates
+proc clock_nets {block} {
+  set found {}
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Clock-pin slew is judged at the typical corner, which the ECO session does not load. A session
+# of its own with only that corner lists the drivers of clock pins over the target, one a line.
+if {$mode eq "clock_slew"} {
+  read_spef -corner tt $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FUNC)
+  set drivers {}
+  set pins 0
+  foreach name [clock_nets $block] {
+    set net [$block findNet $name]
+    set driver {}
+    set over 0
+    foreach iterm [$net getITerms] {
+      set pin [get_pins [$iterm getName]]
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [[$iterm getInst] getName]
+      } elseif {[get_property $pin slew_max] > $::env(ECO_CLOCK_SLEW)} {
+        incr over
+      }
+    }
+    if {$over && $driver ne ""} {
+      incr pins $over
+      dict set drivers $driver 1
+    }
+  }
+  set handle [open $::env(ECO_CLOCK_DRIVERS) w]
+  puts -nonewline $handle [join [dict keys $drivers] \n]
+  close $handle
+  puts "eco: $pins clock pins over $::env(ECO_CLOCK_SLEW) ps at TT, [dict size $drivers] drivers"
   exit
 }
 
@@ -166,6 +229,58 @@ proc summary_lines {label figures instances slvt} {
   return $lines
 }
 
+# the next stronger clock buffer or clock gate, or nothing
+proc stronger {master} {
+  global kit
+  if {[regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} $master -> drive suffix]} {
+    foreach size {2 3 4 5} {
+      if {$size > $drive} {
+        return ICGx${size}_$suffix
+      }
+    }
+    return ""
+  }
+  if {![regexp {^BUFx(\d+)} $master -> drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell $kit(clock_buffers) {
+    regexp {^BUFx(\d+)} $cell -> size
+    lappend sizes [list $size $cell]
+  }
+  foreach pair [lsort -integer -index 0 $sizes] {
+    if {[lindex $pair 0] > $drive} {
+      return [lindex $pair 1]
+    }
+  }
+  return ""
+}
+
+# drivers of clock pins over the slew target at TT get the next stronger cell
+proc repair_clock_slew {database spef} {
+  set drivers_file [file rootname $spef].clock_drivers
+  exec env ECO_MODE=clock_slew IN_DB=$database ECO_SPEF=$spef ECO_CLOCK_DRIVERS=$drivers_file \
+    [info nameofexecutable] -exit -no_splash -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
+  set handle [open $drivers_file]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  set resized 0
+  foreach name $names {
+    if {$name eq ""} continue
+    set cell [get_cells $name]
+    set master [get_name [lindex [get_lib_cells -of_objects $cell] 0]]
+    set target [stronger $master]
+    if {$target eq ""} {
+      puts "eco: no stronger cell for clock driver $name ($master)"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells $target] 0]
+    puts "eco: clock driver $name $master -> $target"
+    incr resized
+  }
+  return $resized
+}
+
 proc check_slvt_cap {block} {
   global kit
   lassign [slvt_count $block] slvt instances
@@ -197,10 +312,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {![violations $figures]} break
   set round_started [clock seconds]
   set before [snapshot $block]
+  set database [expr {$round == 1 ? $::env(IN_DB) : $::env(OUT_DB)}]
+  set clock_drivers [repair_clock_slew $database $spef]
   global_route -start_incremental
 
-  # electrical repair
+  # electrical repair, with the scan enable free, because sign-off judges the slew of its constant net too
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 
   # Repair may use SLVT only while the block stays 2% of its instances below the cap, because the
   # resizer knows no cap and is checked only when it is done.
@@ -260,21 +381,27 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
   # On the closure build the route of the touched nets alone stopped with DRT-1231 (a pin without
   # an access point) on scan pins of untouched flops beside new hold buffers, in every attempt and
-  # on other pins each time, after some 35 minutes each. Every signal wire is therefore destroyed
-  # and the block routed again from its guides, which the first detailed route did clean.
+  # on other pins each time. Every other signal wire is therefore routed again from its guides. The
+  # release build routed the clock nets again too, and their new wires moved hold at FF by 22 ps
+  # after repair had met it, so the clock wires that repair did not touch are kept.
+  set clocks {}
+  foreach name [clock_nets $block] {
+    dict set clocks $name 1
+  }
   set signal_nets {}
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
+    if {![$net isSpecial] && ![dict exists $clocks [$net getName]]} {
       lappend signal_nets [$net getName]
     }
   }
   set rerouted [destroy_wires $block $signal_nets]
-  puts "eco: wires of $rerouted nets destroyed, $destroyed of them touched by the repair"
+  puts "eco: wires of $rerouted nets destroyed, $destroyed of them touched by the repair, [dict size $clocks] clock nets kept"
 
-  # A pin that still has no access point gets its net's wires destroyed and the route runs again.
+  # A pin without an access point gets the wires of its instance's nets destroyed, clock nets
+  # included, and the route runs again. The third attempt routes the clock nets again too.
   set drc_report $reports/eco_route_drc.rpt
   for {set attempt 1} {1} {incr attempt} {
-    set route_log $reports/eco_route_$round.log
+    set route_log $reports/eco_route_${round}_$attempt.log
     if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
     set handle [open $route_log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
@@ -282,16 +409,23 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     if {$attempt == 3 || ![llength $pins]} {
       error "ECO route failed: $message"
     }
+    set nets {}
     foreach {line pin} $pins {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
       if {$inst eq "NULL"} {
         error "ECO route failed: $message on $pin"
       }
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      puts "rerouting [[$iterm getNet] getName] for $pin"
-      destroy_wires $block [list [[$iterm getNet] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend nets [[$iterm getNet] getName]
+        }
+      }
     }
+    if {$attempt == 2} {
+      lappend nets {*}[dict keys $clocks]
+    }
+    puts "eco: route attempt $attempt failed on [expr {[llength $pins] / 2}] pins, wires of [destroy_wires $block $nets] nets destroyed"
   }
   set markers [count_markers $drc_report]
 
@@ -302,8 +436,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set figures [figures]
   lassign [slvt_count $block] slvt instances
   lappend log {*}[summary_lines "round $round" $figures $instances $slvt]
-  lappend rounds [format "round %d: %d cells added, %d resized, %d removed, %d changed in all, %d nets touched, %d nets routed again, %d router markers, %.1f min" \
-    $round $added $resized $removed [llength $changed] $destroyed $rerouted $markers [expr {([clock seconds] - $round_started) / 60.0}]]
+  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers), %d removed, %d changed in all, %d nets touched, %d nets routed again, %d clock nets kept, %d route attempts, %d router markers, %.1f min" \
+    $round $added $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted [dict size $clocks] $attempt $markers \
+    [expr {([clock seconds] - $round_started) / 60.0}]]
   set rounds_done $round
   if {[violations $figures] >= $previous} break
 }

@@ -148,7 +148,8 @@ $(BLOCK_DIR)/5_route.odb: $(BLOCK_DIR)/5_route.stamp
 # post-route ECO on extracted parasitics, func mode in the first session and shift mode in the second
 SDC_SHIFT = constraints/$(DESIGN)_shift.sdc
 ECO_VARS = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-	ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_ROUNDS=$(ECO_ROUNDS)
+	ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) ECO_REPAIR_TNS=$(ECO_REPAIR_TNS) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
 
 .PHONY: eco
 eco: $(BLOCK_DIR)/5_eco.odb

@@ -62,13 +62,17 @@ GRT_HOLD_MARGIN = 5
 GRT_REPAIR_TNS = 50
 
 # post-route ECO, margins in ps, slew and capacitance margins in percent of the limit
-ECO_SETUP_MARGIN = 0
-ECO_HOLD_MARGIN = 5
+# The release build's new route moved setup by up to 8 ps and hold by 22 ps after repair, with the
+# clock wires routed again. Clock wires are now kept, and the margins cover what data wires move.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 10
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
 ECO_REPAIR_TNS = 100
+# clock-pin slew target at TT in ps, 5% inside the limit of 60 ps
+ECO_CLOCK_SLEW = 57
 # rounds stop early once a round leaves no fewer violations than it found
-ECO_ROUNDS = 1
+ECO_ROUNDS = 2
 
 # detailed route and fill
 # filler and decap of every flavour in use, since each flavour's implant takes its own

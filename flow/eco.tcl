@@ -337,7 +337,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # hold at SS and FF, shift paths too, as at global route
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  # Hold buffers may not eat into the setup slack that the new route needs, because on the first
+  # two-round build they took shared nets of setup paths down to zero and the route then lost 38 ps.
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
   if {$slvt_barred} {

@@ -62,17 +62,20 @@ GRT_HOLD_MARGIN = 5
 GRT_REPAIR_TNS = 50
 
 # post-route ECO, margins in ps, slew and capacitance margins in percent of the limit
-# The release build's new route moved setup by up to 8 ps and hold by 22 ps after repair, with the
-# clock wires routed again. Clock wires are now kept, and the margins cover what data wires move.
+# Between repair and the extraction of the new route, hold at FF lost 22 ps on the release build
+# and 23 ps in each round of the first two-round build, because the estimate of a new buffer's
+# wire is heavier than its extraction. Setup moved by 8 to 38 ps, most of it on nets where hold
+# buffers had used up the setup slack, so hold repair now keeps a setup reserve of its own.
 ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 10
+ECO_HOLD_MARGIN = 20
+ECO_HOLD_SETUP_MARGIN = 20
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
 ECO_REPAIR_TNS = 100
 # clock-pin slew target at TT in ps, 5% inside the limit of 60 ps
 ECO_CLOCK_SLEW = 57
 # rounds stop early once a round leaves no fewer violations than it found
-ECO_ROUNDS = 2
+ECO_ROUNDS = 3
 
 # detailed route and fill
 # filler and decap of every flavour in use, since each flavour's implant takes its own

@@ -72,7 +72,7 @@ if {$mode eq "clock_slew"} {
     }
     if {$over && $driver ne ""} {
       incr pins $over
-      dict set drivers $driver 1
+      dict set drivers "$driver $name" 1
     }
   }
   set handle [open $::env(ECO_CLOCK_DRIVERS) w]
@@ -256,29 +256,61 @@ proc stronger {master} {
   return ""
 }
 
-# drivers of clock pins over the slew target at TT get the next stronger cell
+# Drivers of clock pins over the slew target at TT get the next stronger cell. A leaf whose
+# driver is already the strongest buffer is limited by its wire, so its registers and gates get
+# a buffer of their own at their centroid.
 proc repair_clock_slew {database spef} {
+  global kit
   set drivers_file [file rootname $spef].clock_drivers
   exec env ECO_MODE=clock_slew IN_DB=$database ECO_SPEF=$spef ECO_CLOCK_DRIVERS=$drivers_file \
     [info nameofexecutable] -exit -no_splash -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
   set handle [open $drivers_file]
-  set names [split [string trim [read $handle]] \n]
+  set lines [split [string trim [read $handle]] \n]
   close $handle
+  set block [ord::get_db_block]
+  set leaf_buffer [lsearch -inline $kit(clock_buffers) BUFx8_*]
   set resized 0
-  foreach name $names {
-    if {$name eq ""} continue
+  set added 0
+  foreach line $lines {
+    if {$line eq ""} continue
+    lassign $line name net_name
     set cell [get_cells $name]
     set master [get_name [lindex [get_lib_cells -of_objects $cell] 0]]
     set target [stronger $master]
-    if {$target eq ""} {
+    if {$target ne ""} {
+      replace_cell $cell [lindex [get_lib_cells $target] 0]
+      puts "eco: clock driver $name $master -> $target"
+      incr resized
+      continue
+    }
+    if {![string match BUF* $master]} {
       puts "eco: no stronger cell for clock driver $name ($master)"
       continue
     }
-    replace_cell $cell [lindex [get_lib_cells $target] 0]
-    puts "eco: clock driver $name $master -> $target"
-    incr resized
+    set net [$block findNet $net_name]
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+      lappend loads [get_pins [$iterm getName]]
+      lassign [$iterm getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    if {![llength $loads] || [llength $loads] < [llength [$net getITerms]] - 1} {
+      puts "eco: clock net $net_name of $name ($master) drives buffers too, left as it is"
+      continue
+    }
+    set units [[$block getDb] getDbuPerMicron]
+    set location [list [expr {double($x) / [llength $loads] / $units}] [expr {double($y) / [llength $loads] / $units}]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells $leaf_buffer] 0] -net [get_nets $net_name] -load_pins $loads \
+      -location $location -buffer_name clock_slew_buffer_$added -net_name clock_slew_net_$added
+    puts "eco: clock leaf $net_name of $name ($master): $leaf_buffer at $location for [llength $loads] loads"
+    incr added
   }
-  return $resized
+  return [expr {$resized + $added}]
 }
 
 proc check_slvt_cap {block} {
@@ -313,8 +345,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set round_started [clock seconds]
   set before [snapshot $block]
   set database [expr {$round == 1 ? $::env(IN_DB) : $::env(OUT_DB)}]
-  set clock_drivers [repair_clock_slew $database $spef]
   global_route -start_incremental
+  set clock_drivers [repair_clock_slew $database $spef]
 
   # electrical repair, with the scan enable free, because sign-off judges the slew of its constant net too
   unset_case_analysis [get_ports scan_en]
@@ -438,7 +470,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set figures [figures]
   lassign [slvt_count $block] slvt instances
   lappend log {*}[summary_lines "round $round" $figures $instances $slvt]
-  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers), %d removed, %d changed in all, %d nets touched, %d nets routed again, %d clock nets kept, %d route attempts, %d router markers, %.1f min" \
+  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again, %d clock nets kept, %d route attempts, %d router markers, %.1f min" \
     $round $added $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted [dict size $clocks] $attempt $markers \
     [expr {([clock seconds] - $round_started) / 60.0}]]
   set rounds_done $round

@@ -369,11 +369,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # hold at SS and FF, shift paths too, as at global route
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  # Hold buffers may not eat into the setup slack that the new route needs, because on the first
-  # two-round build they took shared nets of setup paths down to zero and the route then lost 38 ps.
+  # Hold buffers keep a small setup reserve, because on the first two-round build they took shared
+  # nets of setup paths down to zero and the route then lost 38 ps. A reserve of 20 ps left 10,154
+  # endpoints under the hold margin, so setup is repaired once more after them instead, by sizing
+  # and buffering, without removing the hold buffers.
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns $::env(ECO_REPAIR_TNS) -skip_buffer_removal
   if {$slvt_barred} {
     unset_dont_use [get_lib_cells *_SL]
     set_dont_use $kit(dont_use)

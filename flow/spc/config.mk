@@ -63,12 +63,13 @@ GRT_REPAIR_TNS = 50
 
 # post-route ECO, margins in ps, slew and capacitance margins in percent of the limit
 # Between repair and the extraction of the new route, hold at FF lost 22 ps on the release build
-# and 23 ps in each round of the first two-round build, because the estimate of a new buffer's
-# wire is heavier than its extraction. Setup moved by 8 to 38 ps, most of it on nets where hold
-# buffers had used up the setup slack, so hold repair now keeps a setup reserve of its own.
+# and 23 ps in each round of the first two-round build. Setup moved by 8 to 38 ps, most of it on
+# nets where hold buffers had used up the setup slack, so hold repair keeps a setup reserve and
+# setup is repaired again after it. A hold margin of 20 ps with a reserve of 20 ps left most hold
+# endpoints unrepaired, because they have little setup slack.
 ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 20
-ECO_HOLD_SETUP_MARGIN = 20
+ECO_HOLD_MARGIN = 10
+ECO_HOLD_SETUP_MARGIN = 5
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
 ECO_REPAIR_TNS = 100

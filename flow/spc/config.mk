@@ -75,8 +75,10 @@ ECO_CAP_MARGIN = 10
 ECO_REPAIR_TNS = 100
 # clock-pin slew target at TT in ps, 5% inside the limit of 60 ps
 ECO_CLOCK_SLEW = 57
-# rounds stop early once a round leaves no fewer violations than it found
-ECO_ROUNDS = 3
+# Rounds stop early once a round leaves no fewer violations than it found. On the three-round
+# build the third round's full route undid the second (hold at FF -2.0 ps to -34.8 ps), and a
+# worse round is kept, so two rounds are run.
+ECO_ROUNDS = 2
 
 # detailed route and fill
 # filler and decap of every flavour in use, since each flavour's implant takes its own

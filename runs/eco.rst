@@ -1,7 +1,7 @@
 Post-route ECO
 ==============
 
-flow/eco.tcl repairs the routed block on its own extraction: slew and capacitance with a margin of 10%, setup at SS with a margin of 0 ps, and hold at SS and FF with a margin of 5 ps and the scan paths included. New and resized cells are legalized with every other cell locked, the changed nets are routed again, and the block is extracted once more.
+flow/eco.tcl repairs the routed block on its own extraction. The sections below follow the stage's changes in order. At the last of them (commit 8075e2b) a round gives clock leaves over 57 ps of slew at TT a stronger driver or a buffer of their own, repairs slew and capacitance with a margin of 10% with the scan enable free, setup at SS with a margin of 10 ps, hold at SS and FF with a margin of 10 ps and a setup reserve of 5 ps, and setup once more. New and resized cells are legalized with every other cell locked, every signal net except the untouched clock nets is routed again from its guides, and the block is extracted once more. Up to three rounds run while the violations fall.
 
 First block
 -----------
@@ -54,3 +54,91 @@ Not checked
 -----------
 
 Sign-off was run only on the release build's ECO database. The ECO's own extraction and sign-off agree to the picosecond before repair on the closure build (-59.0 ps and -41.7 ps against -59.0 ps and -41.7 ps), and after repair on the release build (-8.0 ps and -17.2 ps in both), so the remaining misses are seen by both.
+
+First two-round build
+---------------------
+
+A clean ``make signoff NUM_CORES=14`` at commit 92deb80 kept the clock wires in the ECO's route, repaired slew with the scan enable free, gave four clock drivers a stronger cell, and ran two rounds with margins of 10 ps for setup and hold. Every stage before the ECO repeated the release build's figures (placement +55.9 ps, tree +2.3 ps, global route +44.0 ps), while the detailed route on 14 threads laid other wires than on 10, and its extraction gave -20.0 ps where the release build had -27.3 ps:
+
+::
+
+    round 1: 2475 cells added, 30 resized (4 clock drivers), 0 removed, 5425 changed in all, 6547 nets touched, 72998 nets routed again, 2523 clock nets kept, 1 route attempts, 0 router markers, 22.1 min
+    round 2: 446 cells added, 22 resized (0 clock drivers), 0 removed, 1025 changed in all, 1395 nets touched, 78839 nets routed again, 2523 clock nets kept, 1 route attempts, 0 router markers, 25.0 min
+
+    stage            corner  setup_wns    setup_tns   hold_wns  setup   hold   slew instances slvt%
+    routed           ss          -20.0        -46.7       -6.4      9    665    197     86846  11.0
+    routed           ff          244.9          0.0      -34.2      9    665    197     86846  11.0
+    round 1          ss          -79.3      -3580.2       13.4    115     73      0     89321  10.8
+    round 1          ff          212.7          0.0      -18.0    115     73      0     89321  10.8
+    round 2          ss          -27.5       -678.2       20.1     60     38      0     89767  10.8
+    round 2          ff          212.9          0.0      -13.5     60     38      0     89767  10.8
+
+Sign-off on that database agreed with the last rows: setup -27.5 ps on 60 endpoints, hold at FF -13.5 ps on 38, shift hold at FF -2.1 ps on 7, no signal slew miss, and clock slew 63.3 ps on 13 pins at TT. The signal slew misses of the release build are closed, since they sat on the scan enable's constant net, which repair had not seen.
+
+Setup got worse because of hold repair. In round 1 setup repair reached +11.7 ps and hold repair then added 2,336 buffers to reach its 10 ps margin, some of them on shared nets of setup paths. All 60 failing endpoints after round 2 are in u_lms (spec_wdata and merged_word), and the worst path runs from u_lms.forward_reg through three ECO hold buffers (hold13877, hold12803, hold12765, 95 ps together) before it branches. Hold repair keeps setup at or above zero only on the parasitics it estimates for new nets, and the route took the rest. Hold itself lost 23 ps at FF between repair and extraction in each round, as in the release build's round with the clock wires routed again, so keeping the clock wires did not change it.
+
+The 13 clock pins over 60 ps all sit on one leaf (clknet_2_3__leaf__065496_, 16 registers of u_tracker.u_lock.patch_data), whose BUFx24 driver stands 30 to 40 um from its loads. The slew is set by the wire, so a stronger driver cannot help. Since commit cf6e756 such a leaf gets a BUFx8 at the centroid of its loads.
+
+A hold margin of 20 ps with a setup reserve of 20 ps (commit 86fd955, on the same routed database) left 10,154 endpoints under the hold margin and hold at -6.5 ps before its route, because the hold endpoints of this block have little setup slack. That run was stopped in its first round. Commit 8075e2b keeps a reserve of 5 ps at a margin of 10 ps and repairs setup again after hold, without removing buffers.
+
+Three rounds with a setup reserve
+---------------------------------
+
+Commit 8075e2b ran three rounds on the routed database of the two-round build, on 14 threads:
+
+::
+
+    round 1: 2483 cells added, 39 resized (5 clock drivers or leaves), 0 removed, 5459 changed in all, 6597 nets touched, 72948 nets routed again, 2524 clock nets kept, 1 route attempts, 0 router markers, 29.2 min
+    round 2: 478 cells added, 27 resized (1 clock drivers or leaves), 0 removed, 1106 changed in all, 1542 nets touched, 78567 nets routed again, 2524 clock nets kept, 1 route attempts, 0 router markers, 26.7 min
+    round 3: 201 cells added, 6 resized (0 clock drivers or leaves), 0 removed, 419 changed in all, 544 nets touched, 80529 nets routed again, 2524 clock nets kept, 1 route attempts, 0 router markers, 24.3 min
+
+    stage            corner  setup_wns    setup_tns   hold_wns  setup   hold   slew instances slvt%
+    routed           ss          -20.0        -46.7       -6.4      9    665    197     86846  11.0
+    routed           ff          244.9          0.0      -34.2      9    665    197     86846  11.0
+    round 1          ss          -10.2        -78.2       14.0     18     76      5     89329  10.8
+    round 1          ff          212.6          0.0      -18.0     18     76      5     89329  10.8
+    round 2          ss          -22.4       -467.0       21.5     43      2      0     89807  10.8
+    round 2          ff          212.9          0.0       -2.0     43      2      0     89807  10.8
+    round 3          ss          -29.4       -629.5      -14.5     62     77      0     90008  10.7
+    round 3          ff          212.6          0.0      -34.8     62     77      0     90008  10.7
+
+With the setup pass after hold repair, round 1 left -10.2 ps where the two-round build's first round had left -79.3 ps. Round 2 brought hold at FF to -2.0 ps on two endpoints. Round 3 touched only 544 nets, but its full route of 80,529 nets moved hold by 37 ps at FF and 36 ps at SS, so every round's route changes the timing of the whole block by some tens of picoseconds, whatever the repair did. The stage stops after a round that leaves more violations, but it keeps that round's database, so the three-round result was worse than the second round's. ECO_ROUNDS is 2 since commit c9c44f8. Keeping the best round's database, and routing only the touched nets so that the rest keeps its extracted wires, are the next changes to the stage. The latter needs an answer to the pin access failures of the closure block above.
+
+The worst hold paths after round 1 all cross between clock branches that arrive 67 to 108 ps apart at FF (u_tracker.u_candidates.level_bin to candidate_bin 108 ps, u_tracker.u_lock.newest to newest_held 86 ps, u_fft.out_bin to u_lms.stream_bin 70 ps). Each such path needs some 100 ps of hold buffers, which a new route can move by tens of picoseconds. The skew between the gated branches of the tree is the cause, and the tree is where it can be removed.
+
+Two rounds with a setup reserve
+-------------------------------
+
+Commit c9c44f8 ran the same stage with two rounds on the same routed database and repeated the first two rounds above to the tenth of a picosecond (round 1 -10.2 ps and -18.0 ps, round 2 -22.4 ps and -2.0 ps), so the stage repeats exactly on 14 threads. It took 51.0 minutes with a peak of about 20 GB. Its database is the one that the closure build's views and sign-off run were made from (runs/index.rst).
+
+The whole ``signoff run signoff/spc.toml`` on that database (views of commit c9c44f8, 17 min) ended:
+
+::
+
+    SIGNOFF FAIL spc (not signed off): 27 passed; failed: slack; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail setup/func/SS: -0.022389 ns (at least 0), u_lms.forward_reg/QN to u_lms.spec_wdata[68]_reg/D; 43 of 27090 endpoints miss, by 0.467 ns in all
+    fail hold/func/FF: -0.001995 ns (at least 0), u_fft.im_pipe[1][1]_reg/QN to u_lms.stream_point[17]_reg/D; 2 of 26940 endpoints miss, by 0.002149 ns in all
+    fail slew/func/TT: 60.477 ps (at most 60), u_tracker.u_interp.out_position[1]_reg/CLK; 4 of 12956 pins over
+    pass hold/shift/FF: 0.000938 ns (at least 0), u_tracker.window_tag[0]_reg/QN to u_tracker.work_candidate_magnitude[37]_reg/SI
+    pass port_skew/func/SS/clk_core: 0.038691 ns (at most 0.0452), u_dfe.stage2_data[251]_reg/CLK at 0.3909, mean 0.3522
+    pass drop/VDD: 1.1489 % (at most 1.25)
+    pass drop/VSS: 1.1776 % (at most 1.25)
+
+Slack failed also on the row of signoff/pending for shift hold, which no longer fails and has since been removed. The sign-off figures equal the ECO's own to the tenth of a picosecond. Electrical passes, so the scan enable's slew is closed. The patch_data leaf of the release build is under the clock slew limit with its new buffer. The four pins over it are on another leaf, which the ECO had found under its 57 ps target at the start of round 2 and which the round's route took to 60.5 ps.
+
+========================  ======================  =====================
+Figure                    Release 1.0             Closure build
+========================  ======================  =====================
+setup, func, SS           -8.0 ps, 16 endpoints   -22.4 ps, 43 endpoints
+hold, func, FF            -17.2 ps, 79 endpoints  -2.0 ps, 2 endpoints
+hold, shift, FF           -9.4 ps, 3 endpoints    +0.9 ps
+signal slew pins          19 (SS), 20 (FF)        0
+clock slew at TT          62.4 ps, 8 pins         60.5 ps, 4 pins
+port-register skew, SS    43.1 ps                 38.7 ps
+power                     80.9 mW                 81.0 mW
+========================  ======================  =====================
+
+The own checks of scripts/checks.mk on the same database: slvt-share (11.5%), region-density, shift-exceptions, scan-flush and reset-xsim pass, rc-correlation (69.9%) and stage-margins (66.4 ps) fail.
+
+Not checked: no clean ``make signoff`` of commit c9c44f8 was completed. One of commit 8075e2b, whose stages before the ECO have the same inputs, was started and stopped in its global route stage, after its placement and tree had repeated the figures of the two-round build, to leave the cores to this ECO and sign-off run.
+

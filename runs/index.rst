@@ -37,6 +37,12 @@ route, release         c4bab53  global route     +44.0      0.0         +3.1    
 detail, release        c4bab53  routed           -27.3 ext  -0.15 ext   -37.0   0         0      86,846 instances before the ECO
 ECO, release           c4bab53  ECO, GDS         -8.0 ext   -0.05 ext   -17.2   0         0      88,410 instances, 59.2%
 sign-off, release      c4bab53  sign-off         -8.0       -0.05       -17.2   0         0      cells 12,802 um2, 80.9 mW
+detail, two rounds     92deb80  routed           -20.0 ext  -0.05 ext   -34.2   0         0      86,846 instances before the ECO
+ECO, two rounds        92deb80  ECO, GDS         -27.5 ext  -0.68 ext   -13.5   0         0      89,767 instances, 59.5%
+sign-off, two rounds   92deb80  sign-off         -27.5       -0.68       -13.5   0         0      cells 12,902 um2, 81.0 mW
+ECO, three rounds      8075e2b  ECO              -29.4 ext  -0.63 ext   -34.8   0         0      90,008 instances, rounds 1 and 2 as below
+ECO, closure           c9c44f8  ECO, GDS         -22.4 ext  -0.47 ext   -2.0    0         0      89,807 instances
+sign-off, closure 2    c9c44f8  sign-off         -22.4       -0.47       -2.0    0         0      cells 12,905 um2, 81.0 mW
 =====================  =======  ===============  =========  ==========  ======  ========  =====  ===========================
 
-(tree) is a working tree: between commits 30fd71e and 0620f78 in the first rows, and between bbb5d76 and eda7313 in the tap-load rows, which ran on the closure build's placed database. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run), power_grid.rst (the grid over the memories), rc_correlation.rst and stage_margins.rst (the two measured flow targets), closure.rst (the closure build and its sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate and ext the flow's own extraction of the routed block. Further records: eco.rst (the post-route ECO stage) and release.rst (the release build and its sign-off runs).
+(tree) is a working tree: between commits 30fd71e and 0620f78 in the first rows, and between bbb5d76 and eda7313 in the tap-load rows, which ran on the closure build's placed database. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run), power_grid.rst (the grid over the memories), rc_correlation.rst and stage_margins.rst (the two measured flow targets), closure.rst (the closure build and its sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate and ext the flow's own extraction of the routed block. Further records: eco.rst (the post-route ECO stage) and release.rst (the release build and its sign-off runs). The two-round rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, First two-round build), whose stages before the detailed route repeated the release rows.

@@ -84,3 +84,38 @@ estimate to sign-off        47.3         85.2         52.0
 ==========================  ===========  ===========  =============
 
 Two definitions bear on the last row. The check compares the global route's estimate with sign-off on the database after the ECO, which the ECO has changed, so it mixes the estimate's error with the ECO's repair. The flow's own extraction of the final database lands within 0.1 ps of sign-off, so judged against that routed estimate the window is met. The check keeps the first definition, and the row stays in signoff/pending.
+
+First two-round build
+---------------------
+
+The build of commit 92deb80 (runs/eco.rst) repeated the release build up to the global route, so the placement and tree rows are unchanged, and sign-off landed at -27.5 ps after two ECO rounds:
+
+::
+
+    stage          margin ps    wns ps  loss to next ps  covered
+    placement           55.0      55.9             53.6      yes
+    clock tree          20.0       2.3            -41.7      yes
+    global route        50.0      44.0             71.5       no
+    sign-off                     -27.5
+    stage_margins: FAIL, sign-off lands -71.5 ps from the routed estimate, outside 20 ps
+
+The gap between the global route's estimate and the extraction of the detailed route was split by path with scripts/timing_gap.tcl and scripts/timing_gap.py. The first times the 300 worst setup endpoints of each path group at SS on the extraction of 5_route.odb, then the same endpoints on 5_global_route.odb with a new global route and its estimate. The second takes the worst path to each endpoint in both views apart into the launch and capture clock latency, the cell and wire delay of the data path, the pessimism removal and the setup time. The netlists of the two databases are the same. On 590 endpoints (extracted minus estimate, ps):
+
+==============  =======  =======  ==============
+Part            Mean     Median   Worst endpoint
+==============  =======  =======  ==============
+slack           -13.8    -7.0     -65.3
+launch clock    -2.0     0.0      -2.9
+data cell       -8.9     -5.0     +9.3
+data wire       +13.6    +6.0     +40.6
+capture clock   -10.7    -11.5    -17.8
+pessimism       -0.4     -0.5     -0.5
+setup time      +0.1     +0.1     +0.3
+==============  =======  =======  ==============
+
+A positive clock or cell figure is a later arrival, so it costs slack on the launch side and gains it on the capture side. On the typical endpoint the parts nearly cancel: data wires extract 13.6 ps slower than estimated, while cells run 8.9 ps faster on the lighter extracted loads and the capture clock arrives 10.7 ps earlier. The WNS gap of 65 ps comes from a few paths. The worst, u_fft.gen_stage[1].gen_twiddle.u_twiddle.count[3] to c[3], runs through a chain of eight slew buffers that carry the counter to the twiddle table. Two of its hops (load_slew3137 to _080261_ and _079327_) extract 15 and 16 ps slower than estimated, and the slower slews add 9.3 ps of cell delay. Its capture clock sits behind the clock gate _097463_, whose branch the estimate puts 17.8 ps later than the extraction, while the launch branch matches to 3 ps.
+
+The load capacitance of the clock drivers on these paths is estimated within 2% (median over 639 drivers), and that of data drivers 6% high (2,014 drivers), so the per-layer values are not the cause. The error lies in the wire delay of single long hops and in the latency of some gated branches. The estimate of a global route, which knows neither the detailed topology of a net nor its neighbours, cannot follow either, and a margin cannot close a window of 20 ps around an error that is large on a few paths and small on the rest.
+
+On the closure build (commit c9c44f8, runs/eco.rst) the same check gave sign-off 66.4 ps below the estimate (+44.0 ps against -22.4 ps), with the placement and tree rows unchanged.
+

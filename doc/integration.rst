@@ -3,7 +3,7 @@ Integration of the spur canceller block
 
 The block ``spc`` is a hard macro of the modem, placed four times, once for each pair of receive antennas. It takes a sample stream at its west edge and returns the cleaned stream at its east edge, carries the transmit DFE bus from its north edge to its south edge through two register stages, and joins the register ring at its south-west corner. What is seen at the ports cycle by cycle is specified in Interface of the spur canceller block.
 
-The block is not signed off. Its misses are listed at the end with their figures. The figures of this document are from the release build unless they name another.
+The sign-off command passes on the release build, but the block is not signed off, because two targets of the specification that the project's own checks measure are missed. They are listed at the end with their figures. The figures of this document are from the release build unless they name another.
 
 Views
 -----
@@ -43,13 +43,15 @@ Every figure below names the run it comes from.
 ====================================  ==================================================================================
 Run                                   Content
 ====================================  ==================================================================================
-release build of commit c4bab53       netlist of the RTL of commit c4bab53 (last changed at commit 694c657) taken to
-                                      GDS by ``make signoff`` with the flow of that commit. Its stages before the
-                                      post-route ECO, the clock tree among them, are those of commit eda7313.
-sign-off run of the release build     the whole ``signoff run`` on that block, which ended ``SIGNOFF FAIL``, and the
+release build of commit a62fa36       netlist of the RTL of commit a62fa36 (last changed at commit 694c657) taken to
+                                      GDS by ``make signoff`` with the flow of that commit, from an empty build folder
+sign-off run of the release build     the whole ``signoff run`` on that block, which ended ``SIGNOFF PASS``, and the
                                       project's own checks on it
-views of the release build            ``make views`` on the final database of that block
+views of the release build            ``make views`` on the final database of that block, as part of the same
+                                      ``make signoff``
 ====================================  ==================================================================================
+
+The outline, pins, power grid, clock tree and scan chains are those of release 1.0 (commit c4bab53), whose build gave the same stage reports up to the global route. The post-route ECO and the threshold swaps changed the netlist, the clock insertion and the port timing.
 
 Outline and pins
 ----------------
@@ -132,13 +134,13 @@ The views of the release build, timed at SS with their netlist, SPEF and functio
 =================================  ==========  ===================================================
 Path                               Slack (ps)  Worst endpoint
 =================================  ==========  ===================================================
-dfe_in pins to stage 1             139.0       ``u_dfe.stage1_data[35]_reg``
-dfe_in_valid to the stage 1 gate   44.3        ``u_dfe.u_gate_stage1`` (enable)
-stage 1 to stage 2                 569.7       ``u_dfe.stage2_data[69]_reg``
-stage 2 to dfe_out pins            128.6       dfe_out_data[249]
+dfe_in pins to stage 1             147.4       ``u_dfe.stage1_data[35]_reg``
+dfe_in_valid to the stage 1 gate   35.0        ``u_dfe.u_gate_stage1`` (enable)
+stage 1 to stage 2                 575.7       ``u_dfe.stage2_data[92]_reg``
+stage 2 to dfe_out pins            122.4       dfe_out_data[249]
 =================================  ==========  ===================================================
 
-The worst hold of the stage-to-stage hop at SS is 71.7 ps.
+The worst hold of the stage-to-stage hop at SS is 68.9 ps.
 
 Clocks
 ------
@@ -162,12 +164,12 @@ Corner   clk_core at the pin,     clk_ring at the pin,     clk_core, mean over  
          Liberty (ps)             Liberty (ps)             12,575 registers     644 port registers (ps)
                                                            (ps)
 =======  =======================  =======================  ===================  ========================
-SS       238.6 to 435.0           88.9 to 243.2            382.1                405.6
-TT       182.3 to 328.1           68.9 to 185.8            291.2                307.0
-FF       150.7 to 270.4           57.6 to 153.9            241.9                254.1
+SS       234.7 to 434.4           88.8 to 244.0            383.7                405.6
+TT       179.4 to 336.4           68.9 to 186.5            293.7                307.2
+FF       148.2 to 289.4           57.6 to 154.4            245.0                254.6
 =======  =======================  =======================  ===================  ========================
 
-Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 43.1 ps at SS, 29.4 ps at TT and 26.3 ps at FF, and none of the 660 port registers is over. The worst is ``u_dfe.stage2_data[251]_reg`` at SS and TT and ``smp_out_data_q[46]_reg`` at FF. The 183 port registers of clk_ring lie within 62.5 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 19.0 ps on the west edge, 14.7 ps on the east edge, 14.3 ps on the north edge and 23.6 ps on the south edge.
+Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 39.4 ps at SS, 33.1 ps at TT and 36.8 ps at FF, and none of the 660 port registers is over. The worst is ``u_dfe.stage2_data[251]_reg`` at SS and ``smp_out_data_q[34]_reg`` at TT and FF. The 183 port registers of clk_ring lie within 63.2 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 11.5 ps on the west edge, 16.3 ps on the east edge, 15.1 ps on the north edge and 21.0 ps on the south edge.
 
 The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 27.5 to 65.5 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories.
 
@@ -203,18 +205,18 @@ The Liberty arcs give the block's side of each port against the edge at its cloc
 Ports                          Setup at SS   Hold at SS   Hold at FF   Clock to output,     Clock to output,
                                                                        latest at SS         earliest at FF
 =============================  ============  ===========  ===========  ===================  ===================
-smp_in_valid, smp_in_data      -82.9         202.1        157.3
-dfe_in_valid                   -3.3          179.0        156.9
-dfe_in_data                    -104.5        229.2        172.7
-ring_in_frame, ring_in_data    300.4         127.4        77.2
-scan_in                        -117.4        245.7        168.2
-smp_out_valid, smp_out_data                                            527.6                297.7
-dfe_out_valid, dfe_out_data                                            636.7                317.8
-ring_out_frame, ring_out_data                                          277.7                136.3
-scan_out                                                               677.9                308.4
+smp_in_valid, smp_in_data      -65.0         208.2        162.2
+dfe_in_valid                   6.3           137.3        150.8
+dfe_in_data                    -111.9        228.1        170.3
+ring_in_frame, ring_in_data    296.2         124.2        74.5
+scan_in                        -55.6         248.8        166.7
+smp_out_valid, smp_out_data                                            536.8                294.7
+dfe_out_valid, dfe_out_data                                            642.4                315.4
+ring_out_frame, ring_out_data                                          277.5                140.7
+scan_out                                                               668.9                310.6
 =============================  ============  ===========  ===========  ===================  ===================
 
-Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (-8.0 ps) and hold (2.4 ps) as its sign-off run and the flow's final report. At FF the worst hold agrees as well (-17.2 ps). The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (dfe_in_valid to ``u_dfe.u_gate_stage1``) reads 215.9 ps in the views against 225.9 ps in the sign-off run and the flow's final report.
+Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+10.3 ps) and hold (+13.1 ps) as its sign-off run and the flow's final report. At FF the worst hold agrees as well (+3.1 ps). The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (dfe_in_valid to ``u_dfe.u_gate_stage1``) reads 217.4 ps in the views against 216.5 ps in the sign-off run.
 
 Resets
 ------
@@ -275,7 +277,7 @@ The static drop allowed from the modem's bumps to the cells is 2.5% of the suppl
 
 The block's drop is judged with feed points where the modem's straps cross its M9 straps, every 21.6 um along each strap. VDD is fed from 5.4 um above the south end of each VDD strap and VSS from 16.2 um above the south end of each VSS strap, so the two nets are fed 10.8 um apart. flow/spc/feed_points.tcl writes the points into signoff/spc.feeds.toml from the floorplan's M9 straps (``make feeds``), and for the release build it gave 176 VDD points and 154 VSS points, on every one of the 22 M9 straps of each net. The points assume that the modem's straps cross the block's M9 straps on the layer above and join every strap at these crossings or closer together. A sparser feed adds drop that the block's figure does not contain.
 
-The sign-off run of the release build gave 80.9 mW at the workload's activity at TT. It gave a drop of 1.15% (8.03 mV) on VDD at ``clkbuf_1_0_0_clk_core`` and 1.17% (8.21 mV) on VSS at ``clkbuf_1_1_0_clk_core``, which meets the block's 1.25% on both rails.
+The sign-off run of the release build gave 81.0 mW at the workload's activity at TT. It gave a drop of 1.15% (8.03 mV) on VDD at ``clkbuf_1_0_0_clk_core`` and 1.24% (8.68 mV) on VSS at ``clkbuf_1_1_0_clk_core``, which meets the block's 1.25% on both rails.
 
 Memories
 --------
@@ -307,29 +309,15 @@ The kit's memories are abstract views with one typical Liberty view, which timin
 Not signed off
 --------------
 
-The sign-off run of the release build ended ``SIGNOFF FAIL``. Each miss below has a row in signoff/pending, and the figures are those of the run itself.
+The sign-off run of the release build ended ``SIGNOFF PASS``, and so did ``signoff run --release`` on the same build. Two targets of the specification that the sign-off command does not measure are missed in the project's own checks on that build. Both have a row in signoff/pending.
 
 ======================================  ==========================  ===============================================
-Check                                   Limit                       Figure in the sign-off run of the release build
+Check                                   Limit                       Figure on the release build
 ======================================  ==========================  ===============================================
-setup, func, SS                         0                           -8.0 ps, 16 of 27,090 endpoints, worst
-                                                                    ``u_tracker.u_candidates.candidate_bin[41]_reg``
-hold, func, FF                          0                           -17.2 ps, 79 of 26,940 endpoints, worst
-                                                                    ``u_tracker.u_lock.newest_held[29]_reg``
-hold, shift, FF                         0                           -9.4 ps, 3 of 14,722 endpoints, on scan inputs
-                                                                    (``u_reasm.assembly_q[23]_reg``)
-slew                                    0.32 ns                     19 pins over at SS and TT, 20 at FF, worst
-                                                                    0.358 ns at FF on the SE pin of clock gate
-                                                                    ``_124964_``, in both modes
-clock slew, TT                          60 ps                       62.4 ps, 8 of 12,956 clock pins over, worst
-                                                                    ``u_tracker.u_lock.patch_data[8]_reg``, in both
-                                                                    modes
-layer RC correlation (own check)        90% of nets over 20 um      68.9% (6,166 of 8,950 nets)
+layer RC correlation (own check)        90% of nets over 20 um      69.6% (6,234 of 8,956 nets)
                                         within 10%
-stage margins (own check)               within 20 ps of the routed  52.0 ps below the global route's estimate
+stage margins (own check)               within 20 ps of the routed  33.7 ps below the global route's estimate
                                         estimate
 ======================================  ==========================  ===============================================
 
-Static drop, port-register skew, DRC, LVS, the equivalence of the final netlist with the RTL and with the synthesized netlist, the gate-level runs of both netlists, the clock domain crossings and routing pass in that run, as does the bench's engine count of 2,048 cycles against at most 2,048. The equivalence with the RTL is not a full proof, because 138 of its 40,829 compare points rest on 20,000 random cycles. The run reports the recovery of the reset paths, which passes, but has no removal check, so removal is left unchecked. The pending rows for static drop and port-register skew, which no longer match a miss, and the record of figures in runs/signoff.csv fail as well, but neither is a miss of the design.
-
-A closure build after the release (flow of commit 89a04da, runs/eco.rst, Kept round) ends its whole sign-off run with ``SIGNOFF PASS``: setup +4.7 ps at SS, hold +3.0 ps at FF in both modes, clock slew 54.4 ps at TT, no signal slew miss, port-register skew 37.9 ps at SS and static drop 1.15% on VDD and 1.18% on VSS. Its outline, pins, grid and scan chains are those of the release build, while its netlist, clock insertion and port timing differ by the ECO and the threshold swaps, and its views come from ``make handoff`` on that build. It is still not signed off, because the layer RC correlation (70.1% of 8,922 nets) and the stage margin figure (39.3 ps below the global route's estimate) miss their targets.
+Neither affects the views. The first says that the per-layer values which placement, the tree and the global route use cannot predict each net's extracted delay, because capacitance follows each net's neighbours. The second says that the global route's estimate lay 71.8 ps above the extraction of the detailed route, which the post-route ECO and the threshold swaps then repair. The equivalence with the RTL is not a full proof, because 138 of its 40,829 compare points rest on 20,000 random cycles. The run reports the recovery of the reset paths, which passes, but has no removal check, so removal is left unchecked.

@@ -327,7 +327,7 @@ M6     11.91        0.1738
 M7     12.53        0.1826
 =====  ===========  =========
 
-The layer RC figure is the share of routed nets longer than 20 um whose estimated wire delay lies within 10% of the extracted one, and it must be at least 90%. scripts/rc_correlation.tcl extracts the routed block with every wire and via kept as its own resistor and builds the same network a second time from the layer values. Half of each resistor's capacitance sits at either end, as in the estimator and in the SPEF. The Elmore delay from the driver to the slowest load, with the loads' pin capacitance, is compared for every net with one driver. The check also prints the share of the same nets whose global route length lies within 10% of the routed length. On the routed block of the first sign-off run the figure is 70.5%, with a median error of -0.3%, and the global route length is within 10% for 52.2% of the nets. Resistance matches exactly, while capacitance per um follows each net's neighbours, so the figure stays open.
+The layer RC figure is the share of routed nets longer than 20 um whose estimated wire delay lies within 10% of the extracted one, and it must be at least 90%. scripts/rc_correlation.tcl extracts the routed block with every wire and via kept as its own resistor and builds the same network a second time from the layer values. Half of each resistor's capacitance sits at either end, as in the estimator and in the SPEF. The Elmore delay from the driver to the slowest load, with the loads' pin capacitance, is compared for every net with one driver. The check also prints the share of the same nets whose global route length lies within 10% of the routed length. On the routed block of the first sign-off run the figure is 70.5%, with a median error of -0.3%, and the global route length is within 10% for 52.2% of the nets. Release 1.1 gives 69.6% of 8,956 nets, median -1.2%. Resistance matches exactly, while capacitance per um follows each net's neighbours, so the figure stays open.
 
 The stage margin figures compare the setup WNS at SS of each stage with that of the next. The margin carried at placement (PLACE_SETUP_MARGIN) and at the clock tree (CTS_SETUP_MARGIN) must be at least the WNS lost to the next stage, and sign-off WNS of mode func at SS with extracted parasitics must lie within 20 ps of the global route's estimate. scripts/stage_margins.py reads the margins from flow/spc/config.mk, the WNS from the stage reports and the sign-off figure from the sign-off report of the same 6_final.odb. On the first sign-off run (flow of commit 0ccf25f) placement lost 45 ps against 30, the tree 8 ps against 20, and sign-off landed 47.3 ps below the routed estimate, mostly in the wire delay of the antenna select's high-fanout buffer chain, where the global route's trees differ from the detailed route's. The margins were then set from those losses with some 10 ps of room: 55 ps at placement, 20 ps at the tree and 50 ps at the global route. On the closure build (commit 3812da4) placement lost 91.2 ps, most of it to hold buffers that the tree stage put ahead of an antenna select copy's fan-out, and sign-off landed 85.2 ps below the routed estimate without a post-route ECO.
 
@@ -335,4 +335,4 @@ The post-route ECO stage (flow/eco.tcl) follows detailed routing. It extracts th
 
 The threshold-swap stage (flow/eco_vt.tcl) runs on the ECO's database and keeps every wire. The kit's R, L and SL flavours of a cell have the same footprint, pins and obstructions and differ only in their implant layers, so a swap leaves the route and its extraction as they are, and no later route can move the timing that the stage judged. A session at TT first gives the driver of any clock net whose register pins exceed VT_CLOCK_SLEW (58 ps) its SL flavour. A session at SS and FF then makes passes over the failing setup endpoints, then the hold endpoints, then setup once more. Each pass tries every flavour of every cell on an endpoint's worst path, the capturing register included, and makes the one swap that gains the endpoint most while both checks at the cell's data pins and at the drivers of its inputs stay above VT_SETUP_MARGIN and VT_HOLD_MARGIN (3 ps each), or no worse than they were. A setup pass also tries the driver of the capturing register's clock net in a slower flavour and that of the launching register in a faster one, where the net clocks registers alone and none of them is a port register. Such a swap moves the clock of every register on the net by a few ps, so both checks are watched at all their data pins, and a slower driver must keep their clock slew at SS, which lies above TT's, under VT_CLOCK_SLEW. Registers of clk_ring, latches, clock gates, memories and clock drivers are left alone, because the scan hops from clk_ring into clk_core are timed in shift mode only. A third session reports shift mode. The stage's figures are in reports/vt_timing.txt and reports/vt_timing_shift.txt of the build folder.
 
-The release build (commit c4bab53) carried these margins. Placement lost 53.6 ps to the tree against 55 ps, and the tree gained 41.7 ps to the global route, so both margins cover their losses with the present tree. The global route estimated +44.0 ps, the first extraction of the routed block gave -27.3 ps, one ECO round brought it to -8.0 ps, and sign-off gave -8.0 ps, within 0.1 ps of the flow's own extraction. The 71 ps between the global route's estimate and extraction is the part that no stage margin can carry without buying area everywhere, so it is left to the ECO, which needs a second round to close it.
+The release build (commit c4bab53) carried these margins. Placement lost 53.6 ps to the tree against 55 ps, and the tree gained 41.7 ps to the global route, so both margins cover their losses with the present tree. The global route estimated +44.0 ps, the first extraction of the routed block gave -27.3 ps, one ECO round brought it to -8.0 ps, and sign-off gave -8.0 ps, within 0.1 ps of the flow's own extraction. The 71 ps between the global route's estimate and extraction is the part that no stage margin can carry without buying area everywhere, so it is left to the ECO, which needs a second round to close it. Release 1.1 (commit a62fa36) carried the same margins and lost the same amounts up to the global route. Its first extraction of the routed block gave -27.8 ps, 71.8 ps below the estimate, and two ECO rounds and the threshold swaps brought it to +10.3 ps, which sign-off gave to the tenth of a picosecond.

@@ -250,4 +250,4 @@ The own checks of scripts/checks.mk on the same database: slvt-share (11.5%), re
 
 ``signoff run signoff/spc.toml --release`` on the same database afterwards (22 min) ended ``SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with record compared against the file that the first run wrote.
 
-Not run: a clean ``make signoff`` of commit 89a04da from an empty build folder. Its stages before the ECO have the inputs of commit d8cd9f9, whose clean build gave the routed database used here, and the ECO repeats exactly on 14 threads.
+A clean ``make signoff`` of commit a62fa36, whose flow is that of commit 89a04da, was run afterwards as release 1.1 (runs/release.rst). Its detailed route differed from the one used here from track assignment on, so its ECO started from -27.8 ps rather than -20.0 ps. The ECO kept round 2 there, at +10.3 ps setup and -5.6 ps hold at FF, and after the threshold swaps its whole sign-off run ended ``SIGNOFF PASS`` with 29 groups.

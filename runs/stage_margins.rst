@@ -130,3 +130,16 @@ The clean build of commit d8cd9f9 gave sign-off 51.7 ps below the estimate (+44.
     sign-off                       4.7
 
 Sign-off lands 39.3 ps below the global route's estimate. The ECO and the threshold swaps repair what extraction shows until setup is a few picoseconds above zero, so the gap is how far the estimate lies above the repaired block. The cause is the one split above, and the row stays open.
+
+Release 1.1 (clean build of commit a62fa36, runs/release.rst) repeated the placement, tree and global route rows and gave:
+
+::
+
+    stage          margin ps    wns ps  loss to next ps  covered
+    placement           55.0      55.9             53.6      yes
+    clock tree          20.0       2.3            -41.7      yes
+    global route        50.0      44.0             33.7       no
+    sign-off                      10.3
+    stage_margins: FAIL, sign-off lands -33.7 ps from the routed estimate, outside 20 ps
+
+Its detailed route extracted at -27.8 ps before the ECO, 71.8 ps below the global route's estimate, so the estimate's error is the same size as on the earlier builds (64.0 ps on the d8cd9f9 build). The ECO and the swaps then repaired the block to +10.3 ps, which narrows the figure without a change to the estimate.

@@ -2,17 +2,17 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-The closure build after release 1.0 passes the sign-off command: `signoff run signoff/spc.toml` ended SIGNOFF PASS with 28 groups passing, and `signoff run signoff/spc.toml --release` on the same build ended SIGNOFF PASS with 29, record included (flow of commit 89a04da, runs/eco.rst, Kept round). The block is still not signed off, because two targets of the specification that the project's own checks measure are missed: the layer RC correlation (70.1% of nets within 10% against 90%) and the window between the global route's estimate and sign-off (39.3 ps against 20 ps). Both stand in signoff/pending with their cause. The closure build's stages up to the detailed route come from a clean `make signoff NUM_CORES=14` of commit d8cd9f9, and its ECO, threshold swaps, views, sign-off run and own checks were run again on that routed database with the flow of commit 89a04da, whose inputs to the earlier stages are the same. A clean `make signoff` of commit 89a04da from an empty build folder has not been run.
+Release 1.1 (tag `v1.1`, built from commit a62fa36) passes the sign-off command. A clean `make signoff NUM_CORES=14` of that commit, from an empty build folder, ended its whole `signoff run signoff/spc.toml` with SIGNOFF PASS and 29 groups passing, and `signoff run signoff/spc.toml --release` on the same build ended SIGNOFF PASS as well (runs/release.rst, Release 1.1). The block is still not signed off, because two targets of the specification that the project's own checks measure are missed: the layer RC correlation (69.6% of nets within 10% against 90%) and the window between the global route's estimate and sign-off (33.7 ps against 20 ps). Both stand in signoff/pending with their cause.
 
-Release 1.0 is tagged `v1.0` and is not signed off (flow of commit c4bab53, runs/release.rst): its whole sign-off run ended SIGNOFF FAIL with 24 groups passing, with setup 8.0 ps short and hold at FF 17.2 ps short.
+Release 1.0 (tag `v1.0`, flow of commit c4bab53) ended its whole sign-off run with SIGNOFF FAIL, with setup 8.0 ps short and hold at FF 17.2 ps short. Release 1.1 closes those misses with the flow changes listed under Closure after release 1.0.
 
 ![Routed block](runs/routed.png)
 
-Routed block of the closure build (die 242.595 x 161.73 um, flow of commit 89a04da), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
+Routed block of release 1.1 (die 242.595 x 161.73 um, commit a62fa36), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
 
 ## Targets and results
 
-Figures are from the closure build and its sign-off run (flow of commit 89a04da) unless the run column names another.
+Figures are from the release 1.1 build and its sign-off run (commit a62fa36) unless the run column names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -25,37 +25,39 @@ Figures are from the closure build and its sign-off run (flow of commit 89a04da)
 | Cells at synthesis | about 50,000 (limit 100,000) | 72,396 at FFT_WIDTH 14 | size |
 | Outline | 3:2, wider east-west; die area at most 39,300 um2 | die 242.595 x 161.73 um, exactly 3:2, 39,235 um2 | floorplan check, goals |
 | Utilization at the start of placement | 52% (51 to 53) | 52.68% of a 238.25 x 157.41 um core | floorplan check |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +4.7 ps (func); shift +259.7 ps | slack |
-| Hold at SS and FF, both modes | 0, uncertainty 8 ps | func +3.4 ps SS, +3.9 ps TT, +3.0 ps FF; shift +14.0 ps SS, +5.7 ps TT, +3.0 ps FF | slack |
-| Port-register skew | 5% of the period (45.2 ps) | 37.9 ps at SS, 26.9 ps TT, 30.2 ps FF | clocks |
-| Clock slew | 60 ps | 54.4 ps at TT, no pin over | clocks |
-| Signal slew | 0.32 ns | no pin over, worst 0.311 ns at SS | electrical |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +10.3 ps (func); shift +266.3 ps | slack |
+| Hold at SS and FF, both modes | 0, uncertainty 8 ps | func +13.1 ps SS, +14.2 ps TT, +3.1 ps FF; shift +22.4 ps SS, +14.6 ps TT, +4.4 ps FF | slack |
+| Port-register skew | 5% of the period (45.2 ps) | 39.4 ps at SS, 33.1 ps TT, 36.8 ps FF | clocks |
+| Clock slew | 60 ps | 53.4 ps at TT, no pin over | clocks |
+| Signal slew | 0.32 ns | no pin over, worst 0.309 ns at SS | electrical |
 | Routing, DRC and LVS | clean | no router marker, DRC and LVS pass | routing, drc, lvs |
 | Equivalence | every register proved | passes against the RTL and the synthesized netlist | rtl, equiv |
 | Clock-domain crossings | listed with their scheme | passes | crossings |
-| Static IR drop | 1.25% per rail for the block | VDD 1.15%, VSS 1.18% at 81.0 mW | ir, power |
-| SLVT share of instances | at most 28% | 11.5% | own check slvt-share |
+| Static IR drop | 1.25% per rail for the block | VDD 1.15%, VSS 1.24% at 81.0 mW | ir, power |
+| SLVT share of instances | at most 28% | 11.4% | own check slvt-share |
 | Scan chains | eight, flushed | 8 chains of 1,617 and 1,618 flops pass the flush | own check scan-flush |
-| Layer RC correlation | 90% of nets over 20 um within 10% | 70.1% of 8,922 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
-| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 53.6 ps against 55 ps; sign-off 39.3 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+| Layer RC correlation | 90% of nets over 20 um within 10% | 69.6% of 8,956 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
+| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 53.6 ps against 55 ps; sign-off 33.7 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+
+The drop on VSS passes with 0.01 points to spare, at the same clock buffer where the closure build read 1.18%.
 
 ## Closure after release 1.0
 
-Three changes to the end of the flow closed the timing misses of the release (runs/eco.rst). The ECO's clock-slew session judges registers' clock pins only, as sign-off does, and buffers the registers of a wire-limited net. The ECO keeps the round with the fewest violations, because each round routes the whole block again and a second round can leave more than it found. A new stage after the ECO (flow/eco_vt.tcl) swaps cells between the kit's R, L and SL flavours, which share footprint and pins, so it closes the last picoseconds without a route. It also moves clock leaves that clock registers alone by a few picoseconds.
+Three changes to the end of the flow closed the timing misses of release 1.0 (runs/eco.rst). The ECO's clock-slew session judges registers' clock pins only, as sign-off does, and buffers the registers of a wire-limited net. The ECO keeps the round with the fewest violations, because each round routes the whole block again and a second round can leave more than it found. A new stage after the ECO (flow/eco_vt.tcl) swaps cells between the kit's R, L and SL flavours, which share footprint and pins, so it closes the last picoseconds without a route. It also moves clock leaves that clock registers alone by a few picoseconds.
 
-| Figure | Release 1.0 | Clean build, commit d8cd9f9 | Closure build, commit 89a04da |
+| Figure | Release 1.0 | Closure build, flow of commit 89a04da | Release 1.1 |
 |---|---|---|---|
-| Setup, func, SS | -8.0 ps, 16 endpoints | -7.7 ps, 8 endpoints | +4.7 ps |
-| Hold, func, FF | -17.2 ps, 79 endpoints | -18.0 ps, 1 endpoint | +3.0 ps |
-| Hold, shift, FF | -9.4 ps, 3 endpoints | -18.0 ps, 1 endpoint | +3.0 ps |
+| Setup, func, SS | -8.0 ps, 16 endpoints | +4.7 ps | +10.3 ps |
+| Hold, func, FF | -17.2 ps, 79 endpoints | +3.0 ps | +3.1 ps |
+| Hold, shift, FF | -9.4 ps, 3 endpoints | +3.0 ps | +4.4 ps |
 | Signal slew | 19 to 20 pins over 0.32 ns | none over | none over |
-| Clock slew at TT | 62.4 ps on 8 pins | 54.6 ps | 54.4 ps |
-| Port-register skew at SS | 43.1 ps | 38.4 ps | 37.9 ps |
-| Static IR drop, VDD and VSS | 1.15%, 1.17% | 1.15%, 1.18% | 1.15%, 1.18% |
+| Clock slew at TT | 62.4 ps on 8 pins | 54.4 ps | 53.4 ps |
+| Port-register skew at SS | 43.1 ps | 37.9 ps | 39.4 ps |
+| Static IR drop, VDD and VSS | 1.15%, 1.17% | 1.15%, 1.18% | 1.15%, 1.24% |
 | Power | 80.9 mW | 81.0 mW | 81.0 mW |
-| Verdict of the whole sign-off run | SIGNOFF FAIL, 24 groups pass | SIGNOFF FAIL, 27 groups pass | SIGNOFF PASS, 28 groups pass; with --release 29 |
+| Verdict of the whole sign-off run | SIGNOFF FAIL, 24 groups pass | SIGNOFF PASS, 28 groups pass; with --release 29 | SIGNOFF PASS, 29 groups pass; with --release 29 |
 
-The clean build of commit d8cd9f9 kept the ECO's second round, whose route had taken setup to -29.7 ps and a scan hop's hold at FF to -26.7 ps, and the threshold swaps could not close that. The closure build ran the ECO again on the same routed database, kept round 1 (-4.3 ps setup, -5.6 ps hold at FF), and the swaps closed both.
+The closure build ran the ECO and the later stages of commit 89a04da on the routed database of an earlier clean build. Release 1.1 is the first clean build of that flow from an empty build folder. Its placement, tree and global route repeat the earlier builds line for line in their reports, but its detailed route differs from track assignment on, so the ECO started from -27.8 ps rather than -20.0 ps and kept its second round. Builds therefore repeat exactly at a fixed thread count up to the global route only.
 
 ## Changes after the RTL freeze
 
@@ -64,18 +66,18 @@ The clean build of commit d8cd9f9 kept the ECO's second round, whose route had t
 | The candidates unit holds the antenna select in eight kept copies, one for each group of four slots | the worst path of the whole sign-off run (-73.3 ps at SS) started at the one select flop, which loaded 320 zone registers | 694c657 |
 | Read-only status register ENGINE (0x18), the engine cycles of the last complete frame, counted in u_sched and answered by u_cfg; the ring node sends 0x18 to the core | the engine figure of the specification could not be measured at the ports | 694c657 |
 
-Specification, model and bench follow both changes, and coverage and mutants were run again (commit 890cde6, and in the release build).
+Specification, model and bench follow both changes, and coverage and mutants were run again (commit 890cde6, and in both release builds).
 
 ## Status
 
-Closed in the closure build: the whole `signoff run signoff/spc.toml`, which covers function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, and the block's size and outline. The project's own checks for scan flush, four-state reset, SLVT share, region density and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to 64 random runs of 20,000 cycles, which sign-off accepts with a note.
+Closed in release 1.1: the whole `signoff run signoff/spc.toml` and its `--release` run, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of figures. The project's own checks for scan flush, four-state reset, SLVT share, region density and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to 64 random runs of 20,000 cycles, which sign-off accepts with a note.
 
-Open, each in signoff/pending, with the figures of the closure build:
+Open, each in signoff/pending, with the figures of release 1.1:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Layer RC correlation | 70.1% of 8,922 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
-| Stage margins | sign-off 39.3 ps below the global route's estimate, against 20 ps | the global route's estimate misses the wire delay of single long hops and the latency of some gated branches (runs/stage_margins.rst); the ECO and the swaps repair what extraction shows |
+| Layer RC correlation | 69.6% of 8,956 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
+| Stage margins | sign-off 33.7 ps below the global route's estimate, against 20 ps | the global route's estimate misses the wire delay of single long hops and the latency of some gated branches (runs/stage_margins.rst); the ECO and the swaps repair what extraction shows |
 
 ## Tools
 
@@ -87,7 +89,7 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 
 This runs the model tests, `signoff run signoff/spc.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with the floorplan and scan target check and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). The release build took 3 h 41 min on 10 threads to the end of the own checks (runs/release.rst), and the clean build of commit d8cd9f9 took 3 h 11 min on 14 threads. It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
+`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). Release 1.1 took 2 h 23 min on 14 threads to the end of the own checks, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
 
 ## Layout of the repository
 

@@ -57,7 +57,7 @@ Three changes to the end of the flow closed the timing misses of release 1.0 (ru
 | Power | 80.9 mW | 81.0 mW | 81.0 mW |
 | Verdict of the whole sign-off run | SIGNOFF FAIL, 24 groups pass | SIGNOFF PASS, 28 groups pass; with --release 29 | SIGNOFF PASS, 29 groups pass; with --release 29 |
 
-The closure build ran the ECO and the later stages of commit 89a04da on the routed database of an earlier clean build. Release 1.1 is the first clean build of that flow from an empty build folder. Its placement, tree and global route repeat the earlier builds line for line in their reports, but its detailed route differs from track assignment on, so the ECO started from -27.8 ps rather than -20.0 ps and kept its second round. Builds therefore repeat exactly at a fixed thread count up to the global route only.
+The closure build ran the ECO and the later stages of commit 89a04da on the routed database of an earlier clean build. Release 1.1 is the first clean build of that flow from an empty build folder. Its placement, tree and global route repeat the earlier builds line for line in their reports, but its detailed route differs from track assignment on, so the ECO started from -27.8 ps rather than -20.0 ps and kept its second round. Builds therefore repeat exactly at a fixed thread count up to the global route only. A rebuild can therefore end with other figures than release 1.1's, and its verdict is not known before it has run. The present ECO and swap stages passed sign-off on both routed databases that they have run on (the closure build's and release 1.1's), but the margins are small: hold at FF is 3.1 ps and the drop on VSS 0.01 points under its limit.
 
 ## Changes after the RTL freeze
 

@@ -89,6 +89,36 @@ Its figures equal those of the whole run. Record was again compared against runs
 
 The four items that sign-off leaves to a note stand as in the whole run: the proof against the RTL rests for 138 of its 40,829 compare points (the registers of u_lms.u_update.step_product) on 20,000 random cycles, DRC ran on 85 of the die's 425 windows, the memories' timing and power are estimates from typical-only views, and LVS traced the GDS's metal and vias to the cells' pins without a device extraction, since the kit has no LVS deck.
 
+Rebuild of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+A second clean ``make signoff NUM_CORES=14`` of the same flow, commit 09921de (records and documents changed after a62fa36, the flow did not), from a fresh clone with an empty build folder, took 8,098 s and did not pass:
+
+::
+
+    SIGNOFF FAIL spc (not signed off): 28 passed; failed: electrical
+    fail slew/func/SS: 4 pins over; worst _118972_/A 0.3272 ns (at most 0.32), _124275_/A1 0.3272 ns (at most 0.32)
+
+Its placement, tree and global route repeated release 1.1's reports (+55.9, +2.3 and +44.0 ps at SS). The detailed route extracted at -15.5 ps setup at SS and -33.1 ps hold at FF, against -27.8 and -50.8 ps for release 1.1 and -20.0 and -34.2 ps for the builds of commits 92deb80 and d8cd9f9, all on 14 threads. The ECO then kept its first round, with 4 setup, 6 hold and 4 slew misses, over the second, which left 17 hold misses. The threshold swaps closed setup and hold, but a swap cannot mend slew, so the four slew misses reached sign-off. The other figures of that run:
+
+==========================  ======================  ===============
+Figure                      Rebuild of 09921de      Release 1.1
+==========================  ======================  ===============
+setup, func, SS             +3.0 ps                 +10.3 ps
+hold, func, FF              +3.4 ps                 +3.1 ps
+hold, shift, FF             +4.1 ps                 +4.4 ps
+port skew, SS               42.1 ps (limit 45.2)    39.4 ps
+clock slew, TT              56.3 ps                 53.4 ps
+signal slew, worst          0.3272 ns, 4 pins over  0.309 ns
+drop VDD / VSS              1.15% / 1.23%           1.15% / 1.24%
+rc-correlation              70.4% of 8,917 nets     69.6% of 8,956
+stage-margins window        41.0 ps                 33.7 ps
+==========================  ======================  ===============
+
+The worst drop of both rails was at the first-level clock buffers, VDD at clkbuf_1_0_0_clk_core (91.3, 80.7) and VSS at clkbuf_1_1_0_clk_core (161.5, 81.0). The lines and figures above are those printed by the run. Its build folder is not on this machine, so nothing further was read from it.
+
+So release 1.1's pass did not repeat. The verdict of a rebuild of that flow depends on the detailed router's track assignment, and its final margins are whatever the ECO reaches just above zero: setup +3.0 to +10.3 ps, hold at FF +3.1 to +3.4 ps and the VSS drop 0.01 to 0.02 points under its limit over the two clean builds. The causes that runs/eco.rst names are hold paths between clock branches that arrive 67 to 108 ps apart, each needing some 100 ps of hold buffers that a new route moves by tens of picoseconds, and an ECO that routes some 80,000 nets again in every round.
+
 Release 1.0
 -----------
 

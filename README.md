@@ -2,7 +2,7 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-Release 1.1 (tag `v1.1`, built from commit a62fa36) passes the sign-off command. A clean `make signoff NUM_CORES=14` of that commit, from an empty build folder, ended its whole `signoff run signoff/spc.toml` with SIGNOFF PASS and 29 groups passing, and `signoff run signoff/spc.toml --release` on the same build ended SIGNOFF PASS as well (runs/release.rst, Release 1.1). The block is still not signed off, because two targets of the specification that the project's own checks measure are missed: the layer RC correlation (69.6% of nets within 10% against 90%) and the window between the global route's estimate and sign-off (33.7 ps against 20 ps). Both stand in signoff/pending with their cause.
+Release 1.1 (tag `v1.1`, built from commit a62fa36) passed the sign-off command on one build. A clean `make signoff NUM_CORES=14` of that commit, from an empty build folder, ended its whole `signoff run signoff/spc.toml` with SIGNOFF PASS and 29 groups passing, and `signoff run signoff/spc.toml --release` on the same build ended SIGNOFF PASS as well (runs/release.rst, Release 1.1). That pass did not repeat: a second clean build of the same flow (commit 09921de) ended SIGNOFF FAIL on four signal slew pins at 0.327 ns against 0.32 ns, because its detailed route differed and the ECO could not close what the new route left (runs/release.rst, Rebuild of release 1.1). A block handed to chip integration must rebuild to SIGNOFF PASS from its checkout, so release 1.1 is not a hand-off. The block is also not signed off because two targets of the specification that the project's own checks measure are missed: the layer RC correlation (69.6% of nets within 10% against 90%) and the window between the global route's estimate and sign-off (33.7 ps against 20 ps). Both stand in signoff/pending with their cause.
 
 Release 1.0 (tag `v1.0`, flow of commit c4bab53) ended its whole sign-off run with SIGNOFF FAIL, with setup 8.0 ps short and hold at FF 17.2 ps short. Release 1.1 closes those misses with the flow changes listed under Closure after release 1.0.
 

@@ -112,3 +112,38 @@ A second reading of the plan against the requirements gave four cases, found by 
      - serious
      - Already handled in effect: Yosys gates no flop whose reset has priority over its enable, and the only gated reset flops, the engine's output valid and direction pipes, had the reset folded into their gate's enable. A flop whose reset comes from a domain reset may now never sit behind a clock gate, synthesis stops when one does, and those pipes are plain registers.
      - synthesis check (flow/check_gated_resets.tcl), seen to fail on tests/cases/gated_reset_flop.sv
+
+Review of the clock tree
+------------------------
+
+The tree with one leaf driver for every register (section Clock tree of the block specification) changes the clock architecture, so its plan was reviewed before it was built, by a reader who had only the requirements and the plan and worked the cases through the kit's Liberty and LEF. The reader recomputed the leaf split of the gate of 3,909 registers, the match of ICGx3 and BUFx3, leaf loads, clock slew, area, the power of the copies, hold on scan hops, the memory lead, the DFE bands and clk_ring. Four faults were shown. The cases that passed include the delay match (within 1.1 ps up to 40 ps of input slew at every corner), clock slew under 45 ps at TT on the worst leaf, some 440 um2 of leaf drivers, 3 to 5 mW for the copies, and the logical identity of a copy with its gate in every mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The gate of 3,909 registers splits into some 420 leaves of seven or eight registers, because the 20 um limit binds first. Its enable then drives some 420 ICG enable pins and 2,400 um of wire (0.6 pF), which needs three buffer levels (some 130 ps at SS), and adds the leaf delay and the ICG's enable setup of 38 to 52 ps: 175 to 200 ps in all, not the 45 ps the plan stated. Made at the tree stage, the copies are never seen by placement repair.
+     - serious
+     - The leaves and copies are made at global placement, ahead of placement repair, and the plan states the cost.
+     - a first build with the leaves at the tree stage read -221.9 ps and 2,026 slew misses before repair; run n1 with the leaves at global placement read -53.3 ps before repair and +17.9 ps after it, with no slew miss (runs/clock_tree.rst, Leaf tree)
+   * - C2
+     - Leaf loads run from 3.4 to 14.4 fF, so leaf delays differ by up to 20 ps at SS. A DFE stage's valid register, alone in its band, sits on a one-pin leaf 16 ps earlier than the stage's data registers on 16-pin leaves, which spends a third of the port-register skew limit.
+     - serious
+     - A trim step after the tree sizes each leaf driver toward the mean of all registers (three flavours and three sizes, some 5 ps a step), and the tree's acceptance includes the port registers within 40 ps at the tree stage.
+     - run n1: every branch kind within 3 ps of the mean, port registers within 23.7 ps of their mean, skew 47.9 ps over the registers; sign-off port skew of release 1.2
+   * - C3
+     - Every leaf is a branch of its own, so some 800 to 1,400 scan hops join two leaves, not the 184 counted, and most would need a hold buffer in shift.
+     - minor
+     - The chains are stitched after the leaves are made, with each leaf driver as a group, and the trim narrows the skew between leaves.
+     - run n1: 1,824 hops between leaf groups, 61 failing scan inputs before repair and 1,865 hold buffers in all at the tree stage, under the aim of 2,000
+   * - C4
+     - The 13 registers on the memory gates run with their memories, 50 ps ahead, so the skew over all clk_core registers reaches 60 to 65 ps however good the tree is.
+     - minor
+     - Those registers are named and left out of the skew figure, and their paths get hold buffers from repair.
+     - run n1: 107.4 ps with them, 47.9 ps without (runs/clock_tree.rst, Leaf tree)

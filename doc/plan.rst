@@ -280,34 +280,22 @@ The block's share of the static drop is 1.25% of 0.70 V, 8.75 mV on each rail, b
 Clock tree
 ----------
 
-clk_core enters at the middle of the south edge. In the closure build (commit 3812da4) it clocks 12,575 registers and the 13 memories. Of the registers, 1,483 are free-running and the others sit behind 178 clock gates fed straight from the clock port: the two DFE stage gates with 256 registers each, and 176 gates inferred by synthesis, of which the largest holds 3,909 registers and most hold 20 or fewer. Each memory has a gate of its own in its wrapper, which also clocks one register. clk_ring, with 8 gates of its own, keeps the tree that the builder gives it.
+clk_core enters at the middle of the south edge. In the closure build (commit 3812da4) it clocks 12,575 registers and the 13 memories. Of the registers, 1,483 are free-running and the others sit behind 178 clock gates fed straight from the clock port: the two DFE stage gates with 256 registers each, and 176 gates inferred by synthesis, of which the largest holds 3,909 registers spread over the block and most hold 20 or fewer. Each memory has a gate of its own in its wrapper, which also clocks one register. clk_ring has 8 gates of its own.
 
-The tree is built by flow/spc/cts.tcl in three steps.
+Every register is clocked through exactly one leaf driver, and every leaf driver hangs on one balanced tree from the clock port. A gated register's leaf driver is a clock gate, and a free-running register's is a clock buffer. The gate cell ICGx3 and the buffer BUFx3 have the same output stage, so at a leaf's load the two give the same delay to within about 1 ps at SS, TT and FF (40.4 ps at 12 fF and 47.2 ps at 16 fF at SS with a 20 ps input slew). Every register is therefore the same number of buffer stages and one leaf driver away from the port, whichever gate it is behind, and the skew between two registers is the skew of the tree above the leaf drivers plus the difference of their two leaf delays.
 
-1. Every register gate is placed at the centre of its registers, or at the nearest edge of a macro or DFE fence that the centre falls on. Every memory gate is upsized to ICGx5, placed in the routing gap beside its macro's clock pin and taken off the tree.
-2. The tree builder runs with a BUFx24 root and clusters of up to 16 sinks within 20 um, with its own latency balancing off (-no_insertion_delay). That balancing pads every branch with delay buffers up to the latest gate. The router lays leaf nets on M2 and M3 as well as on the clock layers, so the cluster size bounds the leaf wire's resistance and the clock slew at the registers.
-3. Every register gate, every free-running leaf buffer and every memory gate is moved onto a BUFx12f of its own at one of the seven buffer outputs of the tree's first three levels, which form the trunk. The branch then gets one more BUFx12f for every 60 um of its length, spread along the way to its sink, and up to four more for delay. Eight rounds of timing at SS choose the tap and the number of stages, and a branch that lands within 5 ps of its target keeps them. Tree buffers left without loads are removed.
+The tree is built in four steps.
 
-==========================  ==============================================================
-Branch                      Target
-==========================  ==============================================================
-Register gate, leaf         the tree target, the same for all
-Gate or leaf of port flops  the mean clock of the port registers, from the third round on
-Memory gate                 50 ps ahead of the mean clock of the flops driving its inputs
-==========================  ==============================================================
+1. Leaves, at global placement (flow/spc/clock_leaves.tcl), before the chains are stitched and before placement repair. The clock pins of each gate's registers, and the free-running registers of each clock, are split in two along the longer side of their bounding box until a leaf holds at most 16 pins within a half-perimeter of 20 um (CLOCK_LEAF_SIZE and CLOCK_LEAF_DIAMETER). A gate keeps its first leaf and becomes an ICGx3. Each further leaf gets a copy of the gate on the same enable and test enable, named after the gate with the suffix ``_leaf`` and a number. Each free-running leaf gets a BUFx3 named ``clock_leaf_``. Every leaf driver starts at the centre of its pins, or at the nearest edge of a macro or DFE fence that the centre falls on.
+2. Tree (flow/spc/cts.tcl). Leaf drivers go back to ICGx3 and BUFx3, since placement repair may size them, and are legalized with every other cell locked. Every memory gate is upsized to ICGx5, placed in the routing gap beside its macro's clock pin and taken off the tree while it is built. The tree builder then runs on the two root nets alone (-clk_nets), with a BUFx24 root and clusters of up to 12 leaf drivers within 50 um. Its sinks are the leaf drivers' clock inputs, so its own balancing applies to every register. The nets below the leaf drivers are not listed, so the builder leaves them as step 1 made them.
+3. Leaf trim. A clk_core leaf whose registers arrive more than 3 ps (CLOCK_LEAF_TOLERANCE) from the mean of all registers takes the next faster or slower cell of its kind. The gates step through ICGx3 R, ICGx2 L, ICGx3 L, ICGx4 L, ICGx3 SL and ICGx4 SL, and the buffers through BUFx3 R, BUFx4f R, BUFx3 L, BUFx4f L, BUFx3 SL and BUFx4f SL, some 5 ps a step at a leaf's load. Three rounds of timing at SS set them. The trim takes up the spread of leaf loads (a one-pin leaf beside a 16-pin leaf differs by some 16 ps) and the residual skew of the tree.
+4. Memory taps. Each memory gate is hung on a BUFx12f of its own at the buffer output of the finished tree that clocks its macro closest to 50 ps ahead of the mean clock of the flops driving its inputs, with one more BUFx12f for every 60 um of branch and up to four more for delay. Four rounds of timing at SS choose the tap and the stages, and each memory keeps the choice that came closest. The memory taps are chosen after the leaf trim, since the trim moves the flops that drive the memories.
 
-The tree target is the mean of the free-running registers after the build, or the earliest arrival of the largest gated branch when it hangs on the root, whichever is later. The root is kept for that branch. The target is fixed after the second round, so that the other branches aim at a still mark.
+Splitting a gate multiplies the loads on its enable. The gate of 3,909 registers spread over the block splits into some 400 leaves of seven or eight registers, because the 20 um limit binds before the pin count, and its enable then drives some 400 ICG enable pins (about 0.6 pF with its wire). Its buffering costs some 130 ps at SS, to which the leaf delay (28 to 48 ps) and the ICG's enable setup (38 to 52 ps, against 23 to 30 ps for a flop's data pin) add. The leaves are therefore made before placement repair, which buffers and times those enables under the placement margin. A copy computes exactly the clock of the gate it copies, since the enable and test enable are a gate's only inputs, so each register still sees the same gated clock in every mode.
 
-Each buffer on a tap delays every branch on it, so a tap drives at most 1.2 times its even share of the branch buffers (64 on the closure placement), and each buffer already on a tap adds 1 ps to the cost of choosing it. Memory branches are exempt from both, because the memories need the early taps most and there are only 13 of them. The run record Clock tree of the frozen RTL gives the runs that set these rules. On the release build (commit c4bab53) the tree gives the figures below at SS with estimated parasitics, before repair inserts 6,509 hold buffers. Sign-off of that build puts the port registers within 43.1 ps of their mean at SS against 45.2 ps, and the clock slew at 62.4 ps on 8 of 12,956 clock pins against 60 ps.
+The chains are stitched after step 1, so they follow the leaves. The stitcher counts each leaf driver, gate copy or buffer, as a group.
 
-=================  =====  =========  ===========  ========  ===============
-Branches           Gates  Registers  Insertion    Mean      Means of gates
-=================  =====  =========  ===========  ========  ===============
-free-running       none   1,483      342 to 397   372 ps
-DFE stage gates    2      512        391 to 416   403 ps    394 to 413 ps
-inferred gates     176    10,567     346 to 425   378 ps    347 to 419 ps
-memory wrappers    13     13         307 to 380   328 ps    307 to 380 ps
-=================  =====  =========  ===========  ========  ===============
+The tree is judged at SS with estimated parasitics at the tree stage, and on the extracted routed block at sign-off. It must bring each branch kind (free-running leaves, the DFE stage gates, the inferred gates and their copies) within 15 ps of the mean insertion, the port registers within 40 ps of their mean at the tree stage (45.2 ps at sign-off), the skew over all clk_core registers to at most 60 ps, and repair at the tree stage to at most 2,000 hold buffers. The 13 registers that the memory gates clock run with their memories, 50 ps ahead by design, and are left out of the skew figure. Their paths to other registers get hold buffers where they need them.
 
 A shift hop between registers of two gates sees the difference of their branch delays as skew. The chains are therefore stitched by clock-gate group first and by location second (flow/scan_stitch.tcl). The groups of clk_core are laid end to end in eight columns of about equal flop count, each group is ordered up and down columns of 10 um, and the eight chains are cut from that order at 1,590 or 1,591 flops. The clk_ring flops, also by group, follow the first flop of the westmost chain, and the one lockup latch sits at their hop back to clk_core. Synchronizer first stages are no scan flops, so no chain can end on one. On the frozen RTL 184 of the 12,714 hops between flops of one clock cross from one group to another, against 5,447 with chains by location alone.
 
@@ -329,10 +317,29 @@ M7     12.53        0.1826
 
 The layer RC figure is the share of routed nets longer than 20 um whose estimated wire delay lies within 10% of the extracted one, and it must be at least 90%. scripts/rc_correlation.tcl extracts the routed block with every wire and via kept as its own resistor and builds the same network a second time from the layer values. Half of each resistor's capacitance sits at either end, as in the estimator and in the SPEF. The Elmore delay from the driver to the slowest load, with the loads' pin capacitance, is compared for every net with one driver. The check also prints the share of the same nets whose global route length lies within 10% of the routed length. On the routed block of the first sign-off run the figure is 70.5%, with a median error of -0.3%, and the global route length is within 10% for 52.2% of the nets. Release 1.1 gives 69.6% of 8,956 nets, median -1.2%. Resistance matches exactly, while capacitance per um follows each net's neighbours, so the figure stays open.
 
+Repair at placement and at the global route leaves no wire longer than 85 um without a repeater (MAX_WIRE_LENGTH). On M3's layer values (31.92 ohm and 0.1631 fF a um) such a wire has an Elmore delay of 0.5 r c L^2 = 20 ps, so no single hop carries a large share of the error between the global route's estimate and extraction, which the split of the first sign-off run found in the wire delay of single long hops. The resizer warns that this is below the 155 um that would give the least delay, so the limit costs some delay on the longest nets.
+
 The stage margin figures compare the setup WNS at SS of each stage with that of the next. The margin carried at placement (PLACE_SETUP_MARGIN) and at the clock tree (CTS_SETUP_MARGIN) must be at least the WNS lost to the next stage, and sign-off WNS of mode func at SS with extracted parasitics must lie within 20 ps of the global route's estimate. scripts/stage_margins.py reads the margins from flow/spc/config.mk, the WNS from the stage reports and the sign-off figure from the sign-off report of the same 6_final.odb. On the first sign-off run (flow of commit 0ccf25f) placement lost 45 ps against 30, the tree 8 ps against 20, and sign-off landed 47.3 ps below the routed estimate, mostly in the wire delay of the antenna select's high-fanout buffer chain, where the global route's trees differ from the detailed route's. The margins were then set from those losses with some 10 ps of room: 55 ps at placement, 20 ps at the tree and 50 ps at the global route. On the closure build (commit 3812da4) placement lost 91.2 ps, most of it to hold buffers that the tree stage put ahead of an antenna select copy's fan-out, and sign-off landed 85.2 ps below the routed estimate without a post-route ECO.
 
-The post-route ECO stage (flow/eco.tcl) follows detailed routing. It extracts the routed block and gives the driver of any clock net with a register's clock pin over 57 ps of slew at TT the next stronger cell, or, where the driver is already the strongest, a BUFx8 at the centroid of the net's register loads, while buffers and gates on the same net stay on the driver. Buffer inputs on the trunk are not judged, since sign-off judges the registers' clock pins only. It then repairs slew and capacitance with a margin of 10% (the scan enable included), setup at SS with ECO_SETUP_MARGIN (10 ps), hold at SS and FF with ECO_HOLD_MARGIN (10 ps) while keeping ECO_HOLD_SETUP_MARGIN (5 ps) of setup slack, and setup once more without removing hold buffers, with the scan paths included. It routes every signal net again from its guides, keeps the wires of the clock nets that repair did not touch, and extracts once more. A second round follows (ECO_ROUNDS) while a round leaves fewer violations than it found. Each round's database and extraction are kept, and the round with the fewest violations is the stage's result, because a round's full route can leave more than it found. Hold at FF lost about 23 ps between repair and the extraction of the new route in every round measured, and setup up to 38 ps where hold buffers had used up the setup slack of shared nets. The flow's own timing after it is in reports/eco_timing.txt of the build folder. Sign-off judges the database after the ECO, so the last row of the stage margin figure compares the global route's estimate with a netlist that the ECO has changed. That row therefore measures the global route's estimate together with the ECO's repair, not the estimate alone.
+The post-route ECO stage (flow/eco.tcl) follows detailed routing. It extracts the routed block and gives the driver of any clock net with a register's clock pin over 57 ps of slew at TT the next stronger cell, or, where the driver is already the strongest, a BUFx8 at the centroid of the net's register loads, while buffers and gates on the same net stay on the driver. Buffer inputs on the trunk are not judged, since sign-off judges the registers' clock pins only. It then repairs slew and capacitance with a margin of 10% (the scan enable included), setup at SS with ECO_SETUP_MARGIN (15 ps), hold at SS and FF with ECO_HOLD_MARGIN (15 ps) while keeping ECO_HOLD_SETUP_MARGIN (5 ps) of setup slack, and setup once more without removing hold buffers, with the scan paths included. It routes every signal net again from its guides, keeps the wires of the clock nets that repair did not touch, and extracts once more. A second round follows (ECO_ROUNDS) while a round leaves fewer violations than it found. Each round's database and extraction are kept, and the round with the fewest violations is the stage's result, because a round's full route can leave more than it found. After each round the stage reports how far setup and hold slack moved on the endpoints that the round did not touch (those outside the fan-out of every net whose pins changed), and it ends with a verdict line that lists the setup, hold, slew and capacitance misses left in the kept round, or states that there are none. Hold at FF lost about 23 ps between repair and the extraction of the new route in every round measured, and setup up to 38 ps where hold buffers had used up the setup slack of shared nets. The flow's own timing after it is in reports/eco_timing.txt of the build folder. Sign-off judges the database after the ECO, so the last row of the stage margin figure compares the global route's estimate with a netlist that the ECO has changed. That row therefore measures the global route's estimate together with the ECO's repair, not the estimate alone.
 
-The threshold-swap stage (flow/eco_vt.tcl) runs on the ECO's database and keeps every wire. The kit's R, L and SL flavours of a cell have the same footprint, pins and obstructions and differ only in their implant layers, so a swap leaves the route and its extraction as they are, and no later route can move the timing that the stage judged. A session at TT first gives the driver of any clock net whose register pins exceed VT_CLOCK_SLEW (58 ps) its SL flavour. A session at SS and FF then makes passes over the failing setup endpoints, then the hold endpoints, then setup once more. Each pass tries every flavour of every cell on an endpoint's worst path, the capturing register included, and makes the one swap that gains the endpoint most while both checks at the cell's data pins and at the drivers of its inputs stay above VT_SETUP_MARGIN and VT_HOLD_MARGIN (3 ps each), or no worse than they were. A setup pass also tries the driver of the capturing register's clock net in a slower flavour and that of the launching register in a faster one, where the net clocks registers alone and none of them is a port register. Such a swap moves the clock of every register on the net by a few ps, so both checks are watched at all their data pins, and a slower driver must keep their clock slew at SS, which lies above TT's, under VT_CLOCK_SLEW. Registers of clk_ring, latches, clock gates, memories and clock drivers are left alone, because the scan hops from clk_ring into clk_core are timed in shift mode only. A third session reports shift mode. The stage's figures are in reports/vt_timing.txt and reports/vt_timing_shift.txt of the build folder.
+The threshold-swap stage (flow/eco_vt.tcl) runs on the ECO's database and keeps every wire. The kit's R, L and SL flavours of a cell have the same footprint, pins and obstructions and differ only in their implant layers, so a swap leaves the route and its extraction as they are, and no later route can move the timing that the stage judged. A session at TT first gives the driver of any clock net whose register pins exceed VT_CLOCK_SLEW (58 ps) its SL flavour. A session at SS and FF then makes passes over the failing setup endpoints, then the hold endpoints, then setup once more. Each pass tries every flavour of every cell on an endpoint's worst path, the capturing register included, and makes the one swap that gains the endpoint most while both checks at the cell's data pins and at the drivers of its inputs stay above VT_SETUP_MARGIN and VT_HOLD_MARGIN (10 ps each), or no worse than they were. A setup pass also tries the driver of the capturing register's clock net in a slower flavour and that of the launching register in a faster one, where the net clocks registers alone and none of them is a port register. Such a swap moves the clock of every register on the net by a few ps, so both checks are watched at all their data pins, and a slower driver must keep their clock slew at SS, which lies above TT's, under VT_CLOCK_SLEW. Registers of clk_ring, latches, clock gates, memories and clock drivers are left alone, because the scan hops from clk_ring into clk_core are timed in shift mode only. A third session reports shift mode. The stage's figures are in reports/vt_timing.txt and reports/vt_timing_shift.txt of the build folder.
+
+Margins for a rebuild
+~~~~~~~~~~~~~~~~~~~~~
+
+A rebuild must pass on whatever route the detailed router gives (runs/repeatability.rst), so each margin is set from the spread measured over the clean builds of release 1.1's flow, and aims inside the limit by more than that spread. A figure that lands between its aim and its limit still passes sign-off, and its run record gives the cause.
+
+========================  =====================================  ===========  ========  ==========================================
+Figure at sign-off        Spread over the two clean builds       Aim          Limit     Flow setting
+========================  =====================================  ===========  ========  ==========================================
+setup, func, SS           +3.0 to +10.3 ps                       +10 ps       0         ECO_SETUP_MARGIN 15 ps, VT_SETUP_MARGIN 10 ps
+hold, both modes, FF      +3.1 to +4.4 ps                        +10 ps       0         ECO_HOLD_MARGIN 15 ps, VT_HOLD_MARGIN 10 ps
+signal slew               0.309 to 0.327 ns                      0.30 ns      0.32 ns   ECO_SLEW_MARGIN 10% (0.288 ns)
+port-register skew, SS    39.4 to 42.1 ps                        40 ps        45.2 ps   leaf tree, 40 ps at the tree stage
+static drop, each rail    1.15 to 1.24%                          1.15%        1.25%     first tree levels that drive no branches
+========================  =====================================  ===========  ========  ==========================================
+
+The ECO repairs to 15 ps because the route of each round moved hold at FF by some 22 ps on the old tree, and the leaf tree leaves far fewer hold buffers to move. The two clean builds differ only from the detailed route on, so the spread is that of the route and the ECO.
 
 The release build (commit c4bab53) carried these margins. Placement lost 53.6 ps to the tree against 55 ps, and the tree gained 41.7 ps to the global route, so both margins cover their losses with the present tree. The global route estimated +44.0 ps, the first extraction of the routed block gave -27.3 ps, one ECO round brought it to -8.0 ps, and sign-off gave -8.0 ps, within 0.1 ps of the flow's own extraction. The 71 ps between the global route's estimate and extraction is the part that no stage margin can carry without buying area everywhere, so it is left to the ECO, which needs a second round to close it. Release 1.1 (commit a62fa36) carried the same margins and lost the same amounts up to the global route. Its first extraction of the routed block gave -27.8 ps, 71.8 ps below the estimate, and two ECO rounds and the threshold swaps brought it to +10.3 ps, which sign-off gave to the tenth of a picosecond.

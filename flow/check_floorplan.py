@@ -160,8 +160,10 @@ def main():
           f"die {die_width / units:g} x {die_height / units:g} um, ratio {die_width / die_height:.5f} "
           f"(target exactly {ASPECT:g}), {die_area:.0f} um2 (at most {DIE_AREA_MAX:g})")
 
-    # utilization
-    cell_area = sum(inst["w"] * inst["h"] for inst in logic.values())
+    # utilization, without the clock leaf drivers that global placement adds for the tree
+    leaf_drivers = {name for name, inst in logic.items()
+                    if name.startswith("clock_leaf_") or (inst["master"].startswith("ICG") and re.search(r"_leaf\d+$", name))}
+    cell_area = sum(inst["w"] * inst["h"] for name, inst in logic.items() if name not in leaf_drivers)
     macro_area = sum(inst["w"] * inst["h"] for inst in macros.values())
     utilization = 100 * (cell_area + macro_area) / core_area
     check("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],

@@ -263,6 +263,78 @@ proc check_slvt_cap {block} {
   }
 }
 
+# {pin {setup hold}} in ps of every register data pin and output port, worst over the loaded corners;
+# unconstrained pins read as infinite and are left out
+proc endpoint_slacks {} {
+  sta::worst_slack_cmd max
+  set result {}
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {[string is double -strict $setup] && [string is double -strict $hold] && abs($setup) < 1e6 && abs($hold) < 1e6} {
+      dict set result [get_full_name $pin] [list $setup $hold]
+    }
+  }
+  return $result
+}
+
+# Endpoints that a round touched: those in the fan-out of a net whose pins changed, the data
+# pins of changed registers, and the endpoints launched or captured by registers on a changed
+# clock net.
+proc touched_endpoints {block nets} {
+  set sources {}
+  set touched {}
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        lappend sources [get_pins [$iterm getName]]
+      } elseif {[$net getSigType] eq "CLOCK" || [$inst isBlock]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend sources [get_pins [$output getName]]
+          }
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            dict set touched [$input getName] 1
+          }
+        }
+      } else {
+        dict set touched [$iterm getName] 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      dict set touched [$bterm getName] 1
+    }
+  }
+  if {[llength $sources]} {
+    foreach pin [get_fanout -from $sources -flat -endpoints_only] {
+      dict set touched [get_full_name $pin] 1
+    }
+  }
+  return $touched
+}
+
+# largest change of setup and hold slack over the endpoints that a round did not touch
+proc drift {before after touched} {
+  set untouched 0
+  set worst {setup {0.0 ""} hold {0.0 ""}}
+  dict for {pin slacks} $after {
+    if {[dict exists $touched $pin] || ![dict exists $before $pin]} continue
+    incr untouched
+    foreach kind {setup hold} old [dict get $before $pin] new $slacks {
+      set change [expr {$new - $old}]
+      if {abs($change) > abs([lindex [dict get $worst $kind] 0])} {
+        dict set worst $kind [list $change $pin]
+      }
+    }
+  }
+  return [list $untouched $worst]
+}
+
 check_slvt_cap $block
 set started [clock seconds]
 set log {}
@@ -288,15 +360,18 @@ file copy -force $::env(IN_DB) [round_file 0 odb]
 file copy -force $spef [round_file 0 spef]
 set best_round 0
 set best_violations [violations $figures]
+set round_figures [dict create 0 $figures]
 set markers $markers_before
 set round_markers [dict create 0 $markers_before]
 
 set rounds_done 0
 set rounds {}
+set drifts {}
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   if {![violations $figures]} break
   set round_started [clock seconds]
   set before [snapshot $block]
+  set slacks_before [endpoint_slacks]
   set database [expr {$round == 1 ? $::env(IN_DB) : $::env(OUT_DB)}]
   global_route -start_incremental
   set clock_drivers [repair_clock_slew $database $spef]
@@ -426,6 +501,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set figures [figures]
   lassign [slvt_count $block] slvt instances
   lappend log {*}[summary_lines "round $round" $figures $instances $slvt]
+  lassign [drift $slacks_before [endpoint_slacks] [touched_endpoints $block [lindex [changes $block $before] 1]]] \
+    untouched worst
+  lassign [dict get $worst setup] setup_drift setup_pin
+  lassign [dict get $worst hold] hold_drift hold_pin
+  lappend drifts [format "round %d: %d endpoints untouched, setup moved at most %+.1f ps (%s), hold %+.1f ps (%s)" \
+    $round $untouched $setup_drift $setup_pin $hold_drift $hold_pin]
   lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again, %d clock nets kept, %d route attempts, %d router markers, %.1f min" \
     $round $added $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted [dict size $clocks] $attempt $markers \
     [expr {([clock seconds] - $round_started) / 60.0}]]
@@ -433,6 +514,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   file copy -force $::env(OUT_DB) [round_file $round odb]
   file copy -force $spef [round_file $round spef]
   dict set round_markers $round $markers
+  dict set round_figures $round $figures
   if {[violations $figures] < $best_violations} {
     set best_round $round
     set best_violations [violations $figures]
@@ -456,6 +538,23 @@ if {$best_round} {
   puts $handle "round $best_round kept, router markers [dict get $round_markers $best_round] after it, $markers_before after detailed route"
 } else {
   puts $handle "no round left fewer violations, the routed database is written unchanged"
+}
+foreach line $drifts {
+  puts $handle $line
+}
+set kept [dict get $round_figures $best_round]
+set misses [list [dict get $kept setup_endpoints] setup [dict get $kept hold_endpoints] hold [dict get $kept slew] slew \
+  [dict get $kept capacitance] capacitance]
+if {[violations $kept]} {
+  set parts {}
+  foreach {count kind} $misses {
+    if {$count} {
+      lappend parts "$count $kind"
+    }
+  }
+  puts $handle "verdict: misses left, [join $parts {, }]"
+} else {
+  puts $handle "verdict: no setup, hold, slew or capacitance miss on the stage's own extraction"
 }
 puts $handle "\n[join $log \n]"
 close $handle

@@ -21,6 +21,9 @@ global_placement {*}$mode \
   -pad_left $::env(PLACE_PAD) \
   -pad_right $::env(PLACE_PAD)
 
+# clock leaves before the chains, so that the chains follow them
+source $::env(CLOCK_LEAVES_SCRIPT)
+
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement

@@ -20,7 +20,7 @@ stage_report $reports/global_route_before_repair.txt "global route before repair
 
 # electrical repair
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/global_route_congestion.rpt
 

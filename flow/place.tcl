@@ -6,16 +6,13 @@ read_sdc $::env(SDC_FUNC)
 set_thread_count $::env(NUM_CORES)
 unset_dont_use $kit(freed)
 
-# synthesis buffers go, since abc strings them in chains on high fanout nets
-remove_buffers
-
 # port buffers and electrical repair
 estimate_parasitics -placement
 # scan_en and test_mode are constant in every mode, so buffering sees their nets only while they are free
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 buffer_ports
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -28,7 +25,7 @@ repair_timing -setup \
   -repair_tns $::env(PLACE_REPAIR_TNS)
 
 # electrical repair of what the timing moves left
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 
 detailed_placement
 optimize_mirroring

@@ -25,6 +25,9 @@ proc clock_source {net} {
       }
       set net [[$driver findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      if {$gate eq "free" && [string match clock_leaf_* [$driver getName]]} {
+        set gate [$driver getName]
+      }
       set net [[$driver findITerm A] getNet]
     } else {
       return {}

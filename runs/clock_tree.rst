@@ -190,3 +190,54 @@ clock buffers (all clocks)       1,872           1,988           2,315          
 ===============================  ==============  ==============  ==============  ==============
 
 Run 1 was also taken through ``make global-route`` on 2 threads (1,197 s): setup +26.8 ps and hold +10.3 ps at SS, hold +0.9 ps at FF (the closure build had -6.5 ps), no overflow, port registers within 38.4 ps of their mean. Runs 2 and 3 were not routed, and the effect of the smaller leaves on clock slew is judged only by the reasoning above until the rebuild is routed and signed off. The flow of commit eda7313 carries all three changes.
+
+Leaf tree
+---------
+
+The rebuilds of release 1.1 showed that the tree above left 117.7 ps of skew at the tree stage, 6,509 hold buffers and gated branch means from 347 to 419 ps, and that the hold paths between branches arriving 67 to 108 ps apart moved by tens of picoseconds with every new route. The tree was therefore built again from a different structure, described in the section Clock tree of the block specification: every register is clocked by one leaf driver (a copy of its clock gate, or a buffer with the same output stage for free-running registers), the leaves are made at global placement, the builder balances one tree over the leaf drivers, and a trim step sizes each leaf driver toward the mean.
+
+The plan of that structure was reviewed before it was built (doc/design_review.rst, Review of the clock tree). Its first finding, that the copies multiply the loads of the gate enables and that placement never sees them when the leaves are made at the tree stage, was seen on a first build that made the leaves there, from release 1.1's placed database on two threads. Before repair that tree stage read:
+
+::
+
+    clock tree before repair, SS and FF, estimated parasitics
+    ss             -221.9    -111875.5        -66.8
+    ff              -33.0      -1035.6        -51.4
+    max slew violations 2026
+
+The enables of the split gates were unbuffered and failed slew and setup together, so that run was stopped, and the leaves moved to global placement, ahead of placement repair.
+
+The build with the leaves at global placement (run n1 below) ran global placement, placement and the tree stage from release 1.1's scan database (2_scan.odb, identical up to there) with the working tree that became the flow of this section, on one to three threads. Global placement made 1,604 gated leaves, 1,418 of them on gate copies, and 225 free-running leaves, and the chains then crossed 1,824 times between leaf groups, against 185 gate groups before, since every leaf is a group. Placement ended at +34.4 ps at SS against +55.9 ps for release 1.1: its repair stopped short of the margin of 55 ps on u_lms.u_update.step_product, a multiplier path that starts at a register with a fan-out of 10 and 138 ps of slew, and it also carried 378 long wires that the new limit of 85 um (MAX_WIRE_LENGTH) split, and the buffers of the split enables.
+
+The tree stage took 445 s on three threads:
+
+::
+
+    cts: 1829 leaf drivers
+    cts: 181 buffer outputs on the clk_core tree above the leaves
+    cts: leaf trim round 1, registers at 326.3 ps mean, 1433 leaf drivers changed
+    cts: leaf trim round 2, registers at 322.0 ps mean, 656 leaf drivers changed
+    cts: leaf trim round 3, registers at 322.5 ps mean, 153 leaf drivers changed
+    hold before repair with scan_en and test_mode free, 481 failing endpoints
+
+==================================  ==============================  ==============================
+Figure at the tree, SS, estimated   Release 1.1 (tree of eda7313)   Leaf tree (run n1)
+==================================  ==============================  ==============================
+insertion, registers                342.2 to 425.0 ps               299.4 to 347.3 ps
+skew, registers                     82.8 ps                         47.9 ps
+skew, memories included             117.7 ps                        107.4 ps
+free-running mean and spread        372.0 ps, 54.8 ps               326.1 ps, 42.9 ps
+DFE stage gates, mean               403.0 ps                        328.5 ps
+inferred gates, mean                377.9 ps                        328.6 ps
+gate means                          346.8 to 419.3 ps               299.4 to 347.1 ps
+port registers from their mean      24.0 ps                         23.7 ps
+failing hold endpoints              1,853                           481
+hold buffers                        6,509                           1,865
+setup WNS after repair              +2.3 ps                         +17.9 ps
+hold WNS after repair, SS / FF      +7.6 / -16.3 ps                 +17.8 / +2.3 ps
+clock buffers (all clocks)          2,322                           449, and 1,829 leaf drivers
+==================================  ==============================  ==============================
+
+The skew with the memories included counts the 13 registers clocked by the memory gates, which run with their memories by design, 50 ps ahead. Each branch kind now lies within 3 ps of the mean insertion of 328 ps, against the aim of 15 ps, and the skew over the registers is 47.9 ps against 60 ps. The failing hold endpoints before repair are now mostly data inputs from the ports (320 of 481, worst -48.9 ps at smp_in_data_q), which hold the input delay against the full clock insertion, and the hops between leaves add 57 scan inputs.
+
+Two memory taps missed the lead of 50 ps on that run, u_reasm.u_ring_b by 36 ps (13.5 ps of lead) and u_lms.u_spec_0 by 24 ps (74.2 ps). Their choice swung between taps from round to round, and the trim, which ran after them, moved the flops they aim at by 4 ps. The flow now trims first, and each memory ends on the choice that came closest over the rounds.

@@ -25,17 +25,32 @@ MAX_ROUTING_LAYER = M7
 PLACE_DENSITY = 0.55
 PLACE_PAD = 0
 GPL_TIMING_DRIVEN ?= 0
+# Longest wire that repair leaves without a repeater (um). On M3's layer values (31.92 ohm and
+# 0.1631 fF a um) its wire delay is 20 ps, so no single hop carries a large share of the error
+# between the global route's estimate and extraction.
+MAX_WIRE_LENGTH = 85
 # setup margin in ps, and the share of failing endpoints that repair works on
 # placement lost 45 ps to the tree and 53 ps to the routed estimate on the frozen RTL's first build
 PLACE_SETUP_MARGIN = 55
 PLACE_REPAIR_TNS = 50
 
+# clock leaves, made at global placement
+CLOCK_LEAVES_SCRIPT = $(FLOORPLAN_DIR)/clock_leaves.tcl
+# leaf nets were routed on M2 and M3, so leaves are kept small for the clock slew at the registers
+CLOCK_LEAF_SIZE = 16
+CLOCK_LEAF_DIAMETER = 20
+# ICGx3 and BUFx3 share their output stage, so gated and free-running leaves have the same delay
+CLOCK_LEAF_GATE = ICGx3_ASAP7_75t_L
+CLOCK_LEAF_BUFFER = BUFx3_ASAP7_75t_L
+
 # clock tree
 CLOCK_SCRIPT = $(FLOORPLAN_DIR)/cts.tcl
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
-# leaf nets were routed on M2 and M3, so leaves are kept small for the clock slew at the registers
-CTS_CLUSTER_SIZE = 16
-CTS_CLUSTER_DIAMETER = 20
+# leaves whose registers lie further than this from the mean (ps) are trimmed
+CLOCK_LEAF_TOLERANCE = 3
+# the builder's clusters of leaf drivers
+CTS_CLUSTER_SIZE = 12
+CTS_CLUSTER_DIAMETER = 50
 # memories clocked this many ps ahead of the flops that drive them
 MEMORY_CLOCK_LEAD = 50
 MEMORY_GATE_CELL = ICGx5_ASAP7_75t_L
@@ -44,8 +59,6 @@ SKEW_PORTS = smp_in_* smp_out_* dfe_in_* dfe_out_*
 # moved branches hang on a buffer of their own at a tap within reach (um)
 CLOCK_TAP_REACH = 200
 CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
-# a branch that lands within this many ps of its target keeps its tap in the next round
-CLOCK_TAP_TOLERANCE = 5
 # repair margins in ps
 CTS_SETUP_MARGIN = 20
 CTS_HOLD_MARGIN = 10
@@ -66,9 +79,11 @@ GRT_REPAIR_TNS = 50
 # and 23 ps in each round of the first two-round build. Setup moved by 8 to 38 ps, most of it on
 # nets where hold buffers had used up the setup slack, so hold repair keeps a setup reserve and
 # setup is repaired again after it. A hold margin of 20 ps with a reserve of 20 ps left most hold
-# endpoints unrepaired, because they have little setup slack.
-ECO_SETUP_MARGIN = 10
-ECO_HOLD_MARGIN = 10
+# endpoints unrepaired, because they have little setup slack. Two clean builds of release 1.1's
+# flow then signed off at +3.0 and +10.3 ps setup and +3.1 and +3.4 ps hold at FF, whatever the
+# ECO's last round left. Sign-off aims at +10 ps for both, so the ECO repairs to 15 ps.
+ECO_SETUP_MARGIN = 15
+ECO_HOLD_MARGIN = 15
 ECO_HOLD_SETUP_MARGIN = 5
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
@@ -81,10 +96,11 @@ ECO_CLOCK_SLEW = 57
 ECO_ROUNDS = 2
 
 # Threshold swaps after the last route, margins in ps. The greedy pass gains each failing endpoint
-# while every other check through the swapped cell stays above its margin.
+# while every other check through the swapped cell stays above its margin. The margins are the
+# aims at sign-off, so the swaps lift every endpoint under 10 ps that a swap can.
 VT_CLOCK_SLEW = 58
-VT_SETUP_MARGIN = 3
-VT_HOLD_MARGIN = 3
+VT_SETUP_MARGIN = 10
+VT_HOLD_MARGIN = 10
 VT_PASSES = 20
 
 # detailed route and fill

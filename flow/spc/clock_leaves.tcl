@@ -195,7 +195,8 @@ dict for {clock root} $roots {
   set index 0
   foreach leaf [split_leaves $pins] {
     set driver [odb::dbInst_create $block $leaf_buffer_master clock_leaf_${clock}_$index]
-    set net [odb::dbNet_create $block clock_leaf_${clock}_$index]
+    # a Verilog netlist takes nets and instances from one name space
+    set net [odb::dbNet_create $block clock_leaf_net_${clock}_$index]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
     foreach pin $leaf {

@@ -3,7 +3,7 @@ Integration of the spur canceller block
 
 The block ``spc`` is a hard macro of the modem, placed four times, once for each pair of receive antennas. It takes a sample stream at its west edge and returns the cleaned stream at its east edge, carries the transmit DFE bus from its north edge to its south edge through two register stages, and joins the register ring at its south-west corner. What is seen at the ports cycle by cycle is specified in Interface of the spur canceller block.
 
-The sign-off command passes on the release build, but the block is not signed off, because two targets of the specification that the project's own checks measure are missed. They are listed at the end with their figures. The figures of this document are from the release build unless they name another.
+Every design check of the sign-off command passes on the release build, but the block is not signed off, because two targets of the specification that the project's own checks measure are missed. They are listed at the end with their figures. The figures of this document are from the release build unless they name another.
 
 Views
 -----
@@ -43,15 +43,15 @@ Every figure below names the run it comes from.
 ====================================  ==================================================================================
 Run                                   Content
 ====================================  ==================================================================================
-release build of commit a62fa36       netlist of the RTL of commit a62fa36 (last changed at commit 694c657) taken to
+release build of commit e9dc2a7       netlist of the RTL of commit e9dc2a7 (last changed at commit 694c657) taken to
                                       GDS by ``make signoff`` with the flow of that commit, from an empty build folder
-sign-off run of the release build     the whole ``signoff run`` on that block, which ended ``SIGNOFF PASS``, and the
-                                      project's own checks on it
+sign-off run of the release build     the whole ``signoff run`` on that block, which ended ``SIGNOFF FAIL`` on its
+                                      record check alone, and the project's own checks on it
 views of the release build            ``make views`` on the final database of that block, as part of the same
                                       ``make signoff``
 ====================================  ==================================================================================
 
-The outline, pins, power grid, clock tree and scan chains are those of release 1.0 (commit c4bab53), whose build gave the same stage reports up to the global route. The post-route ECO and the threshold swaps changed the netlist, the clock insertion and the port timing.
+The outline, pins, power grid and memory placement are those of release 1.0 (commit c4bab53) and release 1.1. The clock tree is new in release 1.2. Every register is clocked through one leaf driver, a copy of its clock gate or a clock buffer, made at global placement, and one balanced tree is built over the leaf drivers (Spur canceller block, section Clock tree). The scan chains are stitched after the leaves are made, so their order is new, while each chain keeps its length. Placement, routing, the netlist, the clock insertion and the port timing therefore all differ from release 1.1. The sign-off run failed only its record check, because four figures (cell area, power, wire length and timed endpoints) moved beyond the tolerance of those recorded for release 1.1, and runs/signoff.csv now holds release 1.2's.
 
 Outline and pins
 ----------------
@@ -125,7 +125,7 @@ DFE channel
 
 The transmit bus passes with exactly two register stages of clk_core and no logic. Stage 1 (``u_dfe.stage1_valid``, ``u_dfe.stage1_data``) is fenced in a band at 73.5% of the outline height and stage 2 at 25.0% in the release build, so that each hop from pin to stage, stage to stage and stage to pin is a wire of about half the outline height or less. Partial placement blockages keep other logic out of the channel, with a repeater opening every 2.7 um.
 
-The valid flops are clocked freely. The data flops of each stage sit behind a clock gate enabled by the valid bit of the stage before (``u_dfe.u_gate_stage1`` by dfe_in_valid, ``u_dfe.u_gate_stage2`` by stage 1's valid), so the data holds while no word passes. dfe_in_valid therefore drives a clock gate enable as well as a flop, and it has the tightest setup of all bus pins (see Timing at the edges).
+The valid flops are clocked freely. The data flops of each stage sit behind a clock gate enabled by the valid bit of the stage before (``u_dfe.u_gate_stage1`` by dfe_in_valid, ``u_dfe.u_gate_stage2`` by stage 1's valid), so the data holds while no word passes. In the release build each gate is copied once for each clock leaf, so 16 gates on the same enable clock each stage (``u_dfe.u_gate_stage1`` and ``u_dfe.u_gate_stage1_leaf1`` to ``u_dfe.u_gate_stage1_leaf15``, and likewise for stage 2). dfe_in_valid therefore drives 16 clock gate enables as well as a flop, and it has the tightest setup of all bus pins (see Timing at the edges).
 
 The pipe has no reset and keeps passing words while the core domain is in reset. The stage registers are on the scan chains.
 
@@ -134,13 +134,13 @@ The views of the release build, timed at SS with their netlist, SPEF and functio
 =================================  ==========  ===================================================
 Path                               Slack (ps)  Worst endpoint
 =================================  ==========  ===================================================
-dfe_in pins to stage 1             147.4       ``u_dfe.stage1_data[35]_reg``
-dfe_in_valid to the stage 1 gate   35.0        ``u_dfe.u_gate_stage1`` (enable)
-stage 1 to stage 2                 575.7       ``u_dfe.stage2_data[92]_reg``
-stage 2 to dfe_out pins            122.4       dfe_out_data[249]
+dfe_in pins to stage 1             193.5       ``u_dfe.stage1_data[186]_reg``
+dfe_in_valid to the stage 1 gates  157.0       ``u_dfe.u_gate_stage1_leaf1`` (enable)
+stage 1 to stage 2                 547.7       ``u_dfe.stage2_data[226]_reg``
+stage 2 to dfe_out pins            158.1       dfe_out_data[121]
 =================================  ==========  ===================================================
 
-The worst hold of the stage-to-stage hop at SS is 68.9 ps.
+The worst hold of the stage-to-stage hop at SS is 84.6 ps.
 
 Clocks
 ------
@@ -155,7 +155,7 @@ clk_ring    10 ns      west edge, south end                                     
 
 The two clocks are asynchronous. In shift mode both come from the tester at 10 ns.
 
-The clock trees are built inside the block from its clock pins. The insertion at each pin is in the Liberty files as ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest clock arrival inside the block, without derating. The port budgets count from the mean clock arrival at the block's port registers, so the modem's registers on the other side of each port must be clocked at that arrival and not at the block's pin. A modem register clocked at the pin would break the hold of the block's inputs and lose the insertion, about 400 ps at SS, from the setup of its outputs.
+The clock trees are built inside the block from its clock pins. The insertion at each pin is in the Liberty files as ``min_clock_tree_path`` and ``max_clock_tree_path``, the earliest and latest clock arrival inside the block, without derating. The port budgets count from the mean clock arrival at the block's port registers, so the modem's registers on the other side of each port must be clocked at that arrival and not at the block's pin. A modem register clocked at the pin would break the hold of the block's inputs and lose the insertion, about 330 ps at SS, from the setup of its outputs.
 
 The figures are from the views of the release build (Liberty, rising edge) and the final timing reports of that build (build/spc/reports/final_clock_*.txt), whose register arrivals are the latest ones with the 5% late derate.
 
@@ -164,14 +164,14 @@ Corner   clk_core at the pin,     clk_ring at the pin,     clk_core, mean over  
          Liberty (ps)             Liberty (ps)             12,575 registers     644 port registers (ps)
                                                            (ps)
 =======  =======================  =======================  ===================  ========================
-SS       234.7 to 434.4           88.8 to 244.0            383.7                405.6
-TT       179.4 to 336.4           68.9 to 186.5            293.7                307.2
-FF       148.2 to 289.4           57.6 to 154.4            245.0                254.6
+SS       214.9 to 369.0           98.8 to 133.8            324.6                330.1
+TT       167.1 to 305.9           78.8 to 105.9            250.6                255.5
+FF       137.9 to 267.6           66.8 to 89.9             209.4                213.9
 =======  =======================  =======================  ===================  ========================
 
-Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 39.4 ps at SS, 33.1 ps at TT and 36.8 ps at FF, and none of the 660 port registers is over. The worst is ``u_dfe.stage2_data[251]_reg`` at SS and ``smp_out_data_q[34]_reg`` at TT and FF. The 183 port registers of clk_ring lie within 63.2 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 11.5 ps on the west edge, 16.3 ps on the east edge, 15.1 ps on the north edge and 21.0 ps on the south edge.
+Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 43.9 ps at SS, 44.2 ps at TT and 44.7 ps at FF, and none of the 658 port registers is over. The worst is ``smp_out_data_q[39]_reg`` at every corner. The 183 port registers of clk_ring lie within 17.0 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 21.8 ps on the west edge, 42.7 ps on the east edge, 22.6 ps on the north edge and 8.2 ps on the south edge.
 
-The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 27.5 to 65.5 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories.
+The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 48.4 to 61.3 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories.
 
 Port budgets
 ------------
@@ -199,24 +199,24 @@ The reset inputs are asserted asynchronously and released through synchronizers,
 Timing at the edges
 ~~~~~~~~~~~~~~~~~~~
 
-The Liberty arcs give the block's side of each port against the edge at its clock pin, for the worst bit of each group. The figures are from the views of the release build in ps, with clock to output at the 5 fF load. A negative setup lets the data reach the pin after the clock edge there, because the port registers are clocked about 400 ps later at SS.
+The Liberty arcs give the block's side of each port against the edge at its clock pin, for the worst bit of each group. The figures are from the views of the release build in ps, with clock to output at the 5 fF load. A negative setup lets the data reach the pin after the clock edge there, because the port registers are clocked about 330 ps later at SS.
 
 =============================  ============  ===========  ===========  ===================  ===================
 Ports                          Setup at SS   Hold at SS   Hold at FF   Clock to output,     Clock to output,
                                                                        latest at SS         earliest at FF
 =============================  ============  ===========  ===========  ===================  ===================
-smp_in_valid, smp_in_data      -65.0         208.2        162.2
-dfe_in_valid                   6.3           137.3        150.8
-dfe_in_data                    -111.9        228.1        170.3
-ring_in_frame, ring_in_data    296.2         124.2        74.5
-scan_in                        -55.6         248.8        166.7
-smp_out_valid, smp_out_data                                            536.8                294.7
-dfe_out_valid, dfe_out_data                                            642.4                315.4
-ring_out_frame, ring_out_data                                          277.5                140.7
-scan_out                                                               668.9                310.6
+smp_in_valid, smp_in_data      -84.3         160.6        130.0
+dfe_in_valid                   -53.3         201.6        135.8
+dfe_in_data                    -95.8         188.1        138.0
+ring_in_frame, ring_in_data    275.1         56.0         46.4
+scan_in                        -73.9         193.5        134.9
+smp_out_valid, smp_out_data                                            489.6                297.9
+dfe_out_valid, dfe_out_data                                            546.7                278.4
+ring_out_frame, ring_out_data                                          325.9                145.6
+scan_out                                                               565.1                275.2
 =============================  ============  ===========  ===========  ===================  ===================
 
-Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+10.3 ps) and hold (+13.1 ps) as its sign-off run and the flow's final report. At FF the worst hold agrees as well (+3.1 ps). The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (dfe_in_valid to ``u_dfe.u_gate_stage1``) reads 217.4 ps in the views against 216.5 ps in the sign-off run.
+Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+13.3 ps) and hold (+17.6 ps) as its sign-off run and the flow's final report. At FF the worst hold agrees as well (+12.7 ps). The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (dfe_in_valid to ``u_dfe.u_gate_stage1_leaf1``) reads 277.9 ps in the views against 278.0 ps in the sign-off run.
 
 Resets
 ------
@@ -277,7 +277,7 @@ The static drop allowed from the modem's bumps to the cells is 2.5% of the suppl
 
 The block's drop is judged with feed points where the modem's straps cross its M9 straps, every 21.6 um along each strap. VDD is fed from 5.4 um above the south end of each VDD strap and VSS from 16.2 um above the south end of each VSS strap, so the two nets are fed 10.8 um apart. flow/spc/feed_points.tcl writes the points into signoff/spc.feeds.toml from the floorplan's M9 straps (``make feeds``), and for the release build it gave 176 VDD points and 154 VSS points, on every one of the 22 M9 straps of each net. The points assume that the modem's straps cross the block's M9 straps on the layer above and join every strap at these crossings or closer together. A sparser feed adds drop that the block's figure does not contain.
 
-The sign-off run of the release build gave 81.0 mW at the workload's activity at TT. It gave a drop of 1.15% (8.03 mV) on VDD at ``clkbuf_1_0_0_clk_core`` and 1.24% (8.68 mV) on VSS at ``clkbuf_1_1_0_clk_core``, which meets the block's 1.25% on both rails.
+The sign-off run of the release build gave 70.1 mW at the workload's activity at TT. It gave a drop of 0.58% (4.03 mV) on VDD at ``clkload4`` and 0.93% (6.54 mV) on VSS at ``u_fft.u_delay64.u_mem``, which meets the block's 1.25% on both rails.
 
 Memories
 --------
@@ -287,19 +287,19 @@ The block holds 13 memories of the kit, each behind a wrapper with a clock gate 
 ==========================  ===================  ================================  ==========  ==========
 Instance                    Master               Function                          Liberty mW  Lead (ps)
 ==========================  ===================  ================================  ==========  ==========
-u_framer.u_ring_a.u_mem     fakeram_256x128      input ring, antenna A             0.30        43.4
-u_framer.u_ring_b.u_mem     fakeram_256x128      input ring, antenna B             0.30        45.6
-u_fft.u_delay256.u_mem      fakeregfile_128x64   FFT delay line of 256 points      2.50        56.7
-u_fft.u_delay128.u_mem      fakeregfile_64x64    FFT delay line of 128 points      2.50        51.0
-u_fft.u_delay64.u_mem       fakeregfile_64x64    FFT delay line of 64 points       4.82        34.0
-u_lms.u_spec_0.u_mem        fakeram_256x64       spectrum buffer 0                 0.73        27.5
-u_lms.u_spec_1.u_mem        fakeram_256x64       spectrum buffer 1                 0.74        61.9
-u_lms.u_weight_a.u_mem      fakeram7_128x64      LMS weights, antenna A            0.14        45.7
-u_lms.u_weight_b.u_mem      fakeram7_128x64      LMS weights, antenna B            0.14        38.2
-u_tracker.u_hist_a.u_mem    fakeram7_256x34      spur history, antenna A           0.14        51.7
-u_tracker.u_hist_b.u_mem    fakeram7_256x34      spur history, antenna B           0.14        48.2
-u_reasm.u_ring_a.u_mem      fakeram_256x128      output ring, antenna A            0.52        52.1
-u_reasm.u_ring_b.u_mem      fakeram_256x128      output ring, antenna B            0.52        65.5
+u_framer.u_ring_a.u_mem     fakeram_256x128      input ring, antenna A             0.30        55.3
+u_framer.u_ring_b.u_mem     fakeram_256x128      input ring, antenna B             0.30        57.3
+u_fft.u_delay256.u_mem      fakeregfile_128x64   FFT delay line of 256 points      2.50        52.5
+u_fft.u_delay128.u_mem      fakeregfile_64x64    FFT delay line of 128 points      2.50        57.1
+u_fft.u_delay64.u_mem       fakeregfile_64x64    FFT delay line of 64 points       4.82        48.4
+u_lms.u_spec_0.u_mem        fakeram_256x64       spectrum buffer 0                 0.73        57.1
+u_lms.u_spec_1.u_mem        fakeram_256x64       spectrum buffer 1                 0.74        51.4
+u_lms.u_weight_a.u_mem      fakeram7_128x64      LMS weights, antenna A            0.14        50.8
+u_lms.u_weight_b.u_mem      fakeram7_128x64      LMS weights, antenna B            0.14        57.1
+u_tracker.u_hist_a.u_mem    fakeram7_256x34      spur history, antenna A           0.14        52.7
+u_tracker.u_hist_b.u_mem    fakeram7_256x34      spur history, antenna B           0.14        61.3
+u_reasm.u_ring_a.u_mem      fakeram_256x128      output ring, antenna A            0.52        52.5
+u_reasm.u_ring_b.u_mem      fakeram_256x128      output ring, antenna B            0.52        57.4
 ==========================  ===================  ================================  ==========  ==========
 
 The power column is the Liberty power of each memory in the sign-off run of the release build. The lead column is the clock lead of each memory described under Clocks. The drop analysis adds 3 mW for each fakeram_256x128 and 1.5 mW for each other memory, 25.5 mW in all.
@@ -309,15 +309,19 @@ The kit's memories are abstract views with one typical Liberty view, which timin
 Not signed off
 --------------
 
-The sign-off run of the release build ended ``SIGNOFF PASS``, and so did ``signoff run --release`` on the same build. Two targets of the specification that the sign-off command does not measure are missed in the project's own checks on that build. Both have a row in signoff/pending.
+Every design check of the sign-off run of the release build passes. The run ended ``SIGNOFF FAIL`` on its record check alone, because the new clock tree moved four recorded figures, and ``signoff run --record`` on the same build renewed them. The ``--release`` run on the build had not ended when this document was written. Three targets of the specification that the sign-off command does not measure are missed in the project's own checks, and each has a row in signoff/pending.
 
 ======================================  ==========================  ===============================================
 Check                                   Limit                       Figure on the release build
 ======================================  ==========================  ===============================================
-layer RC correlation (own check)        90% of nets over 20 um      69.6% (6,234 of 8,956 nets)
+layer RC correlation (own check)        90% of nets over 20 um      71.4% of 7,956 nets
                                         within 10%
-stage margins (own check)               within 20 ps of the routed  33.7 ps below the global route's estimate
+stage margins (own check)               within 20 ps of the routed  36.7 ps below the global route's estimate
                                         estimate
+region density (own check)              at most 50% placed in each  51.3% in the FFT region
+                                        region
 ======================================  ==========================  ===============================================
 
-Neither affects the views. The first says that the per-layer values which placement, the tree and the global route use cannot predict each net's extracted delay, because capacitance follows each net's neighbours. The second says that the global route's estimate lay 71.8 ps above the extraction of the detailed route, which the post-route ECO and the threshold swaps then repair. The equivalence with the RTL is not a full proof, because 138 of its 40,829 compare points rest on 20,000 random cycles. The run reports the recovery of the reset paths, which passes, but has no removal check, so removal is left unchecked.
+The region density does not affect the views either: the FFT region routed without overflow or router marker.
+
+Neither affects the views. The first says that the per-layer values which placement, the tree and the global route use cannot predict each net's extracted delay, because capacitance follows each net's neighbours. The second says that the global route's estimate lay 52.2 ps above the extraction of the detailed route, which the post-route ECO then repairs. The equivalence with the RTL is not a full proof, because 138 of its 40,829 compare points rest on 20,000 random cycles. The run reports the recovery of the reset paths, which passes, but has no removal check, so removal is left unchecked.

@@ -251,3 +251,26 @@ The own checks of scripts/checks.mk on the same database: slvt-share (11.5%), re
 ``signoff run signoff/spc.toml --release`` on the same database afterwards (22 min) ended ``SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with record compared against the file that the first run wrote.
 
 A clean ``make signoff`` of commit a62fa36, whose flow is that of commit 89a04da, was run afterwards as release 1.1 (runs/release.rst). Its detailed route differed from the one used here from track assignment on, so its ECO started from -27.8 ps rather than -20.0 ps. The ECO kept round 2 there, at +10.3 ps setup and -5.6 ps hold at FF, and after the threshold swaps its whole sign-off run ended ``SIGNOFF PASS`` with 29 groups.
+
+Routing only the touched nets
+-----------------------------
+
+The rebuild of release 1.1's flow showed that the full route of every round moves the slack of endpoints that the round did not touch by tens of picoseconds, so a round was tried that routes only the nets whose pins changed. The test (run e1) took the routed database of the detailed-route repeat a (runs/repeatability.rst) through flow/eco.tcl on 12 threads with two changes: new and resized cells were legalized with a free site on either side (set_placement_padding -left 1 -right 1), to keep them off the pins of untouched cells, and only the wires of the touched nets were destroyed before detailed_route.
+
+Repair added 143 buffers for slew and 141 hold buffers, and legalization moved no locked cell. The route stopped in its second optimization iteration on one pin, where the closure build had stopped on three or more:
+
+::
+
+    [INFO DRT-0078]   Complete 6539 pins.
+    [INFO DRT-0184] Done with 368717 vertical wires in 9 frboxes and 268788 horizontal wires in 6 frboxes.
+        Completing 100% with 16829 violations.
+    [ERROR DRT-1231] Pin u_ring.settings_data\[68\]_reg/D does not have access point
+
+The log shows the cause. The router computed access points only for the 6,539 pins of the touched nets, but it still assigned tracks to every net that has a guide (368,717 vertical wires, against 352,367 in the full route) and ran its search-and-repair over the whole block, with 16,829 violations after the first pass as in a full route. Where that repair rips up an untouched net, the net's pins have no access point, and the route stops with DRT-1231 on a pin that the repair never touched. An attempt therefore costs as much as a full route (some 20 minutes) and can still stop. The second attempt, which destroys the nets of the failing pin's cell, reached its fourth pass and was stopped to free the cores. A further test cleared the guides of every untouched net, so that the router would route only the touched ones, but it stopped before the route, because the incremental global route ended with congestion (GRT-0116) after a hold repair that had been run on parasitics of another route.
+
+So with the installed router a round cannot route only the nets that it changed, and the ECO keeps routing every signal net again from its guides, with the untouched clock nets kept, as before. The padding was not kept, since it serves only the targeted route. Two measures were added for the causes that can be reached from the flow:
+
+- After each round the stage compares the setup and hold slack of every endpoint outside the fan-out of the nets that the round changed with their slack before the round, and reports the largest change and its endpoint (reports/eco_timing.txt). This measures the drift that a full route causes.
+- The stage ends with a verdict line that lists the setup, hold, slew and capacitance misses left in the kept round, or states that there are none, and ``make`` prints it.
+
+The aim of at most 3 ps of drift on untouched endpoints, and a round that routes only its own nets, stay open. The ECO's margins were raised to 15 ps, and the leaf tree leaves far fewer hold buffers for the route to move (doc/plan.rst, Margins for a rebuild).

@@ -59,6 +59,17 @@ sign-off, release 1.1  a62fa36  sign-off         +10.3      0.0         +3.1    
 detail, rebuild 1.1    09921de  routed           -15.5 ext  n/a         -33.1   0         0      86,846 instances before the ECO
 ECO, rebuild 1.1       09921de  ECO, GDS         n/a        n/a         n/a     0         0      round 1 kept, 4 setup, 6 hold and 4 slew misses
 sign-off, rebuild 1.1  09921de  sign-off         +3.0       0.0         +3.4    0         0      4 signal slew pins over, FAIL
+tree, leaves at tree    (tree)   clock tree       -221.9     -111.9      -66.8   n/a       n/a    before repair, stopped, 2,026 slew misses
+place, leaf tree n1    (tree)   detailed place   +34.4      0.0         n/a     n/a       n/a    79,376 instances, 52.69% at start
+tree, leaf tree n1     (tree)   clock tree       +17.9      0.0         +2.3    n/a       n/a    80,752 instances, 1,865 hold buffers
+route, leaf tree n1    (tree)   global route     +50.2      0.0         +5.2    0         n/a    80,854 instances, 56.9%
+place, release 1.2     e9dc2a7  detailed place   +34.4      0.0         n/a     n/a       n/a    79,376 instances, 52.69% at start
+tree, release 1.2      e9dc2a7  clock tree       +17.9      0.0         +3.2    n/a       n/a    80,588 instances, 1,706 hold buffers
+route, release 1.2     e9dc2a7  global route     +50.0      0.0         +5.0    0         n/a    81,029 instances, 57.0%
+detail, release 1.2    e9dc2a7  routed           -2.2 ext   -0.003 ext  -8.4    0         0      81,029 instances before the ECO
+ECO, release 1.2       e9dc2a7  ECO              +13.3 ext  0.0 ext     +12.7   0         0      83,579 instances, round 2 kept
+swaps, release 1.2     e9dc2a7  swaps, GDS       +13.3 ext  0.0 ext     +12.7   0         0      83,579 instances, 57.5%, no swap
+sign-off, release 1.2  e9dc2a7  sign-off         +13.3      0.0         +12.7   0         0      cells 12,137 um2, 70.1 mW, FAIL on record
 =====================  =======  ===============  =========  ==========  ======  ========  =====  ===========================
 
-(tree) is a working tree: between commits 30fd71e and 0620f78 in the first rows, and between bbb5d76 and eda7313 in the tap-load rows, which ran on the closure build's placed database. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run), power_grid.rst (the grid over the memories), rc_correlation.rst and stage_margins.rst (the two measured flow targets), closure.rst (the closure build and its sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate and ext the flow's own extraction of the routed block. Further records: eco.rst (the post-route ECO stage) and release.rst (the release builds and their sign-off runs). The two-round rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, First two-round build), whose stages before the detailed route repeated the release rows. The d8cd9f9 rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, Clean build of commit d8cd9f9), whose stages up to the detailed route repeated the two-round rows byte for byte. The kept-round rows ran the ECO and the later stages again on that build's routed database (runs/eco.rst, Kept round), and the swaps rows of closure 2 on the ECO database of commit c9c44f8 (runs/eco.rst, Threshold swaps). The release 1.1 rows are a clean ``make signoff`` on 14 threads (runs/release.rst, Release 1.1), whose placement, tree and global route repeated the release rows and whose detailed route differed from the earlier builds' from track assignment on. The rebuild 1.1 rows are a second clean ``make signoff`` of the same flow on 14 threads, commit 09921de (runs/release.rst, Rebuild of release 1.1), which failed sign-off on four signal slew pins; its build folder was not kept, so n/a marks figures that its printed lines do not give.
+(tree) is a working tree: between commits 30fd71e and 0620f78 in the first rows, and between bbb5d76 and eda7313 in the tap-load rows, which ran on the closure build's placed database. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run), power_grid.rst (the grid over the memories), rc_correlation.rst and stage_margins.rst (the two measured flow targets), closure.rst (the closure build and its sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate and ext the flow's own extraction of the routed block. Further records: eco.rst (the post-route ECO stage) and release.rst (the release builds and their sign-off runs). The two-round rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, First two-round build), whose stages before the detailed route repeated the release rows. The d8cd9f9 rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, Clean build of commit d8cd9f9), whose stages up to the detailed route repeated the two-round rows byte for byte. The kept-round rows ran the ECO and the later stages again on that build's routed database (runs/eco.rst, Kept round), and the swaps rows of closure 2 on the ECO database of commit c9c44f8 (runs/eco.rst, Threshold swaps). The release 1.1 rows are a clean ``make signoff`` on 14 threads (runs/release.rst, Release 1.1), whose placement, tree and global route repeated the release rows and whose detailed route differed from the earlier builds' from track assignment on. The leaf-tree rows ran on release 1.1's scan database with the working tree that became commit 461af6c (runs/clock_tree.rst, Leaf tree), and the release 1.2 rows are a clean ``make signoff`` on 14 threads (runs/release.rst, Release 1.2). The rebuild 1.1 rows are a second clean ``make signoff`` of the same flow on 14 threads, commit 09921de (runs/release.rst, Rebuild of release 1.1), which failed sign-off on four signal slew pins; its build folder was not kept, so n/a marks figures that its printed lines do not give.

@@ -48,3 +48,43 @@ u_framer.u_ring_a           0.20%       0.07%       0.30%       0.20%
 ==========================  ==========  ==========  ==========  ==========
 
 Every memory's supply pins are joined: the grid check of sign-off passed on each candidate (7 of 7 items), and its connectivity step reports every shape of VDD and VSS connected. These figures are from the old placement with the old power; the rebuilt block's own sign-off run gives the final ones.
+
+Drop at the clock root
+----------------------
+
+In the sign-off runs of release 1.1 and of its rebuild the worst drop of both rails sat at the first-level clock buffers, not at a memory. The voltage maps of release 1.1's sign-off run (ir/VDD.voltage.csv and ir/VSS.voltage.csv of its output folder, the worst pin of each instance) give:
+
+==========================  ==============  ==============
+Place                       VDD drop        VSS drop
+==========================  ==============  ==============
+clkbuf_1_0_0_clk_core       8.03 mV         8.17 mV
+clkbuf_1_1_0_clk_core       6.39 mV         8.68 mV
+clkbuf_2_* (four)           3.96 to 4.81    5.81 to 6.97
+clkbuf_0_clk_core           1.56 mV         3.09 mV
+clock_tap_buffer_0, _1      7.16 mV         7.84 mV
+worst memory (u_delay64)    3.55 mV         6.68 mV
+other memories              0.48 to 2.77    1.41 to 5.81
+median over all cells       0.40 mV         1.82 mV
+99th percentile             1.52 mV         3.91 mV
+==========================  ==============  ==============
+
+The drop at a cell follows the current it draws through its own rails, since the grid above it is the same everywhere. Sign-off's power puts 0.104 and 0.106 mW on the two first-level BUFx24s, against less than 1 uW for a median cell, which is some 0.15 mA through one cell's M1 rails and the via stack above them. That is 54 ohm between the cell and the feed points for 8 mV, close to the 45 ohm at clkbuf_0_clk_core, which sits elsewhere under the straps. So the place of the first levels against the M8 and M9 straps, and the vias under them, do not set their drop, and their current does. They drew that much because the old tree hung its 277 branch buffers on them: clknet_1_0_0_clk_core and clknet_1_1_0_clk_core carried 66 loads each at the tree stage, and the branch buffers themselves (clock_tap_buffer_*) came next in the list. The fix is therefore in the tree, not in the grid.
+
+The leaf tree (runs/clock_tree.rst, Leaf tree) hangs nothing on its first levels but the next level and the 13 memory branches: at the tree stage of run n2 its first-level nets carry 3 and 8 loads and its second-level nets 2 to 4, against 66 and 48 to 52. The sign-off run of release 1.2 (runs/release.rst, Release 1.2) gives, from the same files of its output folder:
+
+==========================  =====================  =====================
+Place                       VDD, 1.1 to 1.2        VSS, 1.1 to 1.2
+==========================  =====================  =====================
+clkbuf_1_0_0_clk_core       8.03 to 1.11 mV        8.17 to 2.14 mV
+clkbuf_1_1_0_clk_core       6.39 to 1.21 mV        8.68 to 2.37 mV
+clkbuf_2_* (four)           3.96-4.81 to 0.74-1.37 5.81-6.97 to 1.37-2.37
+clkbuf_0_clk_core           1.56 to 1.04 mV        3.09 to 2.05 mV
+worst memory (u_delay64)    3.55 to 3.53 mV        6.68 to 6.54 mV
+other memories              0.48-2.77 to 0.48-2.76 1.41-5.81 to 1.40-5.69
+median over all cells       0.40 to 0.32 mV        1.82 to 1.48 mV
+99th percentile             1.52 to 1.08 mV        3.91 to 3.58 mV
+worst of the rail           8.03 mV (1.15%)        8.68 mV (1.24%)
+                            to 4.03 mV (0.58%)     to 6.54 mV (0.93%)
+==========================  =====================  =====================
+
+The first levels now drop about as much as the root, and the worst points of the rails are a tree dummy load and a leaf-level buffer (clkload4 and clkbuf_4_9__f_clk_core at 4.03 mV) on VDD and the delay-line memory u_fft.u_delay64 on VSS, where the memory's own 1.5 mW sets it.

@@ -1,7 +1,110 @@
 Release builds
 ==============
 
-A release build is ``make signoff NUM_CORES=N`` on a fresh clone with an empty build folder (a link to an empty folder under /var/cache), followed by ``signoff run signoff/spc.toml --release`` on the same build with its own output folder. ``make signoff`` rebuilds the kit set-up from the installed kit, takes the block to GDS and views, runs ``signoff run signoff/spc.toml`` and then the own checks of scripts/checks.mk. Release 1.1 is the current one.
+A release build is ``make signoff NUM_CORES=N`` on a fresh clone with an empty build folder (a link to an empty folder under /var/cache), followed by ``signoff run signoff/spc.toml --release`` on the same build with its own output folder. ``make signoff`` rebuilds the kit set-up from the installed kit, takes the block to GDS and views, runs ``signoff run signoff/spc.toml`` and then the own checks of scripts/checks.mk. Release 1.2 is the current one.
+
+Release 1.2
+-----------
+
+``make signoff NUM_CORES=14`` of commit e9dc2a7, the flow with the leaf clock tree (runs/clock_tree.rst, Leaf tree), took 10,485 s to the end of the own checks, with a peak of 19.6 GB in the ECO. A first start of the same build from commit 461af6c was stopped in placement, because a test of the equivalence check on the leaf tree found a leaf buffer and its net under one name, which the sign-off netlist cannot hold. Commit e9dc2a7 renames the net, and the build then started again from an empty build folder.
+
+==================  ===========  ===========================================================================
+Stage               Time         Result
+==================  ===========  ===========================================================================
+synthesis           245 s        72,396 cells in sign-off's count, the netlist of release 1.1
+floorplan, scan     42 s         52.69% at the start of placement
+global placement    77 s         1,604 gated and 225 free-running leaves, 1,418 gate copies
+placement           1,086 s      +34.4 ps at SS (margin 55 ps)
+clock tree          512 s        +17.9 ps at SS, hold +22.9 ps SS and +3.2 ps FF, 1,706 hold buffers
+global route        623 s        +50.0 ps at SS, hold +19.5 ps SS and +5.0 ps FF, no overflow, 365 hold buffers
+detailed route      1,759 s      no violation, 15.7 GB
+post-route ECO      4,120 s      -2.2 ps to +13.3 ps at SS, hold -8.4 ps to +12.7 ps at FF, round 2 kept
+threshold swaps     193 s        nothing under 10 ps, no swap
+finish and views    about 6 m    GDS with fill, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC
+sign-off            about 16 m   SIGNOFF FAIL on record alone, 28 groups pass
+own checks          about 9 m    four pass, rc-correlation, region-density and stage-margins fail
+==================  ===========  ===========================================================================
+
+Placement and the tree repeat runs n1 and n2 of the tree record, which ran on one to three threads, to the report line. The routed block extracted at -2.2 ps setup and -8.4 ps hold at FF before the ECO, against -27.8 and -50.8 ps for release 1.1 and -15.5 and -33.1 ps for its rebuild, so the extraction before the ECO lies 52.2 ps below the global route's estimate, against 60 to 72 ps before. The ECO's rounds and its verdict (reports/eco_timing.txt):
+
+::
+
+    round 1: 2302 cells added, 8 resized (0 clock drivers or leaves), 0 removed, 5220 changed in all, 7245 nets touched, 67876 nets routed again, 2063 clock nets kept, 1 route attempts, 0 router markers, 36.2 min
+    round 2: 248 cells added, 0 resized (0 clock drivers or leaves), 0 removed, 496 changed in all, 879 nets touched, 75063 nets routed again, 2063 clock nets kept, 1 route attempts, 0 router markers, 27.3 min
+    round 2 kept, router markers 0 after it, 0 after detailed route
+    round 1: 8796 endpoints untouched, setup moved at most -40.8 ps (u_dfe.stage2_data[2]_reg/D), hold +19.7 ps (u_dfe.stage2_data[2]_reg/D)
+    round 2: 20949 endpoints untouched, setup moved at most +60.4 ps (u_dfe.stage2_data[89]_reg/D), hold -25.6 ps (u_dfe.stage2_data[89]_reg/D)
+    verdict: no setup, hold, slew or capacitance miss on the stage's own extraction
+
+    stage            corner  setup_wns    setup_tns   hold_wns  setup   hold   slew instances slvt%
+    routed           ss           -2.2         -2.5       13.8      2     18    116     81029  11.6
+    routed           ff          278.3          0.0       -8.4      2     18    116     81029  11.6
+    round 1          ss           23.5          0.0       17.0      0      1      0     83331  11.4
+    round 1          ff          280.0          0.0       -7.8      0      1      0     83331  11.4
+    round 2          ss           13.3          0.0       17.6      0      0      0     83579  11.3
+
+Every round still routes every signal net again (runs/eco.rst, Routing only the touched nets), and the drift lines show what that costs: the endpoints that a round did not touch moved by up to 60 ps, worst on the inputs of the DFE channel's stage 2, which end the longest hops of the block. The ECO added 1,766 hold buffers, above the aim of 500, because its margin of 15 ps reaches endpoints that were only a few picoseconds short.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    SIGNOFF FAIL spc (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    fail cell_area_um2: 12137, recorded as 12970 (within 259)
+    fail power_mw: 70.1, recorded as 81.047 (within 1.62)
+    fail timed_endpoints: 57716, recorded as 54880 (within 1.1e+03)
+    fail wire_length_um: 5.3433e+05, recorded as 5.8628e+05 (within 1.17e+04)
+    pass setup/func/SS: 0.013326 ns (at least 0), u_fft.gen_stage[1].gen_twiddle.u_twiddle.count[4]_reg/QN to u_fft.gen_stage[1].gen_twiddle.u_twiddle.d[10]_reg/D
+    pass hold/func/FF: 0.01269 ns (at least 0), u_reasm.word_b_q[52]_reg/QN to u_reasm.out_data_q[52]_reg/D
+    pass hold/shift/FF: 0.014194 ns (at least 0), u_framer.word_a_q[79]_reg/QN to u_framer.word_b_q[65]_reg/SI
+    pass port_skew/func/SS/clk_core: 0.043927 ns (at most 0.0452), smp_out_data_q[39]_reg/CLK at 0.3446, mean 0.3007; 0 of 658 port registers over
+    pass slew/func/TT: 51.259 ps (at most 60), u_fft.gen_stage[7].gen_twiddle8.u_twiddle.difference_rounded[6]_reg/CLK; 0 of 12956 pins over
+    pass slew/func/SS: 0 pins over; worst _080752_/B 0.288 ns (at most 0.32)
+    pass drop/VDD: 0.57586 % (at most 1.25), 4.03 mV at clkload4 (171.99, 56.43)
+    pass drop/VSS: 0.93371 % (at most 1.25), 6.54 mV at u_fft.u_delay64.u_mem (118.012, 143.52)
+
+Every check of the design passes. Record fails because the leaf tree moved four recorded figures by more than their 2%: the cell area fell by 6.4%, power by 13.5%, the wire length by 8.9%, and the gate copies added 2,836 timed endpoints. ``signoff run signoff/spc.toml --record`` on the same build, with its own output folder, then ended ``SIGNOFF PASS spc: 28 passed`` with record not compared, and wrote this build's figures to runs/signoff.csv. ``signoff run signoff/spc.toml --release`` on the same build was started after it and had not ended when this record was written.
+
+==========================  ======================  ======================  ======================
+Figure at sign-off          Aim                     Release 1.1             Release 1.2
+==========================  ======================  ======================  ======================
+setup, func, SS             +10 ps                  +10.3 ps                +13.3 ps
+hold, func, FF              +10 ps                  +3.1 ps                 +12.7 ps
+hold, shift, FF             +10 ps                  +4.4 ps                 +14.2 ps
+hold, func, SS and TT                               +13.1, +14.2 ps         +17.6, +19.9 ps
+signal slew, worst          0.30 ns                 0.309 ns                0.288 ns
+clock slew, TT              60 ps (limit)           53.4 ps                 51.3 ps
+port-register skew, SS      40 ps                   39.4 ps                 43.9 ps (TT 44.2, FF 44.7)
+drop VDD / VSS              1.15%                   1.15% / 1.24%           0.58% / 0.93%
+power at the workload                               81.0 mW                 70.1 mW
+cell area                                           12,970 um2              12,137 um2
+hold buffers, tree / ECO    2,000 / 500             6,509 / 1,400 to 2,750  1,706 / 1,766
+==========================  ======================  ======================  ======================
+
+Setup, hold, signal slew and drop now meet their aims. The drop no longer sits at the first tree levels: the worst VDD point is a dummy load of the tree (clkload4) and the worst VSS point the delay-line memory u_fft.u_delay64, as on the first routed blocks. Port-register skew lands between its aim and its limit, 1.3 ps under the limit at SS and 0.5 ps at FF, because the routed tree is later on the east side than its estimate. The views' final clock report at SS (reports/final_clock_ss.txt) puts the registers between 293.3 and 415.0 ps, the east edge's 65 port registers at 362.1 to 372.8 ps against a mean of 330.1 ps over all port registers, and the free-running leaves over 116 ps. At the tree stage, with placement parasitics, the same tree held every register between 298.2 and 346.0 ps, and the global route's estimate already put the east edge at 374.4 to 386.0 ps. So the skew aim of 60 ps over the registers holds at the tree stage but not on the routed block, and the branches toward the east edge, which the builder balanced on placement parasitics, are the next thing to fix. It was not diagnosed further in this build.
+
+Own checks of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =========================================================================  =======
+Check               Figure                                                                     Verdict
+==================  =========================================================================  =======
+rc-correlation      71.4% of 7,956 nets within 10%; global route length 51.2%, median +9.6%    fail
+slvt-share          12.2% against at most 28%                                                  pass
+region-density      FFT region 51.3% placed against 50%, every other region at most 49.0%      fail
+stage-margins       placement lost 16.5 ps (55 carried), sign-off 36.7 ps below +50.0 ps       fail
+shift-exceptions    12,938 scan flops enabled by scan_en, 5 first stages feed only data pins   pass
+scan-flush          8 chains of 1,617 and 1,618 flops, 1,874 shift cycles                      pass
+reset-xsim          no control output unknown after reset                                      pass
+==================  =========================================================================  =======
+
+Region density fails for the first time: the leaf drivers and the buffers of the split enables, placed with the cells at placement, take the FFT region from under 50% to 51.3% of its free area. It routed without overflow or router marker. The three failing checks stand in signoff/pending with their figures.
+
+Not run on this build
+~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route and the later stages were not run a second time at another thread count from this build's global route, because both would not fit beside the release build in the cores and the session. Whether the flow passes on a route from another thread count or machine is therefore shown only by the margins above, not by a run.
 
 Release 1.1
 -----------

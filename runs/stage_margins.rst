@@ -143,3 +143,16 @@ Release 1.1 (clean build of commit a62fa36, runs/release.rst) repeated the place
     stage_margins: FAIL, sign-off lands -33.7 ps from the routed estimate, outside 20 ps
 
 Its detailed route extracted at -27.8 ps before the ECO, 71.8 ps below the global route's estimate, so the estimate's error is the same size as on the earlier builds (64.0 ps on the d8cd9f9 build). The ECO and the swaps then repaired the block to +10.3 ps, which narrows the figure without a change to the estimate.
+
+Release 1.2 (clean build of commit e9dc2a7, runs/release.rst) carried a new attempt at the cause. Repair at placement and at the global route now leaves no wire longer than 85 um without a repeater, so that no single hop carries the large share of the estimate's error that the split above found, and the leaf clock tree replaced the gated branches whose latency the estimate missed. The own check gave:
+
+::
+
+    stage          margin ps    wns ps  loss to next ps  covered
+    placement           55.0      34.4             16.5      yes
+    clock tree          20.0      17.9            -32.1      yes
+    global route        50.0      50.0             36.7       no
+    sign-off                      13.3
+    stage_margins: FAIL, sign-off lands -36.7 ps from the routed estimate, outside 20 ps
+
+The extraction before the ECO now lies 52.2 ps below the estimate (+50.0 ps against -2.2 ps), against 71.8 ps on release 1.1 and 64.0 ps on the d8cd9f9 build, so the error of the estimate fell by some 20 ps. The figure itself compares the estimate with the block after the ECO, which repairs to a margin of 15 ps, so it reads 36.7 ps and stays open, the sixth attempt. The placement margin now covers its loss by a wide margin, because placement ended at +34.4 ps, short of its own margin of 55 ps, on a multiplier path of u_lms.u_update (runs/clock_tree.rst, Leaf tree). The routed tree also runs later on the east side than its estimate (runs/release.rst, Release 1.2), which the estimate of the global route already showed in part.

@@ -2,7 +2,9 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-Release 1.1 (tag `v1.1`, built from commit a62fa36) passed the sign-off command on one build. A clean `make signoff NUM_CORES=14` of that commit, from an empty build folder, ended its whole `signoff run signoff/spc.toml` with SIGNOFF PASS and 29 groups passing, and `signoff run signoff/spc.toml --release` on the same build ended SIGNOFF PASS as well (runs/release.rst, Release 1.1). That pass did not repeat: a second clean build of the same flow (commit 09921de) ended SIGNOFF FAIL on four signal slew pins at 0.327 ns against 0.32 ns, because its detailed route differed and the ECO could not close what the new route left (runs/release.rst, Rebuild of release 1.1). A block handed to chip integration must rebuild to SIGNOFF PASS from its checkout, so release 1.1 is not a hand-off. The block is also not signed off because two targets of the specification that the project's own checks measure are missed: the layer RC correlation (69.6% of nets within 10% against 90%) and the window between the global route's estimate and sign-off (33.7 ps against 20 ps). Both stand in signoff/pending with their cause.
+Release 1.2 (built from commit e9dc2a7) is the current build. A clean `make signoff NUM_CORES=14` of that commit, from an empty build folder, passed every design check of the sign-off command (28 groups) and ended SIGNOFF FAIL on one check alone, record, because its new clock tree moved four recorded figures beyond their 2% (cell area, power, wire length, timed endpoints; runs/release.rst, Release 1.2). `signoff run signoff/spc.toml --record` on the same build renewed runs/signoff.csv. The release run (`--release`) on this build had not ended when these records were written, so release 1.2 is not yet a sign-off. The block is also not signed off because three targets that the project's own checks measure are missed: the layer RC correlation (71.4% of nets within 10% against 90%), the window between the global route's estimate and sign-off (36.7 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause.
+
+Release 1.1 (tag `v1.1`, commit a62fa36) passed the sign-off command on one build, and that pass did not repeat: a second clean build of the same flow (commit 09921de) ended SIGNOFF FAIL on four signal slew pins at 0.327 ns against 0.32 ns, because its detailed route differed and the ECO could not close what the new route left (runs/release.rst, Rebuild of release 1.1). Release 1.2 replaces its clock tree and sets its margins from that spread (Closure after release 1.1 below).
 
 Release 1.0 (tag `v1.0`, flow of commit c4bab53) ended its whole sign-off run with SIGNOFF FAIL, with setup 8.0 ps short and hold at FF 17.2 ps short. Release 1.1 closes those misses with the flow changes listed under Closure after release 1.0.
 
@@ -12,7 +14,7 @@ Routed block of release 1.1 (die 242.595 x 161.73 um, commit a62fa36), from `mak
 
 ## Targets and results
 
-Figures are from the release 1.1 build and its sign-off run (commit a62fa36) unless the run column names another.
+Figures are from the release 1.2 build and its sign-off run (commit e9dc2a7) unless the run column names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -24,22 +26,42 @@ Figures are from the release 1.1 build and its sign-off run (commit a62fa36) unl
 | Mutants | 85% of all, 70% of control | 30 of 30 and 20 of 20 caught | mutants, runs/mutants.rst |
 | Cells at synthesis | about 50,000 (limit 100,000) | 72,396 at FFT_WIDTH 14 | size |
 | Outline | 3:2, wider east-west; die area at most 39,300 um2 | die 242.595 x 161.73 um, exactly 3:2, 39,235 um2 | floorplan check, goals |
-| Utilization at the start of placement | 52% (51 to 53) | 52.68% of a 238.25 x 157.41 um core | floorplan check |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +10.3 ps (func); shift +266.3 ps | slack |
-| Hold at SS and FF, both modes | 0, uncertainty 8 ps | func +13.1 ps SS, +14.2 ps TT, +3.1 ps FF; shift +22.4 ps SS, +14.6 ps TT, +4.4 ps FF | slack |
-| Port-register skew | 5% of the period (45.2 ps) | 39.4 ps at SS, 33.1 ps TT, 36.8 ps FF | clocks |
-| Clock slew | 60 ps | 53.4 ps at TT, no pin over | clocks |
-| Signal slew | 0.32 ns | no pin over, worst 0.309 ns at SS | electrical |
+| Utilization at the start of placement | 52% (51 to 53) | 52.69% of a 238.28 x 157.41 um core, clock leaf drivers aside | floorplan check |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +13.3 ps (func); shift +334.6 ps | slack |
+| Hold at SS and FF, both modes | 0, uncertainty 8 ps | func +17.6 ps SS, +19.9 ps TT, +12.7 ps FF; shift +28.3 ps SS, +19.9 ps TT, +14.2 ps FF | slack |
+| Port-register skew | 5% of the period (45.2 ps) | 43.9 ps at SS, 44.2 ps TT, 44.7 ps FF | clocks |
+| Clock slew | 60 ps | 51.3 ps at TT, no pin over | clocks |
+| Signal slew | 0.32 ns | no pin over, worst 0.288 ns at SS | electrical |
 | Routing, DRC and LVS | clean | no router marker, DRC and LVS pass | routing, drc, lvs |
 | Equivalence | every register proved | passes against the RTL and the synthesized netlist | rtl, equiv |
 | Clock-domain crossings | listed with their scheme | passes | crossings |
-| Static IR drop | 1.25% per rail for the block | VDD 1.15%, VSS 1.24% at 81.0 mW | ir, power |
-| SLVT share of instances | at most 28% | 11.4% | own check slvt-share |
+| Static IR drop | 1.25% per rail for the block | VDD 0.58%, VSS 0.93% at 70.1 mW | ir, power |
+| SLVT share of instances | at most 28% | 12.2% | own check slvt-share |
 | Scan chains | eight, flushed | 8 chains of 1,617 and 1,618 flops pass the flush | own check scan-flush |
-| Layer RC correlation | 90% of nets over 20 um within 10% | 69.6% of 8,956 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
-| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 53.6 ps against 55 ps; sign-off 33.7 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+| Layer RC correlation | 90% of nets over 20 um within 10% | 71.4% of 7,956 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
+| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 16.5 ps against 55 ps; sign-off 36.7 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+| Region density (floorplan plan) | at most 50% placed in each region | FFT region 51.3%, others at most 49.0% | own check region-density; pending |
 
-The drop on VSS passes with 0.01 points to spare, at the same clock buffer where the closure build read 1.18%.
+Port-register skew passes but lands above its aim of 40 ps, 0.5 ps under the limit at FF, because the routed tree runs later toward the east edge than its estimate (runs/release.rst, Release 1.2).
+
+## Closure after release 1.1
+
+The clock tree was built anew (doc/plan.rst, Clock tree; runs/clock_tree.rst, Leaf tree). Every register is clocked through one leaf driver, a copy of its clock gate or a buffer with the same output stage, made at global placement, and the builder balances one tree over the leaf drivers. The ECO and swap margins were set from the spread of the two clean builds of release 1.1 (doc/plan.rst, Margins for a rebuild), and repair leaves no wire over 85 um.
+
+| Figure | Release 1.1 | Rebuild of 1.1 | Release 1.2 |
+|---|---|---|---|
+| Register skew at the tree stage | 82.8 ps | same | 47.8 ps |
+| Hold buffers at the tree | 6,509 | same | 1,706 |
+| Extraction before the ECO, setup SS / hold FF | -27.8 / -50.8 ps | -15.5 / -33.1 ps | -2.2 / -8.4 ps |
+| Setup, func, SS | +10.3 ps | +3.0 ps | +13.3 ps |
+| Hold, func, FF | +3.1 ps | +3.4 ps | +12.7 ps |
+| Signal slew, worst | 0.309 ns | 0.327 ns, 4 pins over | 0.288 ns |
+| Port-register skew, SS | 39.4 ps | 42.1 ps | 43.9 ps |
+| Static drop, VDD / VSS | 1.15% / 1.24% | 1.15% / 1.23% | 0.58% / 0.93% |
+| Power | 81.0 mW | | 70.1 mW |
+| Design checks of the sign-off command | all pass | electrical fails | all pass |
+
+Still open from that work: the ECO routes every signal net again in each round, since the installed router cannot route only the changed nets (runs/eco.rst, Routing only the touched nets), so untouched endpoints moved by up to 60 ps; the ECO added 1,766 hold buffers against an aim of 500; the routed tree's register skew is 121.7 ps at SS against the aim of 60 ps; and the flow was not run a second time at another thread count from one global route. The detailed route repeats to the byte on one machine at one thread count (runs/repeatability.rst).
 
 ## Closure after release 1.0
 
@@ -70,14 +92,15 @@ Specification, model and bench follow both changes, and coverage and mutants wer
 
 ## Status
 
-Closed in release 1.1: the whole `signoff run signoff/spc.toml` and its `--release` run, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of figures. The project's own checks for scan flush, four-state reset, SLVT share, region density and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to 64 random runs of 20,000 cycles, which sign-off accepts with a note.
+Passing on release 1.2: every design check of the whole `signoff run signoff/spc.toml`, which covers function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, and the block's size and outline. Its record check failed on figures that the new tree moved, and the record was renewed on the same build. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
 
-Open, each in signoff/pending, with the figures of release 1.1:
+Not signed off: the `--release` run of release 1.2 is still to be recorded, and three own checks fail. Each stands in signoff/pending:
 
-| Item | Figure | Cause |
+| Item | Figure on release 1.2 | Cause |
 |---|---|---|
-| Layer RC correlation | 69.6% of 8,956 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
-| Stage margins | sign-off 33.7 ps below the global route's estimate, against 20 ps | the global route's estimate misses the wire delay of single long hops and the latency of some gated branches (runs/stage_margins.rst); the ECO and the swaps repair what extraction shows |
+| Layer RC correlation | 71.4% of 7,956 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
+| Stage margins | sign-off 36.7 ps below the global route's estimate, against 20 ps | the estimate's error fell by some 20 ps with the leaf tree and the 85 um wire limit, but the figure compares it with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
+| Region density | FFT region 51.3% placed, against 50% | the leaf drivers and the buffers of the split gate enables are placed there; the region routed clean |
 
 ## Tools
 
@@ -89,7 +112,7 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 
 This runs the model tests, `signoff run signoff/spc.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with the floorplan and scan target check and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). Release 1.1 took 2 h 23 min on 14 threads to the end of the own checks, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
+`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). Release 1.2 took 2 h 55 min on 14 threads to the end of the own checks, release 1.1 2 h 23 min, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
 
 ## Layout of the repository
 

@@ -268,7 +268,8 @@ proc swap_pass {delay} {
         replace_cell $inst $cell
         set slack [get_property $endpoint $own]
         if {$slack > $best_slack + 0.1 && [still_met $pins $before]
-            && (![llength $clocks] || $direction eq "faster" || [worst_slew $clocks] <= $::env(VT_CLOCK_SLEW))} {
+            && (![llength $clocks] || (($direction eq "faster" || [worst_slew $clocks] <= $::env(VT_CLOCK_SLEW))
+              && [in_window $clocks]))} {
           set best [list $inst $cell]
           set best_slack $slack
         }
@@ -284,6 +285,143 @@ proc swap_pass {delay} {
     }
   }
   return [list [llength $endpoints] $swaps]
+}
+
+# arrival in ps of each register clock pin of clk_core, the memories aside
+proc register_arrivals {} {
+  set result {}
+  dict for {pin arrival} [clock_arrivals clk_core] {
+    if {![string match fake* [master_of [get_cells -of_objects [get_pins $pin]]]]} {
+      dict set result $pin $arrival
+    }
+  }
+  return $result
+}
+
+# the window of the given width that leaves the fewest registers outside, where every register
+# below it has a leaf with a slower flavour and every register above one with a faster flavour,
+# as {low high outside}, or an error
+proc skew_window {arrivals width} {
+  set values [dict values $arrivals]
+  set low_limit [expr {[tcl::mathfunc::max {*}$values] - $width}]
+  set high_limit [expr {[tcl::mathfunc::min {*}$values] + $width}]
+  set tail {}
+  dict for {pin arrival} $arrivals {
+    if {$arrival >= $low_limit && $arrival <= $high_limit} continue
+    set leaf {}
+    catch {leaf_of [get_cells -of_objects [get_pins $pin]]} leaf
+    set slower [expr {[llength $leaf] && [llength [flavours_of [master_of [lindex $leaf 0]] slower]]}]
+    set faster [expr {[llength $leaf] && [llength [flavours_of [master_of [lindex $leaf 0]] faster]]}]
+    lappend tail [list $arrival $slower $faster]
+  }
+  set best {}
+  foreach low [concat [lmap entry $tail {lindex $entry 0}] $low_limit] {
+    if {$low > $low_limit} continue
+    set outside 0
+    set reachable 1
+    foreach entry $tail {
+      lassign $entry arrival slower faster
+      if {$arrival < $low} {
+        incr outside
+        set reachable [expr {$reachable && $slower}]
+      } elseif {$arrival > $low + $width} {
+        incr outside
+        set reachable [expr {$reachable && $faster}]
+      }
+    }
+    if {$reachable && (![llength $best] || $outside < [lindex $best 2])} {
+      set best [list $low [expr {$low + $width}] $outside]
+    }
+  }
+  if {![llength $best]} {
+    error "no window of $width ps that swaps can reach"
+  }
+  return $best
+}
+
+# leaves with registers outside the window, as {driver {direction registers}}, or an error
+# when a register has no leaf of its own or its leaf no flavour in the direction needed
+proc outside_leaves {arrivals window} {
+  lassign $window low high
+  set leaves {}
+  dict for {pin arrival} $arrivals {
+    if {$arrival >= $low && $arrival <= $high} continue
+    set register [get_cells -of_objects [get_pins $pin]]
+    if {[catch {leaf_of $register} leaf] || ![llength $leaf]} {
+      error [format "%s at %.1f ps has no leaf of its own" $pin $arrival]
+    }
+    set direction [expr {$arrival > $high ? "faster" : "slower"}]
+    set driver [lindex $leaf 0]
+    if {![llength [flavours_of [master_of $driver] $direction]]} {
+      error "leaf [get_full_name $driver] ([master_of $driver]) has no $direction flavour"
+    }
+    dict set leaves [get_full_name $driver] [list $direction [lindex $leaf 1]]
+  }
+  return $leaves
+}
+
+# every clock pin arrives inside the window, or no window is set
+proc in_window {clocks} {
+  global window
+  if {![llength $window]} {
+    return 1
+  }
+  sta::worst_slack_cmd max
+  lassign $window low high
+  foreach pin $clocks {
+    set arrival [clock_arrival [get_full_name $pin]]
+    if {$arrival < $low - 0.05 || $arrival > $high + 0.05} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc skew_line {label arrivals} {
+  set values [dict values $arrivals]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  return [format "%-12s registers %.1f to %.1f ps, skew %.1f ps" $label $low $high [expr {$high - $low}]]
+}
+
+# The leaf tree leaves a few leaves at either end of the routed arrivals. A leaf whose registers
+# lie outside the window that holds the most registers gets the nearest flavour that brings every
+# one of them inside, while their data pins keep their checks.
+proc skew_pass {leaves} {
+  set swaps 0
+  dict for {name entry} $leaves {
+    lassign $entry direction registers
+    set driver [get_cells $name]
+    set data {}
+    set clocks {}
+    foreach inst $registers {
+      foreach pin [get_pins -of_objects $inst] {
+        if {[get_name $pin] eq "CLK"} {
+          lappend clocks $pin
+        } else {
+          lappend data $pin
+        }
+      }
+    }
+    set original [lindex [get_lib_cells -of_objects $driver] 0]
+    set before [slacks_of $data]
+    set chosen ""
+    foreach cell [flavours_of [get_name $original] $direction] {
+      replace_cell $driver $cell
+      if {[in_window $clocks] && [still_met $data $before] && [worst_slew $clocks] <= $::env(VT_CLOCK_SLEW)} {
+        set chosen $cell
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      replace_cell $driver $original
+      puts "vt: skew leaf $name ([get_name $original]) has no flavour that brings its [llength $clocks] registers inside"
+      continue
+    }
+    puts "vt: skew leaf $name [get_name $original] -> [get_name $chosen], [llength $clocks] registers $direction"
+    incr swaps
+  }
+  return $swaps
 }
 
 # Worst slacks come from a path search, because a scene's worst slack read straight after the
@@ -305,6 +443,25 @@ dict for {edge pins} [port_registers clk_core $::env(SKEW_PORTS)] {
 set started [clock seconds]
 set log [list [figures_line "before"]]
 puts [lindex $log end]
+
+set arrivals [register_arrivals]
+lappend log [skew_line "before" $arrivals]
+set window {}
+set span [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+if {$span > $::env(VT_REGISTER_SKEW)} {
+  if {[catch {skew_window $arrivals $::env(VT_REGISTER_SKEW)} candidate]} {
+    lappend log "skew pass    $candidate"
+  } else {
+    set window [lrange $candidate 0 1]
+    set leaves [outside_leaves $arrivals $window]
+    set swaps [skew_pass $leaves]
+    set arrivals [register_arrivals]
+    lappend log "[skew_line "skew pass" $arrivals], window [format {%.1f to %.1f} {*}$window] ps,\
+      [lindex $candidate 2] registers outside on [dict size $leaves] leaves, $swaps swaps"
+  }
+  puts [lindex $log end]
+}
+
 foreach delay {max min max} {
   for {set pass 1} {$pass <= $::env(VT_PASSES)} {incr pass} {
     lassign [swap_pass $delay] ends swaps
@@ -313,6 +470,8 @@ foreach delay {max min max} {
     if {!$swaps} break
   }
 }
+
+lappend log [skew_line "after" [register_arrivals]]
 
 lassign [slvt_count [ord::get_db_block]] slvt instances
 if {100.0 * $slvt / $instances > $kit(slvt_cap_pct)} {

@@ -174,7 +174,7 @@ $(BLOCK_DIR)/5_eco.odb: $(BLOCK_DIR)/5_eco.stamp
 # threshold swaps on the ECO's database, which keep every wire and so its parasitics, with clock
 # slew judged at TT first, then func mode at SS and FF, and shift mode reported
 VT_VARS = VT_CLOCK_SLEW=$(VT_CLOCK_SLEW) VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) \
-	VT_PASSES=$(VT_PASSES)
+	VT_PASSES=$(VT_PASSES) VT_REGISTER_SKEW=$(VT_REGISTER_SKEW)
 
 .PHONY: vt
 vt: $(BLOCK_DIR)/5_vt.odb

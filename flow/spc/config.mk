@@ -104,6 +104,9 @@ VT_CLOCK_SLEW = 58
 VT_SETUP_MARGIN = 10
 VT_HOLD_MARGIN = 10
 VT_PASSES = 20
+# Register skew on the routed block, the memories aside, is held 2 ps inside the aim of 60 ps,
+# because the views are extracted again after fill.
+VT_REGISTER_SKEW = 58
 
 # detailed route and fill
 # filler and decap of every flavour in use, since each flavour's implant takes its own

@@ -148,6 +148,174 @@ proc destroy_wires {block names} {
   return $count
 }
 
+# Boxes in bins of 5 um, for a quick search of the shapes near them: {bin {box ...}}.
+proc box_bins {boxes} {
+  set bins {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set x [expr {$x1 / 5000}]} {$x <= $x2 / 5000} {incr x} {
+      for {set y [expr {$y1 / 5000}]} {$y <= $y2 / 5000} {incr y} {
+        dict lappend bins $x,$y $box
+      }
+    }
+  }
+  return $bins
+}
+
+proc near_box {bins x1 y1 x2 y2} {
+  for {set x [expr {$x1 / 5000}]} {$x <= $x2 / 5000} {incr x} {
+    for {set y [expr {$y1 / 5000}]} {$y <= $y2 / 5000} {incr y} {
+      if {![dict exists $bins $x,$y]} continue
+      foreach box [dict get $bins $x,$y] {
+        lassign $box left bottom right top
+        if {$x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Nets that keep their wires are held as special wiring while the round routes, so the router
+# treats their shapes as fixed and never rips them up. A net with a shape on M1 to M2 over a new,
+# resized or moved cell is routed again instead, because its wire can cover the only access to
+# the new pins (run h1: 71 markers left, shorts on M2 over new hold buffers). A held net's guides
+# are taken off for the route, because the router checks the guides of special nets against
+# their pins and stops (DRT-0218). Returns {net {wire guides}} of every held net, whose wire is
+# detached, and the names of the nets released.
+proc hold_nets {block names cell_bins} {
+  set held {}
+  set released {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach name $names {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set boxes {}
+    set release 0
+    $iterator begin $wire
+    while {!$release && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set low [[$via getBottomLayer] getRoutingLevel]
+          lappend boxes [list $via [$point getX] [$point getY]]
+        } else {
+          set low [[$shape getTechLayer] getRoutingLevel]
+          lappend boxes [list [$shape getTechLayer] {*}$box]
+        }
+        if {$low >= 1 && $low <= 2 && [near_box $cell_bins {*}$box]} {
+          set release 1
+          break
+        }
+      }
+    }
+    if {$release} {
+      odb::dbWire_destroy $wire
+      lappend released $name
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box $boxes {
+      odb::dbSBox_create $swire {*}$box NONE
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $wire detach
+    $net setSpecial
+    dict set held $name [list $wire $guides]
+  }
+  return [list $held $released]
+}
+
+# held nets back to their own wires and guides, or, when released, to their guides alone for the
+# router to route them again
+proc unhold_nets {block held names release} {
+  foreach name $names {
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    lassign [dict get $held $name] wire guides
+    if {$release} {
+      odb::dbWire_destroy $wire
+    } else {
+      $wire attach $net
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+      set box [odb::new_Rect $x1 $y1 $x2 $y2]
+      set restored [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      odb::delete_Rect $box
+      $restored setIsJumper $jumper
+      $restored setIsConnectedToTerm $connected
+    }
+    dict unset held $name
+  }
+  return $held
+}
+
+# held nets with a shape on M1 to M3 within the bins' boxes
+proc held_near {block held bins} {
+  set names {}
+  dict for {name wire} $held {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          set level [[$via getBottomLayer] getRoutingLevel]
+        } else {
+          set level [[$sbox getTechLayer] getRoutingLevel]
+        }
+        if {$level <= 3 && [near_box $bins [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]} {
+          lappend names $name
+          break
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# {net 1} of the nets that the router's markers name, and their boxes in database units
+proc marker_nets {path} {
+  set nets {}
+  set boxes {}
+  if {![file exists $path]} {
+    return [list $nets $boxes]
+  }
+  set handle [open $path]
+  set units [[[ord::get_db_block] getDb] getDbuPerMicron]
+  foreach line [split [read $handle] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set nets $name 1
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+    }
+  }
+  close $handle
+  return [list $nets $boxes]
+}
+
 proc count_markers {path} {
   if {![file exists $path]} {
     return 0
@@ -318,21 +486,35 @@ proc touched_endpoints {block nets} {
   return $touched
 }
 
-# largest change of setup and hold slack over the endpoints that a round did not touch
+# change of setup and hold slack over the endpoints that a round did not touch: their count, the
+# largest change with its endpoint, and for each kind the count over 3 ps and the 99th percentile
 proc drift {before after touched} {
   set untouched 0
   set worst {setup {0.0 ""} hold {0.0 ""}}
+  set changes {setup {} hold {}}
   dict for {pin slacks} $after {
     if {[dict exists $touched $pin] || ![dict exists $before $pin]} continue
     incr untouched
     foreach kind {setup hold} old [dict get $before $pin] new $slacks {
       set change [expr {$new - $old}]
+      dict lappend changes $kind [expr {abs($change)}]
       if {abs($change) > abs([lindex [dict get $worst $kind] 0])} {
         dict set worst $kind [list $change $pin]
       }
     }
   }
-  return [list $untouched $worst]
+  set spread {}
+  foreach kind {setup hold} {
+    set sizes [lsort -real -decreasing [dict get $changes $kind]]
+    set over 0
+    foreach size $sizes {
+      if {$size <= 3.0} break
+      incr over
+    }
+    set percentile [expr {[llength $sizes] ? [lindex $sizes [expr {[llength $sizes] / 100}]] : 0.0}]
+    dict set spread $kind [list $over $percentile]
+  }
+  return [list $untouched $worst $spread]
 }
 
 check_slvt_cap $block
@@ -444,53 +626,122 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set destroyed [destroy_wires $block $nets]
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # On the closure build the route of the touched nets alone stopped with DRT-1231 (a pin without
-  # an access point) on scan pins of untouched flops beside new hold buffers, in every attempt and
-  # on other pins each time. Every other signal wire is therefore routed again from its guides. The
-  # release build routed the clock nets again too, and their new wires moved hold at FF by 22 ps
-  # after repair had met it, so the clock wires that repair did not touch are kept.
-  set clocks {}
-  foreach name [clock_nets $block] {
-    dict set clocks $name 1
+  # Every other net keeps its wires, held as fixed special wiring, because a full route moved
+  # untouched endpoints by up to 63 ps on release 1.3, most of it on the DFE channel's hops, whose
+  # coupling follows their neighbours' tracks (runs/eco.rst, Held nets).
+  set cell_boxes {}
+  foreach name $changed {
+    set inst [$block findInst $name]
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq $state} continue
+    set box [$inst getBBox]
+    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  set signal_nets {}
+  set kept {}
   foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $clocks [$net getName]]} {
-      lappend signal_nets [$net getName]
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend kept [$net getName]
     }
   }
-  set rerouted [destroy_wires $block $signal_nets]
-  puts "eco: wires of $rerouted nets destroyed, $destroyed of them touched by the repair, [dict size $clocks] clock nets kept"
+  # Access points are computed for every pin while every net is still a signal net, because the
+  # router otherwise finds none on the pins of held nets when it writes its result (DRT-0300, run h3).
+  tee -file $reports/eco_route_${round}_access.log [list pin_access -verbose 1]
+  lassign [hold_nets $block $kept [box_bins $cell_boxes]] held released
+  set held_count [dict size $held]
+  set released_count [llength $released]
+  puts "eco: $destroyed touched nets to route, $held_count nets held, $released_count released over new or moved cells"
 
-  # A pin without an access point gets the wires of its instance's nets destroyed, clock nets
-  # included, and the route runs again. The third attempt routes the clock nets again too.
+  # Each attempt but the last stops after a few passes, because on held wires the router's later
+  # passes stalled at the same markers while its memory grew to 37 GB (run h1). Markers left release
+  # the held nets that they name and those with a shape on M1 to M3 near them, within 0.5 um after
+  # the first attempt and four times as far after each further one, and the nets that they name lose
+  # their wires. The last attempt runs every pass of the router, because one short on M2 over a new
+  # BUFx16f stayed through the first passes of four attempts with up to 8 um released (run h3).
   set drc_report $reports/eco_route_drc.rpt
-  for {set attempt 1} {1} {incr attempt} {
+  set markers -1
+  for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
     set route_log $reports/eco_route_${round}_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
-    set handle [open $route_log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
-    close $handle
-    if {$attempt == 3 || ![llength $pins]} {
-      error "ECO route failed: $message"
+    set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
+    if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access {*}$passes]} \
+        message]} {
+      puts "eco: route attempt $attempt failed: $message"
+      set markers -1
+      break
     }
-    set nets {}
-    foreach {line pin} $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        error "ECO route failed: $message on $pin"
+    set markers [count_markers $drc_report]
+    if {!$markers || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
+    lassign [marker_nets $drc_report] marker_names marker_boxes
+    set halo [expr {500 * 4 ** ($attempt - 1)}]
+    set grown {}
+    foreach box $marker_boxes {
+      lassign $box x1 y1 x2 y2
+      lappend grown [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+    }
+    set release [held_near $block $held [box_bins $grown]]
+    set routed {}
+    foreach name [dict keys $marker_names] {
+      if {[dict exists $held $name]} {
+        lappend release $name
+      } else {
+        lappend routed $name
       }
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL"} {
-          lappend nets [[$iterm getNet] getName]
+    }
+    set release [lsort -unique $release]
+    set held [unhold_nets $block $held $release 1]
+    incr released_count [llength $release]
+    puts "eco: route attempt $attempt left $markers markers, [llength $release] held nets released within\
+      [expr {$halo / 1000.0}] um, wires of [destroy_wires $block $routed] routed nets destroyed"
+  }
+  set held [unhold_nets $block $held [dict keys $held] 0]
+  set rerouted [expr {$destroyed + $released_count}]
+  set route_kind "touched nets"
+
+  # A round whose held route does not end clean routes every signal net again from its guides,
+  # with the clock wires that repair did not touch kept, as before held nets. A pin without an
+  # access point (DRT-1231) then gets the wires of its instance's nets destroyed, clock nets
+  # included, and the route runs again. The third attempt routes the clock nets again too.
+  if {$markers != 0} {
+    set route_kind "every signal net after [expr {$markers < 0 ? "a failed route" : "$markers markers"}]"
+    set clocks {}
+    foreach name [clock_nets $block] {
+      dict set clocks $name 1
+    }
+    set signal_nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && ![dict exists $clocks [$net getName]]} {
+        lappend signal_nets [$net getName]
+      }
+    }
+    set rerouted [destroy_wires $block $signal_nets]
+    set held_count 0
+    puts "eco: held route left [expr {$markers < 0 ? "a failure" : "$markers markers"}], wires of $rerouted nets destroyed"
+    for {set attempt 1} {1} {incr attempt} {
+      set route_log $reports/eco_route_${round}_full_$attempt.log
+      if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
+      set handle [open $route_log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
+      close $handle
+      if {$attempt == 3 || ![llength $pins]} {
+        error "ECO route failed: $message"
+      }
+      set nets {}
+      foreach {line pin} $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+          error "ECO route failed: $message on $pin"
+        }
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend nets [[$iterm getNet] getName]
+          }
         }
       }
+      if {$attempt == 2} {
+        lappend nets {*}[dict keys $clocks]
+      }
+      puts "eco: route attempt $attempt failed on [expr {[llength $pins] / 2}] pins, wires of [destroy_wires $block $nets] nets destroyed"
     }
-    if {$attempt == 2} {
-      lappend nets {*}[dict keys $clocks]
-    }
-    puts "eco: route attempt $attempt failed on [expr {[llength $pins] / 2}] pins, wires of [destroy_wires $block $nets] nets destroyed"
   }
   set markers [count_markers $drc_report]
 
@@ -502,13 +753,17 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   lassign [slvt_count $block] slvt instances
   lappend log {*}[summary_lines "round $round" $figures $instances $slvt]
   lassign [drift $slacks_before [endpoint_slacks] [touched_endpoints $block [lindex [changes $block $before] 1]]] \
-    untouched worst
+    untouched worst spread
   lassign [dict get $worst setup] setup_drift setup_pin
   lassign [dict get $worst hold] hold_drift hold_pin
+  lassign [dict get $spread setup] setup_over setup_percentile
+  lassign [dict get $spread hold] hold_over hold_percentile
   lappend drifts [format "round %d: %d endpoints untouched, setup moved at most %+.1f ps (%s), hold %+.1f ps (%s)" \
     $round $untouched $setup_drift $setup_pin $hold_drift $hold_pin]
-  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again, %d clock nets kept, %d route attempts, %d router markers, %.1f min" \
-    $round $added $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted [dict size $clocks] $attempt $markers \
+  lappend drifts [format "round %d: moved over 3 ps, setup %d and hold %d endpoints; 99th percentile of the move, setup %.1f ps and hold %.1f ps" \
+    $round $setup_over $hold_over $setup_percentile $hold_percentile]
+  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again (%s), %d nets held, %d route attempts, %d router markers, %.1f min" \
+    $round $added $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted $route_kind $held_count $attempt $markers \
     [expr {([clock seconds] - $round_started) / 60.0}]]
   set rounds_done $round
   file copy -force $::env(OUT_DB) [round_file $round odb]

@@ -626,82 +626,92 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set destroyed [destroy_wires $block $nets]
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # Every other net keeps its wires, held as fixed special wiring, because a full route moved
-  # untouched endpoints by up to 63 ps on release 1.3, most of it on the DFE channel's hops, whose
-  # coupling follows their neighbours' tracks (runs/eco.rst, Held nets).
-  set cell_boxes {}
-  foreach name $changed {
-    set inst [$block findInst $name]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq $state} continue
-    set box [$inst getBBox]
-    lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set kept {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      lappend kept [$net getName]
-    }
-  }
-  # Access points are computed for every pin while every net is still a signal net, because the
-  # router otherwise finds none on the pins of held nets when it writes its result (DRT-0300, run h3).
-  tee -file $reports/eco_route_${round}_access.log [list pin_access -verbose 1]
-  lassign [hold_nets $block $kept [box_bins $cell_boxes]] held released
-  set held_count [dict size $held]
-  set released_count [llength $released]
-  puts "eco: $destroyed touched nets to route, $held_count nets held, $released_count released over new or moved cells"
-
-  # Each attempt but the last stops after a few passes, because on held wires the router's later
-  # passes stalled at the same markers while its memory grew to 37 GB (run h1). Markers left release
-  # the held nets that they name and those with a shape on M1 to M3 near them, within 0.5 um after
-  # the first attempt and four times as far after each further one, and the nets that they name lose
-  # their wires. The last attempt runs every pass of the router, because one short on M2 over a new
-  # BUFx16f stayed through the first passes of four attempts with up to 8 um released (run h3).
+  # With ECO_HELD_ROUTE set, every other net keeps its wires. The held route left two corner
+  # spacing markers on M4 against held wires, which the router does not judge but sign-off does
+  # (run h4), so the full route below stays the default.
   set drc_report $reports/eco_route_drc.rpt
-  set markers -1
-  for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-    set route_log $reports/eco_route_${round}_$attempt.log
-    set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
-    if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access {*}$passes]} \
-        message]} {
-      puts "eco: route attempt $attempt failed: $message"
-      set markers -1
-      break
+  set markers 1
+  set held_count 0
+  set route_kind "every signal net"
+  if {$::env(ECO_HELD_ROUTE)} {
+    # Every other net keeps its wires, held as fixed special wiring, because a full route moved
+    # untouched endpoints by up to 63 ps on release 1.3, most of it on the DFE channel's hops, whose
+    # coupling follows their neighbours' tracks (runs/eco.rst, Held nets).
+    set cell_boxes {}
+    foreach name $changed {
+      set inst [$block findInst $name]
+      set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq $state} continue
+      set box [$inst getBBox]
+      lappend cell_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
-    set markers [count_markers $drc_report]
-    if {!$markers || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
-    lassign [marker_nets $drc_report] marker_names marker_boxes
-    set halo [expr {500 * 4 ** ($attempt - 1)}]
-    set grown {}
-    foreach box $marker_boxes {
-      lassign $box x1 y1 x2 y2
-      lappend grown [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-    }
-    set release [held_near $block $held [box_bins $grown]]
-    set routed {}
-    foreach name [dict keys $marker_names] {
-      if {[dict exists $held $name]} {
-        lappend release $name
-      } else {
-        lappend routed $name
+    set kept {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend kept [$net getName]
       }
     }
-    set release [lsort -unique $release]
-    set held [unhold_nets $block $held $release 1]
-    incr released_count [llength $release]
-    puts "eco: route attempt $attempt left $markers markers, [llength $release] held nets released within\
-      [expr {$halo / 1000.0}] um, wires of [destroy_wires $block $routed] routed nets destroyed"
-  }
-  set held [unhold_nets $block $held [dict keys $held] 0]
-  set rerouted [expr {$destroyed + $released_count}]
-  set route_kind "touched nets"
+    # Access points are computed for every pin while every net is still a signal net, because the
+    # router otherwise finds none on the pins of held nets when it writes its result (DRT-0300, run h3).
+    tee -file $reports/eco_route_${round}_access.log [list pin_access -verbose 1]
+    lassign [hold_nets $block $kept [box_bins $cell_boxes]] held released
+    set held_count [dict size $held]
+    set released_count [llength $released]
+    puts "eco: $destroyed touched nets to route, $held_count nets held, $released_count released over new or moved cells"
 
-  # A round whose held route does not end clean routes every signal net again from its guides,
-  # with the clock wires that repair did not touch kept, as before held nets. A pin without an
-  # access point (DRT-1231) then gets the wires of its instance's nets destroyed, clock nets
-  # included, and the route runs again. The third attempt routes the clock nets again too.
+    # Each attempt but the last stops after a few passes, because on held wires the router's later
+    # passes stalled at the same markers while its memory grew to 37 GB (run h1). Markers left release
+    # the held nets that they name and those with a shape on M1 to M3 near them, within 0.5 um after
+    # the first attempt and four times as far after each further one, and the nets that they name lose
+    # their wires. The last attempt runs every pass of the router, because one short on M2 over a new
+    # BUFx16f stayed through the first passes of four attempts with up to 8 um released (run h3).
+    set markers -1
+    for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+      set route_log $reports/eco_route_${round}_$attempt.log
+      set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
+      if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access {*}$passes]} \
+          message]} {
+        puts "eco: route attempt $attempt failed: $message"
+        set markers -1
+        break
+      }
+      set markers [count_markers $drc_report]
+      if {!$markers || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
+      lassign [marker_nets $drc_report] marker_names marker_boxes
+      set halo [expr {500 * 4 ** ($attempt - 1)}]
+      set grown {}
+      foreach box $marker_boxes {
+        lassign $box x1 y1 x2 y2
+        lappend grown [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+      }
+      set release [held_near $block $held [box_bins $grown]]
+      set routed {}
+      foreach name [dict keys $marker_names] {
+        if {[dict exists $held $name]} {
+          lappend release $name
+        } else {
+          lappend routed $name
+        }
+      }
+      set release [lsort -unique $release]
+      set held [unhold_nets $block $held $release 1]
+      incr released_count [llength $release]
+      puts "eco: route attempt $attempt left $markers markers, [llength $release] held nets released within\
+        [expr {$halo / 1000.0}] um, wires of [destroy_wires $block $routed] routed nets destroyed"
+    }
+    set held [unhold_nets $block $held [dict keys $held] 0]
+    set rerouted [expr {$destroyed + $released_count}]
+    set route_kind "touched nets"
+  }
+
+  # Otherwise, or when the held route does not end clean, every signal net is routed again from its
+  # guides, with the clock wires that repair did not touch kept. A pin without an access point
+  # (DRT-1231) then gets the wires of its instance's nets destroyed, clock nets included, and the
+  # route runs again. The third attempt routes the clock nets again too.
   if {$markers != 0} {
-    set route_kind "every signal net after [expr {$markers < 0 ? "a failed route" : "$markers markers"}]"
+    if {$::env(ECO_HELD_ROUTE)} {
+      set route_kind "every signal net after [expr {$markers < 0 ? "a failed route" : "$markers markers"}]"
+    }
     set clocks {}
     foreach name [clock_nets $block] {
       dict set clocks $name 1
@@ -714,7 +724,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     set rerouted [destroy_wires $block $signal_nets]
     set held_count 0
-    puts "eco: held route left [expr {$markers < 0 ? "a failure" : "$markers markers"}], wires of $rerouted nets destroyed"
+    puts "eco: wires of $rerouted nets destroyed, $route_kind"
     for {set attempt 1} {1} {incr attempt} {
       set route_log $reports/eco_route_${round}_full_$attempt.log
       if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break

@@ -77,15 +77,17 @@ GRT_HOLD_MARGIN = 5
 GRT_REPAIR_TNS = 50
 
 # post-route ECO, margins in ps, slew and capacitance margins in percent of the limit
-# Each round routes only the nets that it changed and holds every other wire, so repair and the
-# next extraction agree closely: on release 1.3's routed block the endpoints that a round did not
-# touch moved by at most 1.4 ps at the 99th percentile in hold (run h4), where a full route moved
-# hold at FF by up to 25 ps. Hold is repaired to 12 ps, 2 ps above sign-off's aim, which reaches
-# some 380 endpoints, where 15 ps reached 1,556 on that block, most of them scan hops at 13 to
-# 15 ps. Setup keeps 15 ps, because the DFE channel's stage-2 inputs still move by up to 38 ps
-# when a neighbouring hop is routed again.
+# Between repair and the extraction of the new route, hold at FF lost 22 ps on the release build
+# and 23 ps in each round of the first two-round build. Setup moved by 8 to 38 ps, most of it on
+# nets where hold buffers had used up the setup slack, so hold repair keeps a setup reserve and
+# setup is repaired again after it. A hold margin of 20 ps with a reserve of 20 ps left most hold
+# endpoints unrepaired, because they have little setup slack. Two clean builds of release 1.1's
+# flow then signed off at +3.0 and +10.3 ps setup and +3.1 and +3.4 ps hold at FF, whatever the
+# ECO's last round left. Sign-off aims at +10 ps for both, so the ECO repairs to 15 ps. With the
+# held route, untouched endpoints moved by 1.4 ps at the 99th percentile in hold, and a hold margin
+# of 12 ps took the ECO from 1,996 hold buffers to 416 on release 1.3's routed block (run h4).
 ECO_SETUP_MARGIN = 15
-ECO_HOLD_MARGIN = 12
+ECO_HOLD_MARGIN = 15
 ECO_HOLD_SETUP_MARGIN = 5
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
@@ -96,6 +98,9 @@ ECO_CLOCK_SLEW = 57
 # build the third round's full route undid the second (hold at FF -2.0 ps to -34.8 ps), and a
 # worse round is kept, so two rounds are run.
 ECO_ROUNDS = 2
+# 1 routes only the nets that a round changed and holds every other wire; 0 routes every signal
+# net again, because the held route left two corner spacing markers that sign-off found (run h4)
+ECO_HELD_ROUTE = 0
 # Each attempt of the held route but the last stops after this many passes of the router and
 # tries again with the held nets around its markers released; the router had stalled by its 9th
 # pass on held wires.

@@ -371,3 +371,94 @@ Pass   Release 1.3, 10 threads      Hops at double spacing, 14
 =====  ===========================  ===========================
 
 Release 1.3's route was clean after 22 minutes. The test was stopped after 94 minutes, at the start of its 6th pass with 19 violations, to keep the session's end clear, so no extraction was made and its effect on the hops' capacitance and on the drift is not known. Where the extra violations sat was not examined. The rule is not in the flow.
+
+Held nets
+---------
+
+A fourth attempt at a round that routes only its own nets holds every other net's wires as special wiring. The router treats the shapes of a special net as fixed and never rips them up, which none of the earlier attempts could ensure. The conversion runs in the ECO session on the database itself. Each kept wire is copied shape by shape into special boxes (odb's wire path iterator), the wire is detached from its net and the net marked special, and once the route is done the boxes are deleted and the same wire is attached again, so a held net ends with exactly the wires that it had.
+
+The first test (run h1) took the repaired database of run e4 (build of commit c909e37, 1,834 new cells), held 69,965 nets with 1,293,790 shapes in 12 s and routed the 7,999 touched nets on 8 threads. The router read the held nets as special nets and converged to 71 markers by its 8th pass (11,841, 2,218, 1,436, 225, 131, 102, 88, 73, 71), then its stubborn-tile pass grew to 37 GB and the run was stopped. These are the M2 shorts of run e4. Each lies over a new cell, where a kept wire runs on M2 across the new cell's pins (net7019 of hold7028 against _057703_, net6329 of hold6338 against the clock leaf _065526__leaf1). So a kept net with a shape on M1 or M2 over a new, resized or moved cell is now routed again with the touched nets.
+
+Three more faults showed in the whole ECO stage, run on release 1.3's routed database on 12 threads with the margins of release 1.3 (run h3):
+
+- ``[ERROR DRT-0218] Guide is not connected to design`` on held nets. The router checks the guides of special nets against their pins, so a held net's guides are now taken off while it is held and put back afterwards.
+- ``[ERROR DRT-0300] Preferred access point is not found`` once the route was done, on pins of held nets, for which the router computes no access point. ``pin_access`` now runs on the whole block while every net is still a signal net, and the router runs with ``-no_pin_access``.
+- One short on M2 between net2776, the output of the new slew buffer load_slew2785 (BUFx16f), and _018317_, which crosses that buffer's output pin, stayed through four attempts. Releasing the held nets within 0.5, 2 and 8 um of it (29, 146 and 1,037 nets) and routing the two nets again from their guides did not clear it, nor did an attempt with every pass of the router. The round therefore fell back to the full route, as the stage does whenever the held route leaves a marker.
+
+Run h4 ran the same flow with the hold margin lowered to 12 ps (below), on 6 threads beside h3. Both of its rounds routed clean without the fallback:
+
+::
+
+    round 1: 472 cells added, 10 resized (0 clock drivers or leaves), 0 removed, 1442 changed in all, 2625 nets touched, 3480 nets routed again (touched nets), 72650 nets held, 1 route attempts, 0 router markers, 31.0 min
+    round 2: 31 cells added, 2 resized (0 clock drivers or leaves), 0 removed, 82 changed in all, 184 nets touched, 227 nets routed again (touched nets), 75921 nets held, 1 route attempts, 0 router markers, 26.5 min
+    round 1: 18393 endpoints untouched, setup moved at most +37.7 ps (u_dfe.stage2_data[23]_reg/D), hold -15.4 ps (u_dfe.stage2_data[15]_reg/D)
+    round 1: moved over 3 ps, setup 243 and hold 82 endpoints; 99th percentile of the move, setup 3.7 ps and hold 1.4 ps
+    round 2: 26052 endpoints untouched, setup moved at most +14.7 ps (u_dfe.stage1_data[9]_reg/D), hold -5.9 ps (u_dfe.stage1_data[9]_reg/D)
+    round 2: moved over 3 ps, setup 100 and hold 18 endpoints; 99th percentile of the move, setup 1.2 ps and hold 0.6 ps
+    verdict: no setup, hold, slew or capacitance miss on the stage's own extraction
+
+    stage            corner  setup_wns    setup_tns   hold_wns  setup   hold   slew instances slvt%
+    routed           ss           -8.9         -8.9       13.2      1      2     91     80673  11.4
+    routed           ff          278.8          0.0       -1.8      1      2     91     80673  11.4
+    round 1          ss            2.6          0.0       23.1      0      1      0     81145  11.4
+    round 1          ff          279.5          0.0       -1.0      0      1      0     81145  11.4
+    round 2          ss           16.5          0.0       23.0      0      0      0     81176  11.4
+    round 2          ff          279.3          0.0        9.0      0      0      0     81176  11.4
+
+The first round's drift, set against the full-route ECO of release 1.3 from the same routed block (both measured against the extraction of that block, over the endpoints outside the fan-out of every net whose pins changed):
+
+=========================================  ==========================  ==========================
+Untouched endpoints, worst of SS and FF     Full route, release 1.3     Held nets, h4 round 1
+=========================================  ==========================  ==========================
+endpoints compared                          8,537                       18,393
+moved by more than 3 ps, setup              808                         243
+moved by more than 3 ps, hold               145                         82
+99th percentile of the setup move           11.5 ps                     3.7 ps
+99th percentile of the hold move            4.0 ps                      1.4 ps
+largest setup moves                         -34.2 / +64.5 ps            -37.6 / +37.7 ps
+largest hold moves                          -25.3 / +15.9 ps            -15.4 / +15.2 ps
+=========================================  ==========================  ==========================
+
+The release 1.3 column covers its two rounds together, and it compares fewer endpoints because its repair touched more nets. The second round of h4, which changed 184 nets, moved 100 untouched endpoints by more than 3 ps, the largest by 14.7 ps. The aim of 3 ps on every untouched endpoint is still missed, on the same endpoints as before. Of the 256 hops from stage 1 to stage 2 of the DFE channel, 238 kept their wires in round 1 and 18 were routed again, because they cross a new cell on M1 or M2. The largest moves are on hops that kept their wires, such as that of stage2_data[23], beside hops that were routed again, so they come from the coupling between neighbouring hops (Why the DFE inputs move above). Each round still takes as long as a full route, about 15 minutes of router passes for 227 nets as for 3,480, because the router's passes cover the whole die whatever the number of nets.
+
+With the drift this small, run h4 lowered the hold margin from 15 to 12 ps, which took the ECO's hold buffers from 1,996 on release 1.3 to 416 on the same routed block, counted as on release 1.3 (the instances named ``hold`` in 5_eco.odb against 5_route.odb, 2,141 against 1,725). The kept second round ended at +9.0 ps hold at FF after its held route, 3 ps under the margin, and the threshold swaps lifted it to +10.7 ps with two swaps. The setup margin stays at 15 ps, since the hops still move setup by up to 38 ps.
+
+Run h4 then went through the views and the whole sign-off run. Every group passed but routing:
+
+::
+
+    FAIL  routing      5 of 6 items passed, 1890 s
+            fail rules/Corner_Spacing/M4: 2 in .../routing/violations.txt: dfe_in_data[181] and net5748 at 142.449 158.148 um, net4326 and net5739 at 141.561 157.908 um
+    SIGNOFF FAIL spc (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  ======================  ======================
+Figure at sign-off          Release 1.3             Run h4
+==========================  ======================  ======================
+setup, func, SS             +10.4 ps                +16.5 ps
+hold, FF, func and shift    +12.7 ps                +11.1 ps
+hold, SS and TT             +22.2, +20.0 ps         +23.9, +18.2 ps
+port-register skew, SS      16.5 ps                 16.3 ps
+clock slew, TT              50.1 ps                 51.9 ps
+signal slew, worst          0.290 ns                0.288 ns
+drop VDD / VSS              0.59% / 0.93%           0.59% / 0.93%
+cell area, power            12,076 um2, 69.9 mW     11,960 um2, 69.8 mW
+register skew, views, SS    62.1 ps                 57.6 ps
+==========================  ======================  ======================
+
+Both markers lie at the DFE input pins on the north edge, between held wires and new nets of the ECO. The router reported no marker after either round, so it does not judge corner spacing against special wiring as it does between signal nets, and the held route cannot show its own result clean. The flow therefore keeps the held route behind ECO_HELD_ROUTE, off by default, and the full route with the 15 ps hold margin stays in use. What is missing is a check of the restored block with every net a signal net, confined to the new wires, before the round is kept. The own checks of run h4 gave 68.5% for the layer RC correlation, 51.3% for the FFT region (the placement of release 1.3) and a sign-off figure 33.6 ps below the global route's estimate.
+
+Run h3 (held route with the margins of release 1.3) fell back to the full route in its first round on the short above, and its second round, a held route of 846 nets, was left with three markers after two attempts when it was stopped to free the cores for the checks of the default flow. It has no sign-off figures.
+
+Register skew window
+--------------------
+
+Release 1.3 ended with 62.1 ps between the earliest and the latest register clock at SS, memories aside, against the aim of 60 ps. Only three leaves lay outside the best window of 60 ps: _109103__leaf5 and _109103__leaf2 of the rotation registers in u_lms.u_update (10 registers each, up to 341.3 ps) and _124946__leaf3 (2 registers of u_tracker.position). The threshold-swap stage now holds the arrivals within 58 ps (VT_REGISTER_SKEW) before its slack passes. It picks the 58 ps window that leaves the fewest registers outside and that swaps can reach, since a leaf already in its slowest flavour cannot be slowed, and gives each leaf outside it the nearest flavour that brings all its registers inside while their data pins keep both checks.
+
+On release 1.3's ECO database (run vt1, 4 threads) the first version took the window that left four early single-register leaves outside, all in R, the slowest flavour, and swapped nothing. The window is now chosen among the reachable ones. The second version moved four leaves from R to L:
+
+::
+
+    before       registers 279.2 to 341.3 ps, skew 62.1 ps
+    skew pass    registers 279.2 to 336.8 ps, skew 57.6 ps, window 279.2 to 337.2 ps, 27 registers outside on 4 leaves, 4 swaps
+
+Setup (+10.4 ps) and hold at FF (+12.7 ps) stayed as they were. In run h4 the stage took the arrivals from 61.0 to 57.7 ps with three swaps.

@@ -4,6 +4,8 @@
 
 Release 1.3 (tag `v1.3`, built from commit fd450de) is the current build. A clean `make signoff NUM_CORES=10` of that commit, from an empty build folder, passed all 29 groups of the sign-off command, record included, and the release run on the same build, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.3). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (69.0% of nets within 10% against 90%), the window between the global route's estimate and sign-off (39.7 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. Some aims set for the closure work are also missed (Open work below).
 
+After release 1.3 two changes were made at the end of the flow and run on release 1.3's routed database (run h4, runs/eco.rst, Held nets and Register skew window). The threshold-swap stage now holds the register clock arrivals within 58 ps, which brings the routed register skew under its aim. The ECO can now route only the nets that a round changed while every other wire is held. That cut the drift of untouched endpoints fourfold and the ECO's hold buffers from 1,996 to 416, and the build passed 28 of the 29 groups of the sign-off command, but failed routing on two corner spacing markers on M4 between held wires and new nets, which the router does not judge. The held route is therefore off by default (ECO_HELD_ROUTE), and the flow on main routes every signal net again in each round, as release 1.3 did (Closure after release 1.3 below).
+
 Release 1.2 (commit e9dc2a7) introduced the leaf clock tree. Its whole sign-off run failed only its record check, on figures that the new tree had moved, and passed once the record was renewed. Release 1.3 keeps its RTL, placement and tree and changes only the global route's capacity on M6 and M7, which took port-register skew from 43.9 ps to 16.5 ps (Closure after release 1.2 below).
 
 Release 1.1 (tag `v1.1`, commit a62fa36) passed the sign-off command on one build, and that pass did not repeat: a second clean build of the same flow (commit 09921de) ended SIGNOFF FAIL on four signal slew pins at 0.327 ns against 0.32 ns, because its detailed route differed and the ECO could not close what the new route left (runs/release.rst, Rebuild of release 1.1). Release 1.2 replaces its clock tree and sets its margins from that spread (Closure after release 1.1 below).
@@ -45,6 +47,27 @@ Figures are from the release 1.3 build and its sign-off run (commit fd450de) unl
 | Region density (floorplan plan) | at most 50% placed in each region | FFT region 51.3%, others at most 49.0% | own check region-density; pending |
 
 
+## Closure after release 1.3
+
+Run h4 took release 1.3's routed database (5_route.odb) through the ECO, the threshold swaps, the views and the whole sign-off run with the flow of commit f56bcdb, that is with the held route and a hold margin of 12 ps, on 6 threads. Its figures against release 1.3, which started from the same routed block:
+
+| Figure | Aim | Release 1.3 | Run h4 |
+|---|---|---|---|
+| Untouched endpoints moved over 3 ps in setup, first round | 3 ps on every one | 808 of 8,537 (two rounds) | 243 of 18,393 |
+| 99th percentile of the move, setup / hold | | 11.5 / 4.0 ps | 3.7 / 1.4 ps |
+| Largest setup move of an untouched endpoint | 3 ps | +64.5 ps | +37.7 ps |
+| ECO hold buffers | 500 | 1,996 | 416 |
+| Register skew on the routed block, SS | 60 ps | 62.1 ps | 57.6 ps |
+| Setup, func, SS | +10 ps | +10.4 ps | +16.5 ps |
+| Hold at FF, func and shift | +10 ps | +12.7 ps | +11.1 ps |
+| Port-register skew, SS | 40 ps | 16.5 ps | 16.3 ps |
+| Signal slew, worst | 0.30 ns | 0.290 ns | 0.288 ns |
+| Drop, VDD / VSS | 1.15% | 0.59% / 0.93% | 0.59% / 0.93% |
+| Cell area, power | | 12,076 um2, 69.9 mW | 11,960 um2, 69.8 mW |
+| Sign-off | | SIGNOFF PASS, 29 groups | SIGNOFF FAIL on routing, 28 groups pass |
+
+The routing group found two corner spacing markers on M4 at the DFE input pins (dfe_in_data[181] against net5748 at 142.449, 158.148 um, and net4326 against net5739 at 141.561, 157.908 um). The router judged the held wires as special wiring and reported no marker. The largest drift is still on the DFE channel's stage-2 inputs, whose hops couple to the hops beside them when those are routed again. Register skew is from the views' clock report at SS, memories aside; sign-off's own clock skew figure is 51.2 ps.
+
 ## Closure after release 1.2
 
 On release 1.2 the east edge's port registers were clocked 42.7 ps after the mean of all port registers, against 5.7 ps at the tree stage. The level-4 clock net east of the output ring u_reasm.u_ring_b was driven from the memory's west side, and the global route took it round the memory's north end instead of across it on M6, some 70 um longer, because the common layer adjustment left the M6 rows over the memory full of the output bus. Commit c909e37 gives M6 and M7 their full capacity less the straps in the global route (runs/clock_tree.rst, East edge of the routed tree). Release 1.3 is the first clean build of that flow.
@@ -67,10 +90,10 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 
 ## Open work
 
-- Incremental ECO route. Every ECO round still routes every signal net again, and endpoints that a round did not touch move by up to 63 ps on release 1.3, against an aim of 3 ps. Keeping the untouched wires, with access points computed for every pin, cut the endpoints that move by more than 3 ps from 793 to 182, but left 75 shorts on M2 that the router did not clear in four attempts (runs/eco.rst, Kept wires with access points for every pin). The largest moves are on the DFE channel's 80 um stage-to-stage hops, half of whose capacitance is coupling to the hops beside them. A rule of double spacing on those hops made the detailed route some three times slower, and that test was stopped before its extraction (runs/eco.rst, Hops at double spacing).
-- ECO hold buffers: 1,996 against the aim of 500, because the ECO's 15 ps hold margin, which covers that drift, reaches some 1,600 endpoints that pass with less.
-- Register skew on the routed block: 62.1 ps against the aim of 60 ps, in the inferred gates' copies (279.2 to 341.2 ps at SS).
-- Setup after the ECO lands 0.4 ps above its aim of +10 ps, because the detailed route of each clean build differs (runs/repeatability.rst).
+- Incremental ECO route. The held route (ECO_HELD_ROUTE = 1) routes only the nets that a round changed. On release 1.3's routed block it cut the untouched endpoints that move by more than 3 ps from 808 to 243, but left two corner spacing markers on M4 against held wires that the router does not judge, so it is off and every round still routes every signal net again. One short on M2 over a new BUFx16f also stayed through every attempt in run h3, whose round then fell back to the full route. The largest moves, up to 38 ps with held wires, are on the DFE channel's stage-2 inputs, whose hops couple to their neighbours (runs/eco.rst, Held nets).
+- ECO hold buffers: 1,996 on release 1.3 against the aim of 500. The held route with a hold margin of 12 ps added 416 on the same routed block, but the flow keeps the full route and its 15 ps margin until the held route passes sign-off.
+- Register skew on the routed block: 62.1 ps on release 1.3 against the aim of 60 ps. The threshold-swap stage now holds it to 58 ps, and run h4 reached 57.6 ps, but no clean build of the present flow has run yet.
+- Setup after the ECO landed 0.4 ps above its aim of +10 ps on release 1.3, because the detailed route of each clean build differs (runs/repeatability.rst).
 - The three own checks of signoff/pending.
 
 ## Closure after release 1.1

@@ -107,6 +107,9 @@ proc snapshot {block} {
 }
 
 # instances that are new or changed since the snapshot, and the nets that they touch or touched
+# Instances that are new, moved, resized or reconnected, and the nets to route again. A cell that
+# keeps its master and place gives only the nets of its reconnected pins, because a hold buffer on
+# a register's data input had sent its clock and output nets to the router too (run h4).
 proc changes {block before} {
   set after [snapshot $block]
   set instances {}
@@ -114,6 +117,21 @@ proc changes {block before} {
   dict for {name state} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
     lappend instances $name
+    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} {
+      set old_pins [lindex [dict get $before $name] 4]
+      set new_pins [lindex $state 4]
+      foreach {pin net} $new_pins {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+          dict set nets $net 1
+        }
+      }
+      foreach {pin net} $old_pins {
+        if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} {
+          dict set nets $net 1
+        }
+      }
+      continue
+    }
     foreach {pin net} [lindex $state 4] {
       dict set nets $net 1
     }
@@ -314,6 +332,43 @@ proc marker_nets {path} {
   }
   close $handle
   return [list $nets $boxes]
+}
+
+# Nets of the markers that name a net routed in this pass and a held one, from the router's check
+# of the restored block: {net 1} of both, and the count of such markers. The router judges held
+# wires as special wiring, which has no corner spacing rule against signal wires (run h4).
+proc held_markers {path held_names} {
+  set held {}
+  foreach name $held_names {
+    dict set held $name 1
+  }
+  set nets {}
+  set count 0
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach marker [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![regexp {srcs:([^\n]*)} $marker -> sources]} {
+      error "unparsed marker in $path: $marker"
+    }
+    set names [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]]
+    set kept 0
+    set routed 0
+    foreach name $names {
+      if {[dict exists $held $name]} {
+        incr kept
+      } else {
+        incr routed
+      }
+    }
+    if {$kept && $routed} {
+      incr count
+      foreach name $names {
+        dict set nets $name 1
+      }
+    }
+  }
+  return [list $nets $count]
 }
 
 proc count_markers {path} {
@@ -626,9 +681,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set destroyed [destroy_wires $block $nets]
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-  # With ECO_HELD_ROUTE set, every other net keeps its wires. The held route left two corner
-  # spacing markers on M4 against held wires, which the router does not judge but sign-off does
-  # (run h4), so the full route below stays the default.
+  # With ECO_HELD_ROUTE set, every other net keeps its wires.
   set drc_report $reports/eco_route_drc.rpt
   set markers 1
   set held_count 0
@@ -658,50 +711,82 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set held_count [dict size $held]
     set released_count [llength $released]
     puts "eco: $destroyed touched nets to route, $held_count nets held, $released_count released over new or moved cells"
+    set checks 0
+    set check_markers 0
+    while 1 {
+      # Each attempt but the last stops after a few passes, because on held wires the router's later
+      # passes stalled at the same markers while its memory grew to 37 GB (run h1). Markers left release
+      # the held nets that they name and those with a shape on M1 to M3 near them, within 0.5 um after
+      # the first attempt and four times as far after each further one, and the nets that they name lose
+      # their wires. The last attempt runs every pass of the router, because one short on M2 over a new
+      # BUFx16f stayed through the first passes of four attempts with up to 8 um released (run h3).
+      set markers -1
+      for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
+        set route_log $reports/eco_route_${round}_$attempt.log
+        set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
+        if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access {*}$passes]} \
+            message]} {
+          puts "eco: route attempt $attempt failed: $message"
+          set markers -1
+          break
+        }
+        set markers [count_markers $drc_report]
+        if {!$markers || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
+        lassign [marker_nets $drc_report] marker_names marker_boxes
+        set halo [expr {500 * 4 ** ($attempt - 1)}]
+        set grown {}
+        foreach box $marker_boxes {
+          lassign $box x1 y1 x2 y2
+          lappend grown [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
+        }
+        set release [held_near $block $held [box_bins $grown]]
+        set routed {}
+        foreach name [dict keys $marker_names] {
+          if {[dict exists $held $name]} {
+            lappend release $name
+          } else {
+            lappend routed $name
+          }
+        }
+        set release [lsort -unique $release]
+        set held [unhold_nets $block $held $release 1]
+        incr released_count [llength $release]
+        puts "eco: route attempt $attempt left $markers markers, [llength $release] held nets released within\
+          [expr {$halo / 1000.0}] um, wires of [destroy_wires $block $routed] routed nets destroyed"
+      }
+      set held_names [dict keys $held]
+      set held [unhold_nets $block $held $held_names 0]
+      if {$markers != 0} break
 
-    # Each attempt but the last stops after a few passes, because on held wires the router's later
-    # passes stalled at the same markers while its memory grew to 37 GB (run h1). Markers left release
-    # the held nets that they name and those with a shape on M1 to M3 near them, within 0.5 um after
-    # the first attempt and four times as far after each further one, and the nets that they name lose
-    # their wires. The last attempt runs every pass of the router, because one short on M2 over a new
-    # BUFx16f stayed through the first passes of four attempts with up to 8 um released (run h3).
-    set markers -1
-    for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-      set route_log $reports/eco_route_${round}_$attempt.log
-      set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
-      if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access {*}$passes]} \
-          message]} {
-        puts "eco: route attempt $attempt failed: $message"
-        set markers -1
+      # The router's check of the restored block, every net a signal net again. Markers between a
+      # routed and a held net cost both their wires, and the pass is routed again with every other
+      # net held.
+      incr checks
+      set check_report $reports/eco_check_${round}_$checks.rpt
+      set die [$block getDieArea]
+      tee -file $reports/eco_check_${round}_$checks.log \
+        [list drt::check_drc -box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] -output_file $check_report -marker_name eco_check]
+      odb::dbMarkerCategory_destroy [$block findMarkerCategory eco_check]
+      lassign [held_markers $check_report $held_names] check_nets check_markers
+      puts "eco: check $checks found $check_markers markers between routed and held nets"
+      if {!$check_markers} break
+      if {$checks == $::env(ECO_ROUTE_CHECKS)} {
+        set markers $check_markers
         break
       }
-      set markers [count_markers $drc_report]
-      if {!$markers || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
-      lassign [marker_nets $drc_report] marker_names marker_boxes
-      set halo [expr {500 * 4 ** ($attempt - 1)}]
-      set grown {}
-      foreach box $marker_boxes {
-        lassign $box x1 y1 x2 y2
-        lappend grown [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] [expr {$x2 + $halo}] [expr {$y2 + $halo}]]
-      }
-      set release [held_near $block $held [box_bins $grown]]
-      set routed {}
-      foreach name [dict keys $marker_names] {
-        if {[dict exists $held $name]} {
-          lappend release $name
-        } else {
-          lappend routed $name
+      set again [destroy_wires $block [dict keys $check_nets]]
+      incr released_count $again
+      puts "eco: wires of $again nets destroyed after check $checks"
+      set kept {}
+      foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+          lappend kept [$net getName]
         }
       }
-      set release [lsort -unique $release]
-      set held [unhold_nets $block $held $release 1]
-      incr released_count [llength $release]
-      puts "eco: route attempt $attempt left $markers markers, [llength $release] held nets released within\
-        [expr {$halo / 1000.0}] um, wires of [destroy_wires $block $routed] routed nets destroyed"
+      set held [lindex [hold_nets $block $kept {}] 0]
     }
-    set held [unhold_nets $block $held [dict keys $held] 0]
     set rerouted [expr {$destroyed + $released_count}]
-    set route_kind "touched nets"
+    set route_kind "touched nets, $checks checks"
   }
 
   # Otherwise, or when the held route does not end clean, every signal net is routed again from its

@@ -83,11 +83,12 @@ GRT_REPAIR_TNS = 50
 # setup is repaired again after it. A hold margin of 20 ps with a reserve of 20 ps left most hold
 # endpoints unrepaired, because they have little setup slack. Two clean builds of release 1.1's
 # flow then signed off at +3.0 and +10.3 ps setup and +3.1 and +3.4 ps hold at FF, whatever the
-# ECO's last round left. Sign-off aims at +10 ps for both, so the ECO repairs to 15 ps. With the
-# held route, untouched endpoints moved by 1.4 ps at the 99th percentile in hold, and a hold margin
-# of 12 ps took the ECO from 1,996 hold buffers to 416 on release 1.3's routed block (run h4).
+# ECO's last round left. Sign-off aims at +10 ps for both, so the ECO repairs setup to 15 ps. With
+# the held route, untouched endpoints moved by 1.4 ps at the 99th percentile in hold, so hold is
+# repaired to 12 ps, which took the ECO from 1,996 hold buffers to 416 on release 1.3's routed
+# block (run h4).
 ECO_SETUP_MARGIN = 15
-ECO_HOLD_MARGIN = 15
+ECO_HOLD_MARGIN = 12
 ECO_HOLD_SETUP_MARGIN = 5
 ECO_SLEW_MARGIN = 10
 ECO_CAP_MARGIN = 10
@@ -98,14 +99,18 @@ ECO_CLOCK_SLEW = 57
 # build the third round's full route undid the second (hold at FF -2.0 ps to -34.8 ps), and a
 # worse round is kept, so two rounds are run.
 ECO_ROUNDS = 2
-# 1 routes only the nets that a round changed and holds every other wire; 0 routes every signal
-# net again, because the held route left two corner spacing markers that sign-off found (run h4)
-ECO_HELD_ROUTE = 0
+# 1 routes only the nets that a round changed and holds every other wire, then has the router
+# check the restored block for markers against held wires, which it does not judge while they are
+# held (run h4); 0 routes every signal net again, as release 1.3 did
+ECO_HELD_ROUTE = 1
 # Each attempt of the held route but the last stops after this many passes of the router and
 # tries again with the held nets around its markers released; the router had stalled by its 9th
 # pass on held wires.
 ECO_ROUTE_PASSES = 10
 ECO_ROUTE_ATTEMPTS = 3
+# The router's check of the restored block is run this many times, each after routing again the
+# nets of the markers between routed and held wires that the one before found.
+ECO_ROUTE_CHECKS = 3
 
 # Threshold swaps after the last route, margins in ps. The greedy pass gains each failing endpoint
 # while every other check through the swapped cell stays above its margin. The margins are the

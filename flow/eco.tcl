@@ -107,9 +107,6 @@ proc snapshot {block} {
 }
 
 # instances that are new or changed since the snapshot, and the nets that they touch or touched
-# Instances that are new, moved, resized or reconnected, and the nets to route again. A cell that
-# keeps its master and place gives only the nets of its reconnected pins, because a hold buffer on
-# a register's data input had sent its clock and output nets to the router too (run h4).
 proc changes {block before} {
   set after [snapshot $block]
   set instances {}
@@ -117,21 +114,6 @@ proc changes {block before} {
   dict for {name state} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
     lappend instances $name
-    if {[dict exists $before $name] && [lrange [dict get $before $name] 0 3] eq [lrange $state 0 3]} {
-      set old_pins [lindex [dict get $before $name] 4]
-      set new_pins [lindex $state 4]
-      foreach {pin net} $new_pins {
-        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
-          dict set nets $net 1
-        }
-      }
-      foreach {pin net} $old_pins {
-        if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} {
-          dict set nets $net 1
-        }
-      }
-      continue
-    }
     foreach {pin net} [lindex $state 4] {
       dict set nets $net 1
     }
@@ -369,14 +351,6 @@ proc held_markers {path held_names} {
     }
   }
   return [list $nets $count]
-}
-
-# pins that the router found without an access point (DRT-1231) in its log
-proc pins_without_access {path} {
-  set handle [open $path]
-  set pins [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]] {set pin}]
-  close $handle
-  return $pins
 }
 
 proc count_markers {path} {
@@ -736,37 +710,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
             message]} {
           puts "eco: route attempt $attempt failed: $message"
           set markers -1
-          set pins [pins_without_access $route_log]
-          if {![llength $pins] || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
-
-          # A pin without an access point (DRT-1231) releases the held nets of its cell and those
-          # with a shape on M1 to M3 over the cell or within 0.5 um of it, four times as far on each
-          # further attempt, because a scan enable pin lost its access to held wires that its
-          # cell's other nets kept (run h5).
-          set halo [expr {500 * 4 ** ($attempt - 1)}]
-          set grown {}
-          set release {}
-          foreach pin $pins {
-            set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-            if {$inst eq "NULL"} {
-              error "ECO route failed: $message on $pin"
-            }
-            set box [$inst getBBox]
-            lappend grown [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-              [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-            foreach iterm [$inst getITerms] {
-              set net [$iterm getNet]
-              if {$net ne "NULL" && [dict exists $held [$net getName]]} {
-                lappend release [$net getName]
-              }
-            }
-          }
-          set release [lsort -unique [concat $release [held_near $block $held [box_bins $grown]]]]
-          set held [unhold_nets $block $held $release 1]
-          incr released_count [llength $release]
-          puts "eco: route attempt $attempt found [llength $pins] pins without access, [llength $release] held nets released\
-            within [expr {$halo / 1000.0}] um"
-          continue
+          break
         }
         set markers [count_markers $drc_report]
         if {!$markers || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
@@ -851,12 +795,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     for {set attempt 1} {1} {incr attempt} {
       set route_log $reports/eco_route_${round}_full_$attempt.log
       if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
-      set pins [pins_without_access $route_log]
+      set handle [open $route_log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
+      close $handle
       if {$attempt == 3 || ![llength $pins]} {
         error "ECO route failed: $message"
       }
       set nets {}
-      foreach pin $pins {
+      foreach {line pin} $pins {
         set split [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
         if {$inst eq "NULL"} {
@@ -871,7 +817,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       if {$attempt == 2} {
         lappend nets {*}[dict keys $clocks]
       }
-      puts "eco: route attempt $attempt failed on [llength $pins] pins, wires of [destroy_wires $block $nets] nets destroyed"
+      puts "eco: route attempt $attempt failed on [expr {[llength $pins] / 2}] pins, wires of [destroy_wires $block $nets] nets destroyed"
     }
   }
   set markers [count_markers $drc_report]

@@ -323,7 +323,7 @@ Repair at placement and at the global route leaves no wire longer than 85 um wit
 
 The stage margin figures compare the setup WNS at SS of each stage with that of the next. The margin carried at placement (PLACE_SETUP_MARGIN) and at the clock tree (CTS_SETUP_MARGIN) must be at least the WNS lost to the next stage, and sign-off WNS of mode func at SS with extracted parasitics must lie within 20 ps of the global route's estimate. scripts/stage_margins.py reads the margins from flow/spc/config.mk, the WNS from the stage reports and the sign-off figure from the sign-off report of the same 6_final.odb. On the first sign-off run (flow of commit 0ccf25f) placement lost 45 ps against 30, the tree 8 ps against 20, and sign-off landed 47.3 ps below the routed estimate, mostly in the wire delay of the antenna select's high-fanout buffer chain, where the global route's trees differ from the detailed route's. The margins were then set from those losses with some 10 ps of room: 55 ps at placement, 20 ps at the tree and 50 ps at the global route. On the closure build (commit 3812da4) placement lost 91.2 ps, most of it to hold buffers that the tree stage put ahead of an antenna select copy's fan-out, and sign-off landed 85.2 ps below the routed estimate without a post-route ECO.
 
-The post-route ECO stage (flow/eco.tcl) follows detailed routing. It extracts the routed block and gives the driver of any clock net with a register's clock pin over 57 ps of slew at TT the next stronger cell, or, where the driver is already the strongest, a BUFx8 at the centroid of the net's register loads, while buffers and gates on the same net stay on the driver. Buffer inputs on the trunk are not judged, since sign-off judges the registers' clock pins only. It then repairs slew and capacitance with a margin of 10% (the scan enable included), setup at SS with ECO_SETUP_MARGIN (15 ps), hold at SS and FF with ECO_HOLD_MARGIN (15 ps) while keeping ECO_HOLD_SETUP_MARGIN (5 ps) of setup slack, and setup once more without removing hold buffers, with the scan paths included. It then routes every signal net again from its guides and keeps the wires of the clock nets that repair did not touch. With ECO_HELD_ROUTE set it routes only the nets whose pins changed instead. Every other net then keeps its wires, which are held as fixed special wiring while the router runs, so that it can neither rip them up nor move them. A held net whose wire crosses a new, resized or moved cell on M1 or M2 is routed again, since its wire can cover the only access to the new pins. The router stops after ECO_ROUTE_PASSES (10) passes. Markers that are left release the held nets that they name and the held nets near them, 0.5 um after the first attempt and 2 um after the second, and the third attempt runs every pass. If markers still remain, the round falls back to the full route, and its report line says so. The held route is off, because the router does not judge some rules, such as corner spacing, against held wiring, and sign-off found two such markers on its one test (runs/eco.rst, Held nets). The round then extracts the block once more. A second round follows (ECO_ROUNDS) while a round leaves fewer violations than it found. Each round's database and extraction are kept, and the round with the fewest violations is the stage's result, because a round that falls back to the full route can leave more than it found. After each round the stage reports how far setup and hold slack moved on the endpoints that the round did not touch (those outside the fan-out of every net whose pins changed), with the number of them that moved by more than 3 ps and the 99th percentile of the move, and it ends with a verdict line that lists the setup, hold, slew and capacitance misses left in the kept round, or states that there are none. Hold at FF lost about 23 ps between repair and the extraction of the new route in every round measured, and setup up to 38 ps where hold buffers had used up the setup slack of shared nets. The flow's own timing after it is in reports/eco_timing.txt of the build folder. Sign-off judges the database after the ECO, so the last row of the stage margin figure compares the global route's estimate with a netlist that the ECO has changed. That row therefore measures the global route's estimate together with the ECO's repair, not the estimate alone.
+The post-route ECO stage (flow/eco.tcl) follows detailed routing. It extracts the routed block and gives the driver of any clock net with a register's clock pin over 57 ps of slew at TT the next stronger cell, or, where the driver is already the strongest, a BUFx8 at the centroid of the net's register loads, while buffers and gates on the same net stay on the driver. Buffer inputs on the trunk are not judged, since sign-off judges the registers' clock pins only. It then repairs slew and capacitance with a margin of 10% (the scan enable included), setup at SS with ECO_SETUP_MARGIN (15 ps), hold at SS and FF with ECO_HOLD_MARGIN (12 ps) while keeping ECO_HOLD_SETUP_MARGIN (5 ps) of setup slack, and setup once more without removing hold buffers, with the scan paths included. It then routes only the nets whose pins changed (ECO_HELD_ROUTE). Every other net keeps its wires, which are held as fixed special wiring while the router runs, so that it can neither rip them up nor move them. A held net whose wire crosses a new, resized or moved cell on M1 or M2 is routed again, since its wire can cover the only access to the new pins. The router stops after ECO_ROUTE_PASSES (10) passes. Markers that are left release the held nets that they name and the held nets near them, 0.5 um after the first attempt and 2 um after the second, and the third attempt runs every pass. The router does not judge some rules, such as corner spacing, against held wiring (runs/eco.rst, Held nets). Once every net is a signal net again, the router's own checker (drt::check_drc) therefore reads the whole die, and each marker between a routed net and a held one sends both nets back to the router with every other net held, up to ECO_ROUTE_CHECKS (3) times. If markers still remain, the round falls back to the full route, which routes every signal net again from its guides and keeps the wires of the clock nets that repair did not touch, and its report line says so. The round then extracts the block once more. A second round follows (ECO_ROUNDS) while a round leaves fewer violations than it found. Each round's database and extraction are kept, and the round with the fewest violations is the stage's result, because a round that falls back to the full route can leave more than it found. After each round the stage reports how far setup and hold slack moved on the endpoints that the round did not touch (those outside the fan-out of every net whose pins changed), with the number of them that moved by more than 3 ps and the 99th percentile of the move, and it ends with a verdict line that lists the setup, hold, slew and capacitance misses left in the kept round, or states that there are none. Hold at FF lost about 23 ps between repair and the extraction of the new route in every round measured, and setup up to 38 ps where hold buffers had used up the setup slack of shared nets. The flow's own timing after it is in reports/eco_timing.txt of the build folder. Sign-off judges the database after the ECO, so the last row of the stage margin figure compares the global route's estimate with a netlist that the ECO has changed. That row therefore measures the global route's estimate together with the ECO's repair, not the estimate alone.
 
 The threshold-swap stage (flow/eco_vt.tcl) runs on the ECO's database and keeps every wire. The kit's R, L and SL flavours of a cell have the same footprint, pins and obstructions and differ only in their implant layers, so a swap leaves the route and its extraction as they are, and no later route can move the timing that the stage judged. A session at TT first gives the driver of any clock net whose register pins exceed VT_CLOCK_SLEW (58 ps) its SL flavour. A session at SS and FF then makes passes over the failing setup endpoints, then the hold endpoints, then setup once more. Each pass tries every flavour of every cell on an endpoint's worst path, the capturing register included, and makes the one swap that gains the endpoint most while both checks at the cell's data pins and at the drivers of its inputs stay above VT_SETUP_MARGIN and VT_HOLD_MARGIN (10 ps each), or no worse than they were. A setup pass also tries the driver of the capturing register's clock net in a slower flavour and that of the launching register in a faster one, where the net clocks registers alone and none of them is a port register. Such a swap moves the clock of every register on the net by a few ps, so both checks are watched at all their data pins, and a slower driver must keep their clock slew at SS, which lies above TT's, under VT_CLOCK_SLEW. Registers of clk_ring, latches, clock gates, memories and clock drivers are left alone, because the scan hops from clk_ring into clk_core are timed in shift mode only. Before those passes the session holds the registers' clock arrivals at SS, the memories aside, within VT_REGISTER_SKEW (58 ps, 2 ps inside the aim of 60 ps, since the views are extracted again after fill). It takes the 58 ps window that leaves the fewest registers outside and can still be reached, and gives the leaf driver of every register outside it the nearest faster or slower flavour that brings all of that leaf's registers inside while their data pins keep both checks. The setup passes then move a leaf only within that window. A third session reports shift mode. The stage's figures are in reports/vt_timing.txt and reports/vt_timing_shift.txt of the build folder.
 
@@ -336,13 +336,13 @@ A rebuild must pass on whatever route the detailed router gives (runs/repeatabil
 Figure at sign-off        Spread over the two clean builds       Aim          Limit     Flow setting
 ========================  =====================================  ===========  ========  ==========================================
 setup, func, SS           +3.0 to +10.3 ps                       +10 ps       0         ECO_SETUP_MARGIN 15 ps, VT_SETUP_MARGIN 10 ps
-hold, both modes, FF      +3.1 to +4.4 ps                        +10 ps       0         ECO_HOLD_MARGIN 15 ps, VT_HOLD_MARGIN 10 ps
+hold, both modes, FF      +3.1 to +4.4 ps                        +10 ps       0         ECO_HOLD_MARGIN 12 ps, VT_HOLD_MARGIN 10 ps
 signal slew               0.309 to 0.327 ns                      0.30 ns      0.32 ns   ECO_SLEW_MARGIN 10% (0.288 ns)
 port-register skew, SS    39.4 to 42.1 ps                        40 ps        45.2 ps   leaf tree, 40 ps at the tree stage
 static drop, each rail    1.15 to 1.24%                          1.15%        1.25%     first tree levels that drive no branches
 ========================  =====================================  ===========  ========  ==========================================
 
-The ECO repairs hold to 15 ps because the route of each round moved hold at FF by some 22 ps on the old tree, and the leaf tree leaves far fewer hold buffers to move. With the held route the endpoints that a round does not touch moved by 1.4 ps at the 99th percentile in hold, and a hold margin of 12 ps added 416 hold buffers on release 1.3's routed block against 1,996 at 15 ps, so 12 ps is the margin for the held route once it passes sign-off. The two clean builds differ only from the detailed route on, so the spread is that of the route and the ECO.
+The ECO repaired hold to 15 ps while it routed every signal net again, because that route moved hold at FF by some 22 ps on the old tree. The held route moved the endpoints that a round does not touch by 1.4 ps at the 99th percentile in hold, and a hold margin of 12 ps added 416 hold buffers on release 1.3's routed block against 1,996 at 15 ps (run h4), so the held route repairs hold to 12 ps. The two clean builds differ only from the detailed route on, so the spread is that of the route and the ECO.
 
 The release build (commit c4bab53) carried these margins. Placement lost 53.6 ps to the tree against 55 ps, and the tree gained 41.7 ps to the global route, so both margins cover their losses with the present tree. The global route estimated +44.0 ps, the first extraction of the routed block gave -27.3 ps, one ECO round brought it to -8.0 ps, and sign-off gave -8.0 ps, within 0.1 ps of the flow's own extraction. The 71 ps between the global route's estimate and extraction is the part that no stage margin can carry without buying area everywhere, so it is left to the ECO, which needs a second round to close it. Release 1.1 (commit a62fa36) carried the same margins and lost the same amounts up to the global route. Its first extraction of the routed block gave -27.8 ps, 71.8 ps below the estimate, and two ECO rounds and the threshold swaps brought it to +10.3 ps, which sign-off gave to the tenth of a picosecond.
 

@@ -704,7 +704,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       # BUFx16f stayed through the first passes of four attempts with up to 8 um released (run h3).
       set markers -1
       for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-        set route_log $reports/eco_route_${round}_$attempt.log
+        set route_log $reports/eco_route_${round}_[expr {$checks + 1}]_$attempt.log
         set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
         if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access {*}$passes]} \
             message]} {

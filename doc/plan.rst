@@ -347,3 +347,5 @@ The ECO repaired hold to 15 ps while it routed every signal net again, because t
 The release build (commit c4bab53) carried these margins. Placement lost 53.6 ps to the tree against 55 ps, and the tree gained 41.7 ps to the global route, so both margins cover their losses with the present tree. The global route estimated +44.0 ps, the first extraction of the routed block gave -27.3 ps, one ECO round brought it to -8.0 ps, and sign-off gave -8.0 ps, within 0.1 ps of the flow's own extraction. The 71 ps between the global route's estimate and extraction is the part that no stage margin can carry without buying area everywhere, so it is left to the ECO, which needs a second round to close it. Release 1.1 (commit a62fa36) carried the same margins and lost the same amounts up to the global route. Its first extraction of the routed block gave -27.8 ps, 71.8 ps below the estimate, and two ECO rounds and the threshold swaps brought it to +10.3 ps, which sign-off gave to the tenth of a picosecond.
 
 Three routed blocks of the leaf tree have been through sign-off with these margins: release 1.2, the build of commit c909e37 from release 1.2's tree, and release 1.3. They share placement and tree, and the last two share the global route, while each detailed route differs. Over them setup at SS landed at +10.4 to +15.2 ps, hold at FF at +12.7 to +13.4 ps in both modes, the worst signal slew at 0.288 to 0.290 ns and the drop at 0.93% or less on both rails, so every margin kept its figure at or above its aim, setup by 0.4 ps at the least. Port-register skew was 43.9 ps on release 1.2 and 16.5 to 16.7 ps once the global route kept M6's capacity. The margins therefore stay as set. Setup is the one figure whose spread between routes (about 5 ps) reaches its distance from the aim.
+
+Two routed blocks have been through the held route with the hold margin of 12 ps: release 1.3's, in run h4, and release 1.4's own. Setup landed at +16.5 and +11.5 ps, hold at FF at +11.1 and +10.3 ps in both modes, the worst signal slew at 0.288 and 0.287 ns, port-register skew at 16.3 and 15.3 ps and the drop at 0.93% or less, so every figure stayed at or above its aim, hold at FF by 0.3 ps at the least. The held route moves the hold of untouched endpoints by 1.6 ps at the 99th percentile, so the 12 ps of the ECO's repair keep the figure near 10 ps, and the threshold swaps repair anything under their own margin of 10 ps.

@@ -95,3 +95,5 @@ The first two-round build (commit 92deb80, runs/eco.rst) ran the check on its fi
 The clean build of commit d8cd9f9 gave 70.1% of 8,934 nets on its final database. The closure build of commit 89a04da, whose sign-off run passes, gave 70.1% of 8,922 nets, median -1.2%, with the global route's length within 10% for 52.9% of them. The threshold swaps change no wire, so they leave this figure where the ECO puts it. The values are those of the earlier builds, so the figure stays open with the same cause.
 
 Release 1.1 (clean build of commit a62fa36, runs/release.rst) gave 69.6% of 8,956 nets, median -1.2%, with the global route's length within 10% for 52.5% of them. Its used and extracted resistance again agree to 0.04 ohm/um on every layer and exactly on every via, and the extracted capacitance per um lies 0.6% (M2) to 7.7% (M6) above the fitted values.
+
+Release 1.4 (runs/release.rst) gave 68.5% of 8,017 nets, median -0.6%, with the global route's length within 10% for 54.0% of them. Resistance again agrees with extraction to 0.06 ohm/um on every layer and exactly on every via, and the extracted capacitance per um lies between 0.4% below (M4) and 7.9% above (M6) the used values.

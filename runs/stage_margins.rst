@@ -176,3 +176,13 @@ Release 1.3 (clean build of commit fd450de, runs/release.rst), with the same glo
     stage_margins: FAIL, sign-off lands -39.7 ps from the routed estimate, outside 20 ps
 
 Its detailed route differed from that of the build above, and its first extraction lay 59.0 ps below the estimate (+50.1 ps against -8.9 ps). Over the last three builds of the same tree the first extraction lay 52.2 to 59.0 ps below the estimate and sign-off 34.9 to 39.7 ps below it, so the spread between clean builds is about 5 ps, and the window stays open. Part of the error sits on coupling that no per-layer value carries: the DFE channel's 80 um hops took 15.5 fF of their 19.6 fF from the hops beside them on one route and 4.1 fF on another (runs/eco.rst, Why the DFE inputs move).
+
+Release 1.4 (runs/release.rst), with the same global route as release 1.3 and its own detailed route, gave:
+
+::
+
+    global route        50.0      50.1             38.6       no
+    sign-off                      11.5
+    stage_margins: FAIL, sign-off lands -38.6 ps from the routed estimate, outside 20 ps
+
+Its first extraction lay 52.7 ps below the estimate (+50.1 ps against -2.6 ps). The held route of its ECO leaves most wires of the detailed route in place, so the window now follows the ECO's repair margins on a block whose extraction is that of the first route for all but some 3,500 nets, and it stays open.

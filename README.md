@@ -2,9 +2,9 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-Release 1.3 (tag `v1.3`, built from commit fd450de) is the current build. A clean `make signoff NUM_CORES=10` of that commit, from an empty build folder, passed all 29 groups of the sign-off command, record included, and the release run on the same build, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.3). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (69.0% of nets within 10% against 90%), the window between the global route's estimate and sign-off (39.7 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. Some aims set for the closure work are also missed (Open work below).
+Release 1.4 (tag `v1.4`, flow of commit 9574b2c) is the current build. One build folder, empty at the start, was taken through the detailed route by `make signoff NUM_CORES=10` of commit 3f37350 and from the post-route ECO on by `make views` of commit 9574b2c, which differs only in the ECO script that no earlier stage reads. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.4). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.5% of nets within 10% against 90%), the window between the global route's estimate and sign-off (38.6 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
-After release 1.3 two changes were made at the end of the flow and run on release 1.3's routed database (run h4, runs/eco.rst, Held nets and Register skew window). The threshold-swap stage now holds the register clock arrivals within 58 ps, which brings the routed register skew under its aim. The ECO can now route only the nets that a round changed while every other wire is held. That cut the drift of untouched endpoints fourfold and the ECO's hold buffers from 1,996 to 416, and the build passed 28 of the 29 groups of the sign-off command, but failed routing on two corner spacing markers on M4 between held wires and new nets, which the router does not judge. The held route is therefore off by default (ECO_HELD_ROUTE), and the flow on main routes every signal net again in each round, as release 1.3 did (Closure after release 1.3 below).
+Release 1.4's ECO routes only the nets that a round changed and holds every other wire, then has the router's own checker read the restored block for markers against the held wires, which the router does not judge while they are held. Release 1.3's ECO routed every signal net again. The change took the ECO's hold buffers from 1,996 to 411 and the untouched endpoints that move by more than 3 ps in a round from 808 to 178, and the threshold swaps now hold the routed register skew to 57.6 ps (Closure after release 1.3 below). Release 1.3 (tag `v1.3`, commit fd450de) was a clean build in one step, and it too passed the whole sign-off run and the release run.
 
 Release 1.2 (commit e9dc2a7) introduced the leaf clock tree. Its whole sign-off run failed only its record check, on figures that the new tree had moved, and passed once the record was renewed. Release 1.3 keeps its RTL, placement and tree and changes only the global route's capacity on M6 and M7, which took port-register skew from 43.9 ps to 16.5 ps (Closure after release 1.2 below).
 
@@ -14,11 +14,11 @@ Release 1.0 (tag `v1.0`, flow of commit c4bab53) ended its whole sign-off run wi
 
 ![Routed block](runs/routed.png)
 
-Routed block of release 1.3 (die 242.595 x 161.73 um, commit fd450de), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
+Routed block of release 1.4 (die 242.595 x 161.73 um, flow of commit 9574b2c), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
 
 ## Targets and results
 
-Figures are from the release 1.3 build and its sign-off run (commit fd450de) unless the run column names another.
+Figures are from the release 1.4 build and its sign-off run (flow of commit 9574b2c) unless the run column names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -31,42 +31,42 @@ Figures are from the release 1.3 build and its sign-off run (commit fd450de) unl
 | Cells at synthesis | about 50,000 (limit 100,000) | 72,396 at FFT_WIDTH 14 | size |
 | Outline | 3:2, wider east-west; die area at most 39,300 um2 | die 242.595 x 161.73 um, exactly 3:2, 39,235 um2 | floorplan check, goals |
 | Utilization at the start of placement | 52% (51 to 53) | 52.69% of a 238.28 x 157.41 um core, clock leaf drivers aside | floorplan check |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +10.4 ps (func); shift +359.7 ps | slack |
-| Hold at SS and FF, both modes | 0, uncertainty 8 ps | +22.2 ps SS, +20.0 ps TT, +12.7 ps FF, in func and in shift | slack |
-| Port-register skew | 5% of the period (45.2 ps) | 16.5 ps at SS, 15.9 ps TT, 15.5 ps FF | clocks |
-| Clock slew | 60 ps | 50.1 ps at TT, no pin over | clocks |
-| Signal slew | 0.32 ns | no pin over, worst 0.290 ns at SS | electrical |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +11.5 ps (func); shift +346.9 ps | slack |
+| Hold at SS and FF, both modes | 0, uncertainty 8 ps | +22.0 ps SS, +18.2 ps TT, +10.3 ps FF, in func and in shift | slack |
+| Port-register skew | 5% of the period (45.2 ps) | 15.3 ps at SS, 14.8 ps TT, 14.4 ps FF | clocks |
+| Clock slew | 60 ps | 51.9 ps at TT, no pin over | clocks |
+| Signal slew | 0.32 ns | no pin over, worst 0.287 ns at SS | electrical |
 | Routing, DRC and LVS | clean | no router marker, DRC and LVS pass | routing, drc, lvs |
 | Equivalence | every register proved | passes against the RTL and the synthesized netlist | rtl, equiv |
 | Clock-domain crossings | listed with their scheme | passes | crossings |
-| Static IR drop | 1.25% per rail for the block | VDD 0.59%, VSS 0.93% at 69.9 mW | ir, power |
-| SLVT share of instances | at most 28% | 12.0% | own check slvt-share |
+| Static IR drop | 1.25% per rail for the block | VDD 0.59%, VSS 0.93% at 69.8 mW | ir, power |
+| SLVT share of instances | at most 28% | 12.2% | own check slvt-share |
 | Scan chains | eight, flushed | 8 chains of 1,617 and 1,618 flops pass the flush | own check scan-flush |
-| Layer RC correlation | 90% of nets over 20 um within 10% | 69.0% of 7,964 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
-| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 16.5 ps against 55 ps; sign-off 39.7 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+| Layer RC correlation | 90% of nets over 20 um within 10% | 68.5% of 8,017 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
+| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 16.5 ps against 55 ps; sign-off 38.6 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
 | Region density (floorplan plan) | at most 50% placed in each region | FFT region 51.3%, others at most 49.0% | own check region-density; pending |
 
 
 ## Closure after release 1.3
 
-Run h4 took release 1.3's routed database (5_route.odb) through the ECO, the threshold swaps, the views and the whole sign-off run with the flow of commit f56bcdb, that is with the held route and a hold margin of 12 ps, on 6 threads. Its figures against release 1.3, which started from the same routed block:
+Release 1.3's ECO routed every signal net again in each round, which moved the slack of endpoints that the round had not touched by up to 64.5 ps and needed a hold margin of 15 ps and 1,996 hold buffers. Since commit f56bcdb a round routes only the nets whose pins changed, and every other wire is held as special wiring while the router runs. Run h4 tried it on release 1.3's routed block and failed sign-off on two corner spacing markers between held and new wires, which the router does not judge against special wiring. Since commit 3f37350 the router's own checker reads the whole die once every wire is a signal wire again, and each marker between a routed and a held net sends both back to the router. The threshold-swap stage holds the register clock arrivals within 58 ps (commit 05979a7). A narrower choice of nets to route (only those of a cell's reconnected pins) stopped on a pin without access in run h5 and was withdrawn (runs/eco.rst, Check of the restored block).
 
-| Figure | Aim | Release 1.3 | Run h4 |
-|---|---|---|---|
-| Untouched endpoints moved over 3 ps in setup, first round | 3 ps on every one | 808 of 8,537 (two rounds) | 243 of 18,393 |
-| 99th percentile of the move, setup / hold | | 11.5 / 4.0 ps | 3.7 / 1.4 ps |
-| Largest setup move of an untouched endpoint | 3 ps | +64.5 ps | +37.7 ps |
-| ECO hold buffers | 500 | 1,996 | 416 |
-| Register skew on the routed block, SS | 60 ps | 62.1 ps | 57.6 ps |
-| Setup, func, SS | +10 ps | +10.4 ps | +16.5 ps |
-| Hold at FF, func and shift | +10 ps | +12.7 ps | +11.1 ps |
-| Port-register skew, SS | 40 ps | 16.5 ps | 16.3 ps |
-| Signal slew, worst | 0.30 ns | 0.290 ns | 0.288 ns |
-| Drop, VDD / VSS | 1.15% | 0.59% / 0.93% | 0.59% / 0.93% |
-| Cell area, power | | 12,076 um2, 69.9 mW | 11,960 um2, 69.8 mW |
-| Sign-off | | SIGNOFF PASS, 29 groups | SIGNOFF FAIL on routing, 28 groups pass |
+| Figure | Aim | Release 1.3 | Run h4 | Release 1.4 |
+|---|---|---|---|---|
+| Untouched endpoints moved over 3 ps in setup, first round | 3 ps on every one | 808 of 8,537 (two rounds) | 243 of 18,393 | 178 of 18,491 |
+| 99th percentile of the move, setup / hold | | 11.5 / 4.0 ps | 3.7 / 1.4 ps | 2.9 / 1.6 ps |
+| Largest setup move of an untouched endpoint | 3 ps | +64.5 ps | +37.7 ps | +37.2 ps |
+| ECO hold buffers | 500 | 1,996 | 416 | 411 |
+| Register skew on the routed block, SS | 60 ps | 62.1 ps | 57.6 ps | 57.6 ps |
+| Setup, func, SS | +10 ps | +10.4 ps | +16.5 ps | +11.5 ps |
+| Hold at FF, func and shift | +10 ps | +12.7 ps | +11.1 ps | +10.3 ps |
+| Port-register skew, SS | 40 ps | 16.5 ps | 16.3 ps | 15.3 ps |
+| Signal slew, worst | 0.30 ns | 0.290 ns | 0.288 ns | 0.287 ns |
+| Drop, VDD / VSS | 1.15% | 0.59% / 0.93% | 0.59% / 0.93% | 0.59% / 0.93% |
+| Cell area, power | | 12,076 um2, 69.9 mW | 11,960 um2, 69.8 mW | 11,960 um2, 69.8 mW |
+| Sign-off | | SIGNOFF PASS, 29 groups | SIGNOFF FAIL on routing | SIGNOFF PASS, 29 groups |
 
-The routing group found two corner spacing markers on M4 at the DFE input pins (dfe_in_data[181] against net5748 at 142.449, 158.148 um, and net4326 against net5739 at 141.561, 157.908 um). The router judged the held wires as special wiring and reported no marker. The largest drift is still on the DFE channel's stage-2 inputs, whose hops couple to the hops beside them when those are routed again. Register skew is from the views' clock report at SS, memories aside; sign-off's own clock skew figure is 51.2 ps.
+Run h4 started from release 1.3's routed block, and release 1.4 from its own detailed route, which differs from release 1.3's. In release 1.4 the checker sent 8 nets back to the router in the first round and 2 in the second, and both rounds ended clean. The largest drift is still on the DFE channel's stage-2 inputs. The hop beside each of them is routed again when a hold buffer goes onto the input of the inverter that drives it, and its new wire changes the coupling. Register skew is from the views' clock report at SS, memories aside; sign-off's own clock skew figure is 51.3 ps.
 
 ## Closure after release 1.2
 
@@ -90,10 +90,10 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 
 ## Open work
 
-- Incremental ECO route. The held route (ECO_HELD_ROUTE = 1) routes only the nets that a round changed. On release 1.3's routed block it cut the untouched endpoints that move by more than 3 ps from 808 to 243, but left two corner spacing markers on M4 against held wires that the router does not judge, so it is off and every round still routes every signal net again. One short on M2 over a new BUFx16f also stayed through every attempt in run h3, whose round then fell back to the full route. The largest moves, up to 38 ps with held wires, are on the DFE channel's stage-2 inputs, whose hops couple to their neighbours (runs/eco.rst, Held nets).
-- ECO hold buffers: 1,996 on release 1.3 against the aim of 500. The held route with a hold margin of 12 ps added 416 on the same routed block, but the flow keeps the full route and its 15 ps margin until the held route passes sign-off.
-- Register skew on the routed block: 62.1 ps on release 1.3 against the aim of 60 ps. The threshold-swap stage now holds it to 58 ps, and run h4 reached 57.6 ps, but no clean build of the present flow has run yet.
-- Setup after the ECO landed 0.4 ps above its aim of +10 ps on release 1.3, because the detailed route of each clean build differs (runs/repeatability.rst).
+- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.4's first round moved 178 of 18,491 by more than 3 ps in setup, the largest by +37.2 ps on the DFE channel's stage-2 inputs, whose neighbouring hops were routed again because the inverter that drives each of them got a hold buffer on its input. Routing only the nets of a cell's reconnected pins would keep those hops, but in run h5 it left a scan enable pin without access and the router then stalled (runs/eco.rst, Check of the restored block).
+- Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 8 nets, and the ECO's peak memory rose from 18.7 to 26.8 GB with the checker.
+- One-step build: release 1.4 was built in one folder in two steps, by two commits whose stages up to the detailed route read the same files. A clean `make signoff` of the present main in one step is the next release build.
+- Hold at FF is +10.3 ps on release 1.4, 0.3 ps above its aim of +10 ps, on the input path from dfe_in_data[9].
 - The three own checks of signoff/pending.
 
 ## Closure after release 1.1
@@ -144,14 +144,14 @@ Specification, model and bench follow both changes, and coverage and mutants wer
 
 ## Status
 
-Passing on release 1.3: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
+Passing on release 1.4: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
 
 Not signed off: three own checks fail. Each stands in signoff/pending:
 
-| Item | Figure on release 1.3 | Cause |
+| Item | Figure on release 1.4 | Cause |
 |---|---|---|
-| Layer RC correlation | 69.0% of 7,964 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
-| Stage margins | sign-off 39.7 ps below the global route's estimate, against 20 ps | the first extraction lies 59.0 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
+| Layer RC correlation | 68.5% of 8,017 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
+| Stage margins | sign-off 38.6 ps below the global route's estimate, against 20 ps | the first extraction lies 52.7 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
 | Region density | FFT region 51.3% placed, against 50% | the leaf drivers and the buffers of the split gate enables are placed there; the region routed clean |
 
 ## Tools
@@ -164,7 +164,7 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 
 This runs the model tests, `signoff run signoff/spc.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with the floorplan and scan target check and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). Release 1.3 took 2 h 31 min on 10 threads to the end of the own checks, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
+`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). The stages of release 1.4 took 2 h 23 min on 10 threads to the end of the own checks, release 1.3 2 h 31 min, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
 
 ## Layout of the repository
 

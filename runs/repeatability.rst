@@ -55,3 +55,30 @@ The ECO's report matches line for line except its run times, with the same round
 A third run on 6 threads was started beside it and stopped during its detailed route, to free the cores for the global-route fix of the clock tree (runs/clock_tree.rst, East edge of the routed tree). The global route of that fix gave one database, byte for byte, on one thread and on six.
 
 So on this machine the thread count changes nothing from the global route to sign-off: 8 and 14 threads give the same databases and the same verdict, with setup +13.3 ps, hold at FF +12.7 ps (func) and +14.2 ps (shift), port-register skew 43.9 ps and drop 0.58% and 0.93% in both. The routes that differed between earlier builds of one global route ran in other sessions, so the difference comes with the session (machine or its state), not with the thread count. A rebuild in another session can therefore still give another route, and the margins of release 1.2 are what covers it.
+
+Thread counts with the held route
+---------------------------------
+
+The detailed route and every later stage of release 1.4 were run again on 12 threads instead of 10 (run tc12), with the flow of commit 69e194b, whose ECO differs from release 1.4's commit 9574b2c only in the names of its route logs. A fresh checkout got a build folder holding copies of release 1.4's databases and stamps up to 5_global_route.odb, and ``make views BLOCK_DIR=build/spc NUM_CORES=12`` started at the detailed route.
+
+=====================  ==================  ==================  ==================================
+Stage                  10 threads          12 threads          Database
+=====================  ==================  ==================  ==================================
+detailed route         1,753 s, 14.7 GB    1,404 s, 15.1 GB    5_route.odb equal, md5 d9e4dac2
+post-route ECO         3,347 s, 26.8 GB    3,067 s, 27.1 GB    5_eco.odb equal, md5 24b84157
+swaps, finish, views   509 s               494 s               6_final.odb equal, md5 d394a2a5
+sign-off               SIGNOFF PASS, 29    SIGNOFF PASS, 29    figures equal
+=====================  ==================  ==================  ==================================
+
+The router's passes (26,795, 4,115, 2,733, 78, 11, 9, 9 and 0 violations), the ECO's checks (4 and 1 markers) and its rounds repeat those of release 1.4. The sign-off run of tc12 took 903 s and printed the figures of release 1.4:
+
+::
+
+    figures: bench_latency_cycles=6720 bench_frame_cycles=3456 bench_engine_cycles=2048 synth_cells=72396 die_area_um2=39235
+      core_area_um2=37503 cell_area_um2=11960 wire_length_um=5.2729e+05 power_mw=69.8 period_ns=0.904
+      setup_slack_ns=0.011528 hold_slack_ns=0.010341 timed_endpoints=57716 exceptions=14 excepted_endpoints=13191 max_delays_ns=0.904
+    SIGNOFF PASS spc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the held route, with its check and the routes after it, repeats at 10 and 12 threads in one session, as the full route did at 8 and 14 threads for release 1.2. The own checks on tc12 gave release 1.4's figures: rc-correlation 68.5%, region-density 51.3% and stage-margins 38.6 ps fail, and slvt-share (12.2%), shift-exceptions, scan-flush and reset-xsim pass.
+
+Release 1.4's detailed route did not repeat release 1.3's, which ran in an earlier session on 10 threads from global-route reports that are equal line for line. The databases of the two builds are equal in their DEF up to the scan stage (2_scan.odb). From placement on (3_place.odb) their DEFs differ in one thing only: the order in which the VDD net lists the power pins of 120 of the decap cells (dfe_decap_1_*) that flow/spc/fences.tcl places on the free sites of the stage-1 band and global_connect joins to VDD. Guides of the global route are equal. Whether that order is what leads the router to another route was not tested.

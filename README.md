@@ -2,7 +2,7 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-Release 1.4 (tag `v1.4`, flow of commit 9574b2c) is the current build. One build folder, empty at the start, was taken through the detailed route by `make signoff NUM_CORES=10` of commit 3f37350 and from the post-route ECO on by `make views` of commit 9574b2c, which differs only in the ECO script that no earlier stage reads. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.4). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.5% of nets within 10% against 90%), the window between the global route's estimate and sign-off (38.6 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
+Release 1.4 (tag `v1.4`, flow of commit 9574b2c) is the current build. One build folder, empty at the start, was taken through the detailed route by `make signoff NUM_CORES=10` of commit 3f37350 and from the post-route ECO on by `make views` of commit 9574b2c, which differs only in the ECO script that no earlier stage reads. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.4). The detailed route and every later stage, run again on 12 threads from the same global route, gave the same databases byte for byte and SIGNOFF PASS (runs/repeatability.rst, Thread counts with the held route). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.5% of nets within 10% against 90%), the window between the global route's estimate and sign-off (38.6 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
 Release 1.4's ECO routes only the nets that a round changed and holds every other wire, then has the router's own checker read the restored block for markers against the held wires, which the router does not judge while they are held. Release 1.3's ECO routed every signal net again. The change took the ECO's hold buffers from 1,996 to 411 and the untouched endpoints that move by more than 3 ps in a round from 808 to 178, and the threshold swaps now hold the routed register skew to 57.6 ps (Closure after release 1.3 below). Release 1.3 (tag `v1.3`, commit fd450de) was a clean build in one step, and it too passed the whole sign-off run and the release run.
 

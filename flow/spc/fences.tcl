@@ -96,6 +96,21 @@ foreach {stage height_fraction} {1 0.75 2 0.25} {
   if {![string match SDF* [$master getName]]} {
     error "fences: DFE stage $stage holds [$master getName], source this after the scan swap"
   }
+
+  # Stage 1 drives the hops to stage 2 across half the outline. As SDFHx1 it left them at 280 to
+  # 292 ps of slew at SS, inside the ECO's slew margin, so the ECO put repeaters on some hops and
+  # their new wires moved the coupling of the hops beside them by up to 8 fF.
+  if {$stage == 1} {
+    foreach member $members {
+      set inst [lindex $member 1]
+      set name [regsub {^SDFHx\d} [[$inst getMaster] getName] SDFHx3]
+      set stronger [[ord::get_db] findMaster $name]
+      if {$stronger eq "NULL" || ![$inst swapMaster $stronger]} {
+        error "fences: [$inst getName] cannot become $name"
+      }
+    }
+    set master [[lindex $members 0 1] getMaster]
+  }
   set slot [$master getWidth]
   set per_row [expr {($band_x1 - $band_x0) / $slot - 1}]
   set estimate [expr {2 * int(ceil(257.0 / $per_row))}]

@@ -73,9 +73,12 @@ foreach inst [$block getInsts] {
   incr gates
 }
 
-# tie cells left without a load
+# Tie cells left without a load, in the order of their net names. Their freed slots take the
+# next cells that are made, and an order of handles, which hold addresses, changed the order of
+# the block's instances from one build to the next, and with it the detailed route.
 set removed 0
-foreach net [lsort -unique $ties] {
+foreach name [lsort -unique [lmap net $ties {$net getName}]] {
+  set net [$block findNet $name]
   if {[llength [$net getBTerms]] > 0} {
     continue
   }

@@ -90,6 +90,14 @@ proc violations {figures} {
     + [dict get $figures capacitance]}
 }
 
+# A round ranks by its router markers first and its timing and electrical misses second, because
+# a round with markers cannot be signed off whatever its timing (the rebuild of release 1.4 kept one
+# with 1,521).
+proc fewer {markers figures best} {
+  lassign $best best_markers best_violations
+  expr {$markers < $best_markers || ($markers == $best_markers && [violations $figures] < $best_violations)}
+}
+
 # {instance {master x y orient {pin net ...}}}
 proc snapshot {block} {
   set result {}
@@ -578,7 +586,7 @@ proc round_file {round extension} {
 file copy -force $::env(IN_DB) [round_file 0 odb]
 file copy -force $spef [round_file 0 spef]
 set best_round 0
-set best_violations [violations $figures]
+set best [list $markers_before [violations $figures]]
 set round_figures [dict create 0 $figures]
 set markers $markers_before
 set round_markers [dict create 0 $markers_before]
@@ -705,8 +713,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       set markers -1
       for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
         set route_log $reports/eco_route_${round}_[expr {$checks + 1}]_$attempt.log
-        set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? [list -droute_end_iter $::env(ECO_ROUTE_PASSES)] : {}}]
-        if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access {*}$passes]} \
+        set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? $::env(ECO_ROUTE_PASSES) : 64}]
+        if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access -droute_end_iter $passes]} \
             message]} {
           puts "eco: route attempt $attempt failed: $message"
           set markers -1
@@ -794,7 +802,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "eco: wires of $rerouted nets destroyed, $route_kind"
     for {set attempt 1} {1} {incr attempt} {
       set route_log $reports/eco_route_${round}_full_$attempt.log
-      if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1]} message]} break
+      # The router keeps the last pass limit that it was given, so the full route names its own.
+      if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64]} \
+          message]} break
       set handle [open $route_log]
       set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
       close $handle
@@ -825,7 +835,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # parasitics and timing of the round
   write_db $::env(OUT_DB)
   extract $::env(OUT_DB) $spef $kit_corners
-  set previous [violations $figures]
+  set previous [list [dict get $round_markers [expr {$round - 1}]] [violations $figures]]
   set figures [figures]
   lassign [slvt_count $block] slvt instances
   lappend log {*}[summary_lines "round $round" $figures $instances $slvt]
@@ -847,11 +857,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   file copy -force $spef [round_file $round spef]
   dict set round_markers $round $markers
   dict set round_figures $round $figures
-  if {[violations $figures] < $best_violations} {
+  if {[fewer $markers $figures $best]} {
     set best_round $round
-    set best_violations [violations $figures]
+    set best [list $markers [violations $figures]]
   }
-  if {[violations $figures] >= $previous} break
+  if {![fewer $markers $figures $previous]} break
 }
 
 # the kept round's database and parasitics become the stage's
@@ -876,8 +886,8 @@ foreach line $drifts {
 }
 set kept [dict get $round_figures $best_round]
 set misses [list [dict get $kept setup_endpoints] setup [dict get $kept hold_endpoints] hold [dict get $kept slew] slew \
-  [dict get $kept capacitance] capacitance]
-if {[violations $kept]} {
+  [dict get $kept capacitance] capacitance [dict get $round_markers $best_round] "router markers"]
+if {[violations $kept] || [dict get $round_markers $best_round]} {
   set parts {}
   foreach {count kind} $misses {
     if {$count} {
@@ -886,7 +896,7 @@ if {[violations $kept]} {
   }
   puts $handle "verdict: misses left, [join $parts {, }]"
 } else {
-  puts $handle "verdict: no setup, hold, slew or capacitance miss on the stage's own extraction"
+  puts $handle "verdict: no setup, hold, slew or capacitance miss on the stage's own extraction, and no router marker"
 }
 puts $handle "\n[join $log \n]"
 close $handle

@@ -90,14 +90,6 @@ proc violations {figures} {
     + [dict get $figures capacitance]}
 }
 
-# A round ranks by its router markers first and its timing and electrical misses second, because
-# a round with markers cannot be signed off whatever its timing (the rebuild of release 1.4 kept one
-# with 1,521).
-proc fewer {markers figures best} {
-  lassign $best best_markers best_violations
-  expr {$markers < $best_markers || ($markers == $best_markers && [violations $figures] < $best_violations)}
-}
-
 # {instance {master x y orient {pin net ...}}}
 proc snapshot {block} {
   set result {}
@@ -586,7 +578,7 @@ proc round_file {round extension} {
 file copy -force $::env(IN_DB) [round_file 0 odb]
 file copy -force $spef [round_file 0 spef]
 set best_round 0
-set best [list $markers_before [violations $figures]]
+set best_violations [violations $figures]
 set round_figures [dict create 0 $figures]
 set markers $markers_before
 set round_markers [dict create 0 $markers_before]
@@ -837,11 +829,10 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set markers [count_markers $drc_report]
 
   # After a route that stopped on an error, the router reports that route's markers again after
-  # every later pass of the session, and none of them is in the block. Release 1.5 and the first
-  # build of commit f78caed showed 1,521 and 3,175, the counts at which their held routes had
-  # stopped, in every pass of the full route, while the passes took no time, and sign-off found no
-  # marker in release 1.5. Such a round's count is reported apart and does not rank it, so
-  # sign-off's routing check alone judges its wires.
+  # every later pass of the session. Release 1.5 and the first build of commit f78caed showed
+  # 1,521 and 3,175, the counts at which their held routes had stopped, in every pass of the full
+  # route, while the passes took no time, and sign-off found no marker in release 1.5. Such a
+  # round reports them apart from its own, and sign-off's routing check judges its wires.
   set carried 0
   if {$failed_route} {
     set carried $markers
@@ -851,7 +842,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # parasitics and timing of the round
   write_db $::env(OUT_DB)
   extract $::env(OUT_DB) $spef $kit_corners
-  set previous [list [dict get $round_markers [expr {$round - 1}]] [violations $figures]]
+  set previous [violations $figures]
   set figures [figures]
   lassign [slvt_count $block] slvt instances
   lappend log {*}[summary_lines "round $round" $figures $instances $slvt]
@@ -875,11 +866,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   dict set round_markers $round $markers
   dict set round_carried $round $carried
   dict set round_figures $round $figures
-  if {[fewer $markers $figures $best]} {
+  if {[violations $figures] < $best_violations} {
     set best_round $round
-    set best [list $markers [violations $figures]]
+    set best_violations [violations $figures]
   }
-  if {![fewer $markers $figures $previous]} break
+  if {[violations $figures] >= $previous} break
 }
 
 # the kept round's database and parasitics become the stage's

@@ -97,3 +97,5 @@ The clean build of commit d8cd9f9 gave 70.1% of 8,934 nets on its final database
 Release 1.1 (clean build of commit a62fa36, runs/release.rst) gave 69.6% of 8,956 nets, median -1.2%, with the global route's length within 10% for 52.5% of them. Its used and extracted resistance again agree to 0.04 ohm/um on every layer and exactly on every via, and the extracted capacitance per um lies 0.6% (M2) to 7.7% (M6) above the fitted values.
 
 Release 1.4 (runs/release.rst) gave 68.5% of 8,017 nets, median -0.6%, with the global route's length within 10% for 54.0% of them. Resistance again agrees with extraction to 0.06 ohm/um on every layer and exactly on every via, and the extracted capacitance per um lies between 0.4% below (M4) and 7.9% above (M6) the used values.
+
+Release 1.5 (runs/release.rst) gave 68.9% of 7,983 nets, median -0.4%, with the global route's length within 10% for 52.6% of them.

@@ -186,3 +186,13 @@ Release 1.4 (runs/release.rst), with the same global route as release 1.3 and it
     stage_margins: FAIL, sign-off lands -38.6 ps from the routed estimate, outside 20 ps
 
 Its first extraction lay 52.7 ps below the estimate (+50.1 ps against -2.6 ps). The held route of its ECO leaves most wires of the detailed route in place, so the window now follows the ECO's repair margins on a block whose extraction is that of the first route for all but some 3,500 nets, and it stays open.
+
+Release 1.5 (runs/release.rst), a clean build of release 1.4's flow whose detailed route differed again, gave:
+
+::
+
+    global route        50.0      50.1             35.3       no
+    sign-off                      14.8
+    stage_margins: FAIL, sign-off lands -35.3 ps from the routed estimate, outside 20 ps
+
+Its first extraction lay 61.6 ps below the estimate (+50.1 ps against -11.5 ps), more than on releases 1.3 and 1.4 (59.0 and 52.7 ps), while sign-off lay 35.3 ps below it, less than on both (39.7 and 38.6 ps). The window therefore follows the ECO's repair more than the first route.

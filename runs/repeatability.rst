@@ -82,3 +82,10 @@ The router's passes (26,795, 4,115, 2,733, 78, 11, 9, 9 and 0 violations), the E
 So the held route, with its check and the routes after it, repeats at 10 and 12 threads in one session, as the full route did at 8 and 14 threads for release 1.2. The own checks on tc12 gave release 1.4's figures: rc-correlation 68.5%, region-density 51.3% and stage-margins 38.6 ps fail, and slvt-share (12.2%), shift-exceptions, scan-flush and reset-xsim pass.
 
 Release 1.4's detailed route did not repeat release 1.3's, which ran in an earlier session on 10 threads from global-route reports that are equal line for line. The databases of the two builds are equal in their DEF up to the scan stage (2_scan.odb). From placement on (3_place.odb) their DEFs differ in one thing only: the order in which the VDD net lists the power pins of 120 of the decap cells (dfe_decap_1_*) that flow/spc/fences.tcl places on the free sites of the stage-1 band and global_connect joins to VDD. Guides of the global route are equal. Whether that order is what leads the router to another route was not tested.
+
+Instance order
+--------------
+
+Release 1.5 is a clean build of release 1.4's flow on 10 threads, and its detailed route again differed from release 1.4's from track assignment on. The two builds' databases are equal up to the floorplan (2_floorplan.odb) and differ from the scan stage on (2_scan.odb), although every report of placement, the tree and the global route is equal. A dump of both scan databases, instance by instance and net by net, differs in one thing only: the order in which the block lists 146 of the decap cells that flow/spc/fences.tcl makes in the stage-1 band. Their places and orientations are equal. The scan swap removes 184 tie cells that the test enables of the clock gates no longer need, and the first decap cells made afterwards take the slots that those removals freed. The ties were removed in the order of ``lsort -unique`` over their net handles, whose text holds memory addresses, so the order of the freed slots, and with it the order of the block's instances, followed the addresses of the session. The detailed router reads the instances in that order. Run tc12 had shown that the route repeats exactly when its input database is equal to the byte.
+
+Since commit f31d7cb the ties are removed in the order of their net names. Three clean builds with that change gave equal databases through placement (2_scan.odb, 3_global_place.odb and 3_place.odb, md5 of 3_place.odb 97445db9 in all three): h7 (commit f31d7cb, 5 threads), rel6a (commit f78caed, 10 threads) and rep (commit f78caed, 10 threads with its processes pinned to four cores). The tree stage did not repeat. Its database differed between all three in the orientation of two to five cells (for example _101476_, an INVx1, R0 in rel6a and MY in rep), while its reports were equal, and the global routes of rel6a and rep differ in their reports. optimize_mirroring at the end of the tree stage is the only step that flips a cell about its vertical axis. Run three times in separate sessions on the placed database of these builds, after detailed_placement, it gave equal databases, so what differs between the builds' tree stages was not found. The tree stage of commit f78caed without optimize_mirroring, run twice on that placed database with 10 threads pinned to four and to fifteen cores (runs ma and mb), gave equal databases (4_cts.odb). Leaving optimize_mirroring out of the tree stage is the next change to the flow. It has not been built through the later stages, so it is not in the flow.

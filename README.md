@@ -2,9 +2,11 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-Release 1.4 (tag `v1.4`, flow of commit 9574b2c) is the current build. One build folder, empty at the start, was taken through the detailed route by `make signoff NUM_CORES=10` of commit 3f37350 and from the post-route ECO on by `make views` of commit 9574b2c, which differs only in the ECO script that no earlier stage reads. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.4). The detailed route and every later stage, run again on 12 threads from the same global route, gave the same databases byte for byte and SIGNOFF PASS (runs/repeatability.rst, Thread counts with the held route). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.5% of nets within 10% against 90%), the window between the global route's estimate and sign-off (38.6 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
+Release 1.5 (tag `v1.5`, commit ca654f3) is the current build, and the first release built by one `make signoff NUM_CORES=10` of one commit from an empty build folder. Its flow is release 1.4's. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.5). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.9% of nets within 10% against 90%), the window between the global route's estimate and sign-off (35.3 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
-Release 1.4's ECO routes only the nets that a round changed and holds every other wire, then has the router's own checker read the restored block for markers against the held wires, which the router does not judge while they are held. Release 1.3's ECO routed every signal net again. The change took the ECO's hold buffers from 1,996 to 411 and the untouched endpoints that move by more than 3 ps in a round from 808 to 178, and the threshold swaps now hold the routed register skew to 57.6 ps (Closure after release 1.3 below). Release 1.3 (tag `v1.3`, commit fd450de) was a clean build in one step, and it too passed the whole sign-off run and the release run.
+Since release 1.5 the flow has three changes (Closure after release 1.4 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order so that builds repeat through placement, and the ECO names the router's pass limit on every route and reports apart the markers that the router carries over from a route that stopped on an error. No build of the present flow has been through sign-off. The two builds that ran its first two changes through the ECO (runs rel6a and rel6c) kept their unrepaired routed blocks, because their ECO then ranked rounds by router markers first, which commit 925d75c undid.
+
+Release 1.4 (tag `v1.4`, flow of commit 9574b2c) was built in two steps in one build folder and passed the whole sign-off run and the release run. Release 1.4's ECO routes only the nets that a round changed and holds every other wire, then has the router's own checker read the restored block for markers against the held wires, which the router does not judge while they are held. Release 1.3's ECO routed every signal net again. The change took the ECO's hold buffers from 1,996 to 411 and the untouched endpoints that move by more than 3 ps in a round from 808 to 178, and the threshold swaps now hold the routed register skew to 57.6 ps (Closure after release 1.3 below). Release 1.3 (tag `v1.3`, commit fd450de) was a clean build in one step, and it too passed the whole sign-off run and the release run.
 
 Release 1.2 (commit e9dc2a7) introduced the leaf clock tree. Its whole sign-off run failed only its record check, on figures that the new tree had moved, and passed once the record was renewed. Release 1.3 keeps its RTL, placement and tree and changes only the global route's capacity on M6 and M7, which took port-register skew from 43.9 ps to 16.5 ps (Closure after release 1.2 below).
 
@@ -14,11 +16,11 @@ Release 1.0 (tag `v1.0`, flow of commit c4bab53) ended its whole sign-off run wi
 
 ![Routed block](runs/routed.png)
 
-Routed block of release 1.4 (die 242.595 x 161.73 um, flow of commit 9574b2c), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
+Routed block of release 1.5 (die 242.595 x 161.73 um, commit ca654f3), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
 
 ## Targets and results
 
-Figures are from the release 1.4 build and its sign-off run (flow of commit 9574b2c) unless the run column names another.
+Figures are from the release 1.5 build and its sign-off run (commit ca654f3) unless the run column names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -31,21 +33,45 @@ Figures are from the release 1.4 build and its sign-off run (flow of commit 9574
 | Cells at synthesis | about 50,000 (limit 100,000) | 72,396 at FFT_WIDTH 14 | size |
 | Outline | 3:2, wider east-west; die area at most 39,300 um2 | die 242.595 x 161.73 um, exactly 3:2, 39,235 um2 | floorplan check, goals |
 | Utilization at the start of placement | 52% (51 to 53) | 52.69% of a 238.28 x 157.41 um core, clock leaf drivers aside | floorplan check |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +11.5 ps (func); shift +346.9 ps | slack |
-| Hold at SS and FF, both modes | 0, uncertainty 8 ps | +22.0 ps SS, +18.2 ps TT, +10.3 ps FF, in func and in shift | slack |
-| Port-register skew | 5% of the period (45.2 ps) | 15.3 ps at SS, 14.8 ps TT, 14.4 ps FF | clocks |
-| Clock slew | 60 ps | 51.9 ps at TT, no pin over | clocks |
-| Signal slew | 0.32 ns | no pin over, worst 0.287 ns at SS | electrical |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +14.8 ps (func); shift +359.1 ps | slack |
+| Hold at SS and FF, both modes | 0, uncertainty 8 ps | +22.4 ps SS, +18.1 ps TT, +10.6 ps FF, in func and in shift | slack |
+| Port-register skew | 5% of the period (45.2 ps) | 16.7 ps at SS, 16.1 ps TT, 15.6 ps FF | clocks |
+| Clock slew | 60 ps | 51.7 ps at TT, no pin over | clocks |
+| Signal slew | 0.32 ns | no pin over, worst 0.293 ns at SS | electrical |
 | Routing, DRC and LVS | clean | no router marker, DRC and LVS pass | routing, drc, lvs |
 | Equivalence | every register proved | passes against the RTL and the synthesized netlist | rtl, equiv |
 | Clock-domain crossings | listed with their scheme | passes | crossings |
 | Static IR drop | 1.25% per rail for the block | VDD 0.59%, VSS 0.93% at 69.8 mW | ir, power |
 | SLVT share of instances | at most 28% | 12.2% | own check slvt-share |
 | Scan chains | eight, flushed | 8 chains of 1,617 and 1,618 flops pass the flush | own check scan-flush |
-| Layer RC correlation | 90% of nets over 20 um within 10% | 68.5% of 8,017 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
-| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 16.5 ps against 55 ps; sign-off 38.6 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+| Layer RC correlation | 90% of nets over 20 um within 10% | 68.9% of 7,983 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
+| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 16.5 ps against 55 ps; sign-off 35.3 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
 | Region density (floorplan plan) | at most 50% placed in each region | FFT region 51.3%, others at most 49.0% | own check region-density; pending |
 
+
+## Closure after release 1.4
+
+Release 1.5 rebuilt release 1.4's flow in one step. Its placement, tree and global route repeated release 1.4's reports, its detailed route differed again, and the ECO and swaps closed it to the same aims. The runs that followed found three causes and changed the flow at each (runs/eco.rst, Repeaters on the DFE hops and Fall-back route of release 1.5; runs/repeatability.rst, Instance order).
+
+- The drift on the DFE stage-2 inputs comes from the ECO's slew repair. The stage-1 registers were SDFHx1 and left their 80 um hops at up to 0.30 ns of slew at SS, inside the ECO's target of 0.288 ns, so the ECO put repeaters on some hops, and each new hop wire moved the coupling of the hops beside it (8.3 fF, 37 ps on u_dfe.stage2_data[23]). Commit e688a80 makes the stage-1 registers SDFHx3. On its detailed route (run h7) no hop load exceeds 0.164 ns.
+- The detailed route differed between clean builds of one commit because the scan swap removed its tie cells in the order of their handles, which hold memory addresses, and the decap cells made next took the freed slots in that order. Commit f31d7cb removes them in name order, and three builds then gave equal databases through placement. The tree stage still differs in the orientation of two to five cells between builds, which optimize_mirroring sets. Without it, two tree stages gave equal databases.
+- When the held route stops on a pin without access (DRT-1231, three times so far, each on a scan enable pin), the router keeps that route's markers and pass limit in every later route of the session. Release 1.5's fall-back full route stopped after 11 passes and reported 1,521 markers that sign-off did not find in the block. Commit f78caed names the pass limit on every route, and commit 4e5ab4d reports carried-over markers apart. Commit f78caed also ranked rounds by router markers first, and with it two builds (rel6a, on 3,175 carried markers, and rel6c, on five markers that neither its held nor its full route could clear) kept their routed blocks with 64 and 86 slew misses. Commit 925d75c ranks rounds by violations again, as release 1.5 did.
+
+| Figure | Aim | Release 1.4 | Release 1.5 |
+|---|---|---|---|
+| Untouched endpoints moved over 3 ps in setup, first round | 3 ps on every one | 178 of 18,491 | 186 of 18,406 |
+| Largest setup move of an untouched endpoint, first round | 3 ps | +37.2 ps | +39.8 ps |
+| ECO hold buffers | 500 | 411 | 408 |
+| Register skew on the routed block, SS | 60 ps | 57.6 ps | 56.4 ps |
+| Setup, func, SS | +10 ps | +11.5 ps | +14.8 ps |
+| Hold at FF, func and shift | +10 ps | +10.3 ps | +10.6 ps |
+| Port-register skew, SS | 40 ps | 15.3 ps | 16.7 ps |
+| Signal slew, worst | 0.30 ns | 0.287 ns | 0.293 ns |
+| Drop, VDD / VSS | 1.15% | 0.59% / 0.93% | 0.59% / 0.93% |
+| Sign-off window to the global route's estimate | 20 ps | 38.6 ps | 35.3 ps |
+| Whole sign-off run, release run | | SIGNOFF PASS, 29; PASS, 29 | SIGNOFF PASS, 29; PASS, 29 |
+
+Release 1.5's second ECO round fell back to the full route, which moved 3,855 untouched endpoints by more than 3 ps. Register skew is the threshold-swap stage's figure at SS, memories aside.
 
 ## Closure after release 1.3
 
@@ -66,7 +92,7 @@ Release 1.3's ECO routed every signal net again in each round, which moved the s
 | Cell area, power | | 12,076 um2, 69.9 mW | 11,960 um2, 69.8 mW | 11,960 um2, 69.8 mW |
 | Sign-off | | SIGNOFF PASS, 29 groups | SIGNOFF FAIL on routing | SIGNOFF PASS, 29 groups |
 
-Run h4 started from release 1.3's routed block, and release 1.4 from its own detailed route, which differs from release 1.3's. In release 1.4 the checker sent 8 nets back to the router in the first round and 2 in the second, and both rounds ended clean. The largest drift is still on the DFE channel's stage-2 inputs. The hop beside each of them is routed again when a hold buffer goes onto the input of the inverter that drives it, and its new wire changes the coupling. Register skew is from the views' clock report at SS, memories aside; sign-off's own clock skew figure is 51.3 ps.
+Run h4 started from release 1.3's routed block, and release 1.4 from its own detailed route, which differs from release 1.3's. In release 1.4 the checker sent 8 nets back to the router in the first round and 2 in the second, and both rounds ended clean. The largest drift is still on the DFE channel's stage-2 inputs, whose neighbouring hops get a repeater in the ECO and a new wire (Closure after release 1.4). Register skew is from the views' clock report at SS, memories aside; sign-off's own clock skew figure is 51.3 ps.
 
 ## Closure after release 1.2
 
@@ -90,10 +116,12 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 
 ## Open work
 
-- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.4's first round moved 178 of 18,491 by more than 3 ps in setup, the largest by +37.2 ps on the DFE channel's stage-2 inputs, whose neighbouring hops were routed again because the inverter that drives each of them got a hold buffer on its input. Routing only the nets of a cell's reconnected pins would keep those hops, but in run h5 it left a scan enable pin without access and the router then stalled (runs/eco.rst, Check of the restored block).
-- Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 8 nets, and the ECO's peak memory rose from 18.7 to 26.8 GB with the checker.
-- One-step build: release 1.4 was built in one folder in two steps, by two commits whose stages up to the detailed route read the same files. A clean `make signoff` of the present main in one step is the next release build.
-- Hold at FF is +10.3 ps on release 1.4, 0.3 ps above its aim of +10 ps, on the input path from dfe_in_data[9].
+- A whole build of the present flow. The changes after release 1.5 have been built through the detailed route (runs h7 and rel6a), and no build of them has passed sign-off: runs rel6a and rel6c failed in their ECO as described above.
+- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.5's first round moved 186 of 18,406 by more than 3 ps in setup, the largest by +39.8 ps on a DFE stage-2 input. Attempts so far: the full route, kept wires with pin access, the held route, the held route with the router's check, routing only reconnected pins' nets (run h5) and keeping long nets on unchanged pins (run h6). The stronger stage-1 registers remove the repeaters on the hops, the cause of the largest moves, and have not been through an ECO yet.
+- Pin access in the held route: three held routes stopped on DRT-1231 at the SE pin of a scan flop whose nets the round routed again, and each round then fell back to the full route. The cause was not found.
+- The tree stage's optimize_mirroring orients a few cells differently from build to build, so a rebuild's detailed route still differs. Leaving it out repeated the tree stage twice, and that change has not been built further.
+- Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 8 nets, and the ECO's peak memory is 26 to 27 GB.
+- Hold at FF is +10.6 ps on release 1.5, 0.6 ps above its aim of +10 ps.
 - The three own checks of signoff/pending.
 
 ## Closure after release 1.1
@@ -144,14 +172,14 @@ Specification, model and bench follow both changes, and coverage and mutants wer
 
 ## Status
 
-Passing on release 1.4: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
+Passing on release 1.5: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
 
 Not signed off: three own checks fail. Each stands in signoff/pending:
 
-| Item | Figure on release 1.4 | Cause |
+| Item | Figure on release 1.5 | Cause |
 |---|---|---|
-| Layer RC correlation | 68.5% of 8,017 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
-| Stage margins | sign-off 38.6 ps below the global route's estimate, against 20 ps | the first extraction lies 52.7 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
+| Layer RC correlation | 68.9% of 7,983 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
+| Stage margins | sign-off 35.3 ps below the global route's estimate, against 20 ps | the first extraction lies 61.6 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
 | Region density | FFT region 51.3% placed, against 50% | the leaf drivers and the buffers of the split gate enables are placed there; the region routed clean |
 
 ## Tools
@@ -164,7 +192,7 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 
 This runs the model tests, `signoff run signoff/spc.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with the floorplan and scan target check and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). The stages of release 1.4 took 2 h 23 min on 10 threads to the end of the own checks, release 1.3 2 h 31 min, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
+`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). The stages of release 1.5 took 2 h 12 min on 10 threads to the end of the own checks, release 1.4 2 h 23 min, release 1.3 2 h 31 min, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
 
 ## Layout of the repository
 

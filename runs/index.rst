@@ -112,6 +112,7 @@ detail rel6a           f78caed  routed           +8.3 ext   0.0 ext     -0.3    
 ECO rel6a              f78caed  ECO              +8.3 ext   0.0 ext     -0.3    0         3,175  routed database kept, markers carried over, stopped in views
 ECO rel6c              4e5ab4d  ECO              +13.5 ext  0.0 ext     -0.7    0         0      h7's routed block kept; round 1 left 5 router markers
 swaps rel6c            4e5ab4d  swaps, GDS       +13.5 ext  0.0 ext     +5.4    0         0      86 slew misses left, 167 hold swaps
+sign-off rel6c         4e5ab4d  sign-off         +13.5      0.0         +5.4    0         0      cells 11,922 um2, SIGNOFF FAIL on 86 slew pins (0.360 ns)
 global route rep       f78caed  global route     n/a        n/a         n/a     0         n/a    10 threads on four cores, tree differs from rel6a in 2 cells
 tree ma, mb            (tree)   clock tree       n/a        n/a         n/a     n/a       n/a    no optimize_mirroring, equal databases on 4 and 15 cores
 =====================  =======  ===============  =========  ==========  ======  ========  =====  ===========================

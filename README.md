@@ -4,7 +4,7 @@
 
 Release 1.5 (tag `v1.5`, commit ca654f3) is the current build, and the first release built by one `make signoff NUM_CORES=10` of one commit from an empty build folder. Its flow is release 1.4's. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.5). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.9% of nets within 10% against 90%), the window between the global route's estimate and sign-off (35.3 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
-Since release 1.5 the flow has three changes (Closure after release 1.4 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order so that builds repeat through placement, and the ECO names the router's pass limit on every route and reports apart the markers that the router carries over from a route that stopped on an error. No build of the present flow has been through sign-off. The two builds that ran its first two changes through the ECO (runs rel6a and rel6c) kept their unrepaired routed blocks, because their ECO then ranked rounds by router markers first, which commit 925d75c undid.
+Since release 1.5 the flow has three changes (Closure after release 1.4 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order so that builds repeat through placement, and the ECO names the router's pass limit on every route and reports apart the markers that the router carries over from a route that stopped on an error. No build of the present flow has been through sign-off. The two builds that ran its first two changes through the ECO (runs rel6a and rel6c) kept their unrepaired routed blocks, because their ECO then ranked rounds by router markers first, which commit 925d75c undid. The sign-off run of rel6c failed only on 86 signal slew pins (0.360 ns against 0.32 ns) that the unkept round had repaired (runs/eco.rst, Fall-back route of release 1.5).
 
 Release 1.4 (tag `v1.4`, flow of commit 9574b2c) was built in two steps in one build folder and passed the whole sign-off run and the release run. Release 1.4's ECO routes only the nets that a round changed and holds every other wire, then has the router's own checker read the restored block for markers against the held wires, which the router does not judge while they are held. Release 1.3's ECO routed every signal net again. The change took the ECO's hold buffers from 1,996 to 411 and the untouched endpoints that move by more than 3 ps in a round from 808 to 178, and the threshold swaps now hold the routed register skew to 57.6 ps (Closure after release 1.3 below). Release 1.3 (tag `v1.3`, commit fd450de) was a clean build in one step, and it too passed the whole sign-off run and the release run.
 

@@ -88,4 +88,4 @@ Instance order
 
 Release 1.5 is a clean build of release 1.4's flow on 10 threads, and its detailed route again differed from release 1.4's from track assignment on. The two builds' databases are equal up to the floorplan (2_floorplan.odb) and differ from the scan stage on (2_scan.odb), although every report of placement, the tree and the global route is equal. A dump of both scan databases, instance by instance and net by net, differs in one thing only: the order in which the block lists 146 of the decap cells that flow/spc/fences.tcl makes in the stage-1 band. Their places and orientations are equal. The scan swap removes 184 tie cells that the test enables of the clock gates no longer need, and the first decap cells made afterwards take the slots that those removals freed. The ties were removed in the order of ``lsort -unique`` over their net handles, whose text holds memory addresses, so the order of the freed slots, and with it the order of the block's instances, followed the addresses of the session. The detailed router reads the instances in that order. Run tc12 had shown that the route repeats exactly when its input database is equal to the byte.
 
-Since commit f31d7cb the ties are removed in the order of their net names. Three clean builds with that change gave equal databases through placement (2_scan.odb, 3_global_place.odb and 3_place.odb, md5 of 3_place.odb 97445db9 in all three): h7 (commit f31d7cb, 5 threads), rel6a (commit f78caed, 10 threads) and rep (commit f78caed, 10 threads with its processes pinned to four cores). The tree stage did not repeat. Its database differed between all three in the orientation of two to five cells (for example _101476_, an INVx1, R0 in rel6a and MY in rep), while its reports were equal, and the global routes of rel6a and rep differ in their reports. optimize_mirroring at the end of the tree stage is the only step that flips a cell about its vertical axis. Run three times in separate sessions on the placed database of these builds, after detailed_placement, it gave equal databases, so what differs between the builds' tree stages was not found. The tree stage of commit f78caed without optimize_mirroring, run twice on that placed database with 10 threads pinned to four and to fifteen cores (runs ma and mb), gave equal databases (4_cts.odb). Leaving optimize_mirroring out of the tree stage is the next change to the flow. It has not been built through the later stages, so it is not in the flow.
+Since commit f31d7cb the ties are removed in the order of their net names. Three clean builds with that change gave equal databases through placement (2_scan.odb, 3_global_place.odb and 3_place.odb, md5 of 3_place.odb 97445db9 in all three): h7 (commit f31d7cb, 5 threads), rel6a (commit f78caed, 10 threads) and rep (commit f78caed, 10 threads with its processes pinned to four cores). The tree stage did not repeat. Its database differed between all three in the orientation of two to five cells (for example _101476_, an INVx1, R0 in rel6a and MY in rep), while its reports were equal, and the global routes of rel6a and rep differ in their reports. optimize_mirroring at the end of the tree stage is the only step that flips a cell about its vertical axis. Run three times in separate sessions on the placed database of these builds, after detailed_placement, it gave equal databases, so what differs between the builds' tree stages was not found. The tree stage of commit f78caed without optimize_mirroring, run twice on that placed database with 10 threads pinned to four and to fifteen cores (runs ma and mb), gave equal databases (4_cts.odb), and a third run on 5 threads (run mc) gave the same database again. Leaving optimize_mirroring out of the tree stage is the next change to the flow. It has not been built through the later stages, so it is not in the flow.

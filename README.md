@@ -54,7 +54,7 @@ Figures are from the release 1.5 build and its sign-off run (commit ca654f3) unl
 Release 1.5 rebuilt release 1.4's flow in one step. Its placement, tree and global route repeated release 1.4's reports, its detailed route differed again, and the ECO and swaps closed it to the same aims. The runs that followed found three causes and changed the flow at each (runs/eco.rst, Repeaters on the DFE hops and Fall-back route of release 1.5; runs/repeatability.rst, Instance order).
 
 - The drift on the DFE stage-2 inputs comes from the ECO's slew repair. The stage-1 registers were SDFHx1 and left their 80 um hops at up to 0.30 ns of slew at SS, inside the ECO's target of 0.288 ns, so the ECO put repeaters on some hops, and each new hop wire moved the coupling of the hops beside it (8.3 fF, 37 ps on u_dfe.stage2_data[23]). Commit e688a80 makes the stage-1 registers SDFHx3. On its detailed route (run h7) no hop load exceeds 0.164 ns.
-- The detailed route differed between clean builds of one commit because the scan swap removed its tie cells in the order of their handles, which hold memory addresses, and the decap cells made next took the freed slots in that order. Commit f31d7cb removes them in name order, and three builds then gave equal databases through placement. The tree stage still differs in the orientation of two to five cells between builds, which optimize_mirroring sets. Without it, two tree stages gave equal databases.
+- The detailed route differed between clean builds of one commit because the scan swap removed its tie cells in the order of their handles, which hold memory addresses, and the decap cells made next took the freed slots in that order. Commit f31d7cb removes them in name order, and three builds then gave equal databases through placement. The tree stage still differs in the orientation of two to five cells between builds, which optimize_mirroring sets. Without it, three tree stages on 10 and 5 threads gave equal databases.
 - When the held route stops on a pin without access (DRT-1231, three times so far, each on a scan enable pin), the router keeps that route's markers and pass limit in every later route of the session. Release 1.5's fall-back full route stopped after 11 passes and reported 1,521 markers that sign-off did not find in the block. Commit f78caed names the pass limit on every route, and commit 4e5ab4d reports carried-over markers apart. Commit f78caed also ranked rounds by router markers first, and with it two builds (rel6a, on 3,175 carried markers, and rel6c, on five markers that neither its held nor its full route could clear) kept their routed blocks with 64 and 86 slew misses. Commit 925d75c ranks rounds by violations again, as release 1.5 did.
 
 | Figure | Aim | Release 1.4 | Release 1.5 |

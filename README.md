@@ -119,7 +119,7 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 - A whole build of the present flow. The changes after release 1.5 have been built through the detailed route (runs h7 and rel6a), and no build of them has passed sign-off: runs rel6a and rel6c failed in their ECO as described above.
 - Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.5's first round moved 186 of 18,406 by more than 3 ps in setup, the largest by +39.8 ps on a DFE stage-2 input. Attempts so far: the full route, kept wires with pin access, the held route, the held route with the router's check, routing only reconnected pins' nets (run h5) and keeping long nets on unchanged pins (run h6). The stronger stage-1 registers remove the repeaters on the hops, the cause of the largest moves, and have not been through an ECO yet.
 - Pin access in the held route: three held routes stopped on DRT-1231 at the SE pin of a scan flop whose nets the round routed again, and each round then fell back to the full route. The cause was not found.
-- The tree stage's optimize_mirroring orients a few cells differently from build to build, so a rebuild's detailed route still differs. Leaving it out repeated the tree stage twice, and that change has not been built further.
+- The tree stage's optimize_mirroring orients a few cells differently from build to build, so a rebuild's detailed route still differs. Leaving it out gave equal tree databases three times, on 10 and 5 threads, and that change has not been built further.
 - Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 8 nets, and the ECO's peak memory is 26 to 27 GB.
 - Hold at FF is +10.6 ps on release 1.5, 0.6 ps above its aim of +10 ps.
 - The three own checks of signoff/pending.

@@ -79,7 +79,6 @@ set_case_analysis 0 [get_ports test_mode]
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # reports

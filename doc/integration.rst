@@ -43,15 +43,16 @@ Every figure below names the run it comes from.
 ====================================  ==================================================================================
 Run                                   Content
 ====================================  ==================================================================================
-release build (commit ca654f3)        netlist of the RTL of commit ca654f3 (last changed at commit 694c657) taken to
-                                      GDS by one ``make signoff`` of that commit, from an empty build folder
+release build (commit f203492)        netlist of the RTL of commit f203492 (last changed at commit 694c657) taken to
+                                      GDS by one ``make signoff`` of that commit on 10 threads, from an empty build
+                                      folder
 sign-off run of the release build     the whole ``signoff run`` on that block, which ended ``SIGNOFF PASS`` with 29
                                       groups, record included, and the project's own checks on it
-views of the release build            ``make views`` of commit ca654f3, run by that ``make signoff``
+views of the release build            ``make views`` of commit f203492, run by that ``make signoff``
 release run of the release build      ``signoff run --release`` on the same block, which ended ``SIGNOFF PASS``
 ====================================  ==================================================================================
 
-The release build is release 1.5, the first one built by one ``make signoff`` of one commit. The outline, pins, power grid and memory placement are those of release 1.0 (commit c4bab53) to release 1.4, and the placement, scan chains, clock tree and global route repeat the reports of releases 1.2 to 1.4. Every register is clocked through one leaf driver, a copy of its clock gate or a clock buffer, made at global placement, and one balanced tree is built over the leaf drivers (Spur canceller block, section Clock tree). The post-route ECO routes again only the nets that it changed and keeps every other wire of the detailed route, and the threshold swaps hold the registers' clock arrivals within 58 ps. Its detailed route differs from release 1.4's, so the routing, the netlist after the ECO and the port timing differ a little from release 1.4. The sign-off run of release 1.5 passes all its groups, record included, since each recorded figure stayed within its tolerance.
+The release build is release 1.6, built by one ``make signoff`` of one commit. The outline, pins, power grid and memory placement are those of release 1.0 (commit c4bab53) to release 1.5. Every register is clocked through one leaf driver, a copy of its clock gate or a clock buffer, made at global placement, and one balanced tree is built over the leaf drivers (Spur canceller block, section Clock tree). Release 1.6 makes the DFE stage-1 registers SDFHx3 and fixes the order of instances in the block and the orientation of the tree stage's cells, so that a rebuild of one commit gives the same routed block. Its post-route ECO routed every signal net again in its single round, after its route of the changed nets alone had stopped on a pin without access, and the threshold swaps found the registers' clock arrivals within 56 ps. The placement, tree and routing therefore differ from release 1.5's, and so do the netlist after the ECO and the port timing. The sign-off run of release 1.6 passes all its groups, record included, since each recorded figure stayed within its tolerance.
 
 Outline and pins
 ----------------
@@ -134,13 +135,13 @@ The views of the release build, timed at SS with their netlist, SPEF and functio
 =================================  ==========  ===================================================
 Path                               Slack (ps)  Worst endpoint
 =================================  ==========  ===================================================
-dfe_in pins to stage 1             199.7       ``u_dfe.stage1_data[106]_reg``
-dfe_in_valid to the stage 1 gates  156.4       ``u_dfe.u_gate_stage1_leaf3`` (enable)
-stage 1 to stage 2                 552.7       ``u_dfe.stage2_data[83]_reg``
-stage 2 to dfe_out pins            146.7       dfe_out_data[121]
+dfe_in pins to stage 1             185.8       ``u_dfe.stage1_data[109]_reg``
+dfe_in_valid to the stage 1 gates  158.0       ``u_dfe.u_gate_stage1_leaf9`` (enable)
+stage 1 to stage 2                 587.3       ``u_dfe.stage2_data[251]_reg``
+stage 2 to dfe_out pins            146.8       dfe_out_data[249]
 =================================  ==========  ===================================================
 
-The worst hold of the stage-to-stage hop at SS is 82.4 ps.
+The worst hold of the stage-to-stage hop at SS is 61.8 ps.
 
 Clocks
 ------
@@ -164,14 +165,14 @@ Corner   clk_core at the pin,     clk_ring at the pin,     clk_core, mean over  
          Liberty (ps)             Liberty (ps)             12,575 registers     644 port registers (ps)
                                                            (ps)
 =======  =======================  =======================  ===================  ========================
-SS       203.8 to 296.3           98.3 to 132.8            309.7                313.0
-TT       157.4 to 236.6           78.3 to 105.1            238.7                241.6
-FF       130.6 to 202.8           66.4 to 89.2             198.8                201.4
+SS       209.3 to 301.9           97.3 to 132.0            313.3                314.4
+TT       162.1 to 238.1           77.4 to 104.3            241.9                243.2
+FF       133.9 to 205.0           65.6 to 88.5             201.8                203.1
 =======  =======================  =======================  ===================  ========================
 
-Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 16.7 ps at SS, 16.1 ps at TT and 15.6 ps at FF, and none of the 658 port registers is over. The worst is ``u_tracker.u_interp.step_tag[40]_reg`` at every corner. The 183 port registers of clk_ring lie within 17.0 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 16.5 ps on the west edge, 12.2 ps on the east edge, 18.7 ps on the north edge and 10.3 ps on the south edge.
+Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 18.9 ps at SS, 18.9 ps at TT and 19.6 ps at FF, and none of the 658 port registers is over. The worst is ``u_cfg.u_sync_settings_req.sync_q_reg`` at every corner. The 183 port registers of clk_ring lie within 15.6 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 5.6 ps on the west edge, 7.1 ps on the east edge, 11.9 ps on the north edge and 10.3 ps on the south edge.
 
-The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 48.4 to 61.3 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories.
+The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 49.6 to 60.1 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories.
 
 Port budgets
 ------------
@@ -205,18 +206,18 @@ The Liberty arcs give the block's side of each port against the edge at its cloc
 Ports                          Setup at SS   Hold at SS   Hold at FF   Clock to output,     Clock to output,
                                                                        latest at SS         earliest at FF
 =============================  ============  ===========  ===========  ===================  ===================
-smp_in_valid, smp_in_data      -79.0         176.1        131.7
-dfe_in_valid                   -39.7         189.8        127.4
-dfe_in_data                    -90.0         186.3        134.1
-ring_in_frame, ring_in_data    268.2         62.8         47.0
-scan_in                        -58.4         194.4        128.1
-smp_out_valid, smp_out_data                                            440.3                247.4
-dfe_out_valid, dfe_out_data                                            546.9                269.6
-ring_out_frame, ring_out_data                                          327.2                145.3
-scan_out                                                               569.9                266.1
+smp_in_valid, smp_in_data      -86.6         179.3        133.8
+dfe_in_valid                   -47.6         165.9        119.8
+dfe_in_data                    -80.1         174.4        134.3
+ring_in_frame, ring_in_data    285.4         48.2         44.4
+scan_in                        -77.1         177.4        129.9
+smp_out_valid, smp_out_data                                            447.1                248.8
+dfe_out_valid, dfe_out_data                                            553.3                264.9
+ring_out_frame, ring_out_data                                          320.2                148.7
+scan_out                                                               579.5                273.4
 =============================  ============  ===========  ===========  ===================  ===================
 
-Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+14.8 ps) as its sign-off run and the flow's final report. Their worst hold at SS is +22.7 ps at ``u_dfe.stage1_data[219]_reg/SI``, where the sign-off run reads +22.4 ps for the path from scan_in[2] to the same pin. At FF the worst hold is +10.6 ps in both, at ``u_dfe.stage1_data[117]_reg/D`` in the views and at ``u_tracker.count[63]_reg/SI`` in the sign-off run, which differ by less than 0.1 ps. The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (at the enable of ``u_dfe.u_gate_stage1_leaf1``) reads 280.6 ps in the views against 280.0 ps in the sign-off run.
+Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+18.2 ps) as its sign-off run and the flow's final report. Their worst hold at SS is +26.4 ps at ``u_lms.u_update.rotate_re[1]_reg/D``, the same path and figure as in the sign-off run. At FF the worst hold is +10.5 ps in both, on the path from ``u_tracker.u_interp.step_tag[36]_reg`` to ``u_tracker.u_interp.step_tag[14]_reg``. The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (at the enable of ``u_dfe.u_gate_stage1_leaf9``) reads 270.7 ps in the views against 270.4 ps in the sign-off run.
 
 Resets
 ------
@@ -277,7 +278,7 @@ The static drop allowed from the modem's bumps to the cells is 2.5% of the suppl
 
 The block's drop is judged with feed points where the modem's straps cross its M9 straps, every 21.6 um along each strap. VDD is fed from 5.4 um above the south end of each VDD strap and VSS from 16.2 um above the south end of each VSS strap, so the two nets are fed 10.8 um apart. flow/spc/feed_points.tcl writes the points into signoff/spc.feeds.toml from the floorplan's M9 straps (``make feeds``), and for the release build it gave 176 VDD points and 154 VSS points, on every one of the 22 M9 straps of each net. The points assume that the modem's straps cross the block's M9 straps on the layer above and join every strap at these crossings or closer together. A sparser feed adds drop that the block's figure does not contain.
 
-The sign-off run of the release build gave 69.8 mW at the workload's activity at TT. It gave a drop of 0.59% (4.11 mV) on VDD at ``clkload4`` and 0.93% (6.52 mV) on VSS at ``u_fft.u_delay64.u_mem``, which meets the block's 1.25% on both rails.
+The sign-off run of the release build gave 69.7 mW at the workload's activity at TT. It gave a drop of 0.50% (3.53 mV) on VDD and 0.93% (6.53 mV) on VSS, both at ``u_fft.u_delay64.u_mem``, which meets the block's 1.25% on both rails.
 
 Memories
 --------
@@ -287,19 +288,19 @@ The block holds 13 memories of the kit, each behind a wrapper with a clock gate 
 ==========================  ===================  ================================  ==========  ==========
 Instance                    Master               Function                          Liberty mW  Lead (ps)
 ==========================  ===================  ================================  ==========  ==========
-u_framer.u_ring_a.u_mem     fakeram_256x128      input ring, antenna A             0.30        55.3
-u_framer.u_ring_b.u_mem     fakeram_256x128      input ring, antenna B             0.30        57.3
-u_fft.u_delay256.u_mem      fakeregfile_128x64   FFT delay line of 256 points      2.50        52.5
-u_fft.u_delay128.u_mem      fakeregfile_64x64    FFT delay line of 128 points      2.50        57.1
-u_fft.u_delay64.u_mem       fakeregfile_64x64    FFT delay line of 64 points       4.82        48.4
-u_lms.u_spec_0.u_mem        fakeram_256x64       spectrum buffer 0                 0.73        57.1
-u_lms.u_spec_1.u_mem        fakeram_256x64       spectrum buffer 1                 0.74        51.4
-u_lms.u_weight_a.u_mem      fakeram7_128x64      LMS weights, antenna A            0.14        50.8
-u_lms.u_weight_b.u_mem      fakeram7_128x64      LMS weights, antenna B            0.14        57.1
-u_tracker.u_hist_a.u_mem    fakeram7_256x34      spur history, antenna A           0.14        52.7
-u_tracker.u_hist_b.u_mem    fakeram7_256x34      spur history, antenna B           0.14        61.3
-u_reasm.u_ring_a.u_mem      fakeram_256x128      output ring, antenna A            0.52        52.5
-u_reasm.u_ring_b.u_mem      fakeram_256x128      output ring, antenna B            0.52        57.4
+u_framer.u_ring_a.u_mem     fakeram_256x128      input ring, antenna A             0.30        57.0
+u_framer.u_ring_b.u_mem     fakeram_256x128      input ring, antenna B             0.30        52.7
+u_fft.u_delay256.u_mem      fakeregfile_128x64   FFT delay line of 256 points      2.50        60.1
+u_fft.u_delay128.u_mem      fakeregfile_64x64    FFT delay line of 128 points      2.50        52.7
+u_fft.u_delay64.u_mem       fakeregfile_64x64    FFT delay line of 64 points       4.83        56.6
+u_lms.u_spec_0.u_mem        fakeram_256x64       spectrum buffer 0                 0.73        54.3
+u_lms.u_spec_1.u_mem        fakeram_256x64       spectrum buffer 1                 0.74        55.4
+u_lms.u_weight_a.u_mem      fakeram7_128x64      LMS weights, antenna A            0.14        54.0
+u_lms.u_weight_b.u_mem      fakeram7_128x64      LMS weights, antenna B            0.14        52.3
+u_tracker.u_hist_a.u_mem    fakeram7_256x34      spur history, antenna A           0.14        55.0
+u_tracker.u_hist_b.u_mem    fakeram7_256x34      spur history, antenna B           0.14        49.7
+u_reasm.u_ring_a.u_mem      fakeram_256x128      output ring, antenna A            0.52        49.6
+u_reasm.u_ring_b.u_mem      fakeram_256x128      output ring, antenna B            0.52        57.2
 ==========================  ===================  ================================  ==========  ==========
 
 The power column is the Liberty power of each memory in the sign-off run of the release build. The lead column is the clock lead of each memory described under Clocks. The drop analysis adds 3 mW for each fakeram_256x128 and 1.5 mW for each other memory, 25.5 mW in all.
@@ -314,14 +315,14 @@ The whole sign-off run of the release build ended ``SIGNOFF PASS`` with all 29 g
 ======================================  ==========================  ===============================================
 Check                                   Limit                       Figure on the release build
 ======================================  ==========================  ===============================================
-layer RC correlation (own check)        90% of nets over 20 um      68.9% of 7,983 nets
+layer RC correlation (own check)        90% of nets over 20 um      68.2% of 8,022 nets
                                         within 10%
-stage margins (own check)               within 20 ps of the routed  sign-off 35.3 ps below the global route's
-                                        estimate                    estimate of +50.1 ps
-region density (own check)              at most 50% placed in each  51.3% in the FFT region
+stage margins (own check)               within 20 ps of the routed  sign-off 30.8 ps below the global route's
+                                        estimate                    estimate of +49.0 ps
+region density (own check)              at most 50% placed in each  51.5% in the FFT region
                                         region
 ======================================  ==========================  ===============================================
 
 The region density does not affect the views either: the FFT region routed without overflow or router marker.
 
-The other two do not affect the views either. The layer RC figure says that the per-layer values which placement, the tree and the global route use cannot predict each net's extracted delay, because capacitance follows each net's neighbours. The stage margin figure says that the global route's estimate lay 61.6 ps above the extraction of the detailed route, which the post-route ECO then repairs. The equivalence with the RTL is not a full proof, because 138 of its 40,829 compare points rest on 20,000 random cycles. The run reports the recovery of the reset paths, which passes, but has no removal check, so removal is left unchecked.
+The other two do not affect the views either. The layer RC figure says that the per-layer values which placement, the tree and the global route use cannot predict each net's extracted delay, because capacitance follows each net's neighbours. The stage margin figure says that the global route's estimate lay 44.1 ps above the extraction of the detailed route, which the post-route ECO then repairs. The equivalence with the RTL is not a full proof, because 138 of its 40,829 compare points rest on 20,000 random cycles. The run reports the recovery of the reset paths, which passes, but has no removal check, so removal is left unchecked.

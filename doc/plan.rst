@@ -350,4 +350,4 @@ The release build (commit c4bab53) carried these margins. Placement lost 53.6 ps
 
 Three routed blocks of the leaf tree have been through sign-off with these margins: release 1.2, the build of commit c909e37 from release 1.2's tree, and release 1.3. They share placement and tree, and the last two share the global route, while each detailed route differs. Over them setup at SS landed at +10.4 to +15.2 ps, hold at FF at +12.7 to +13.4 ps in both modes, the worst signal slew at 0.288 to 0.290 ns and the drop at 0.93% or less on both rails, so every margin kept its figure at or above its aim, setup by 0.4 ps at the least. Port-register skew was 43.9 ps on release 1.2 and 16.5 to 16.7 ps once the global route kept M6's capacity. The margins therefore stay as set. Setup is the one figure whose spread between routes (about 5 ps) reaches its distance from the aim.
 
-Three routed blocks have been through the held route with the hold margin of 12 ps: release 1.3's, in run h4, and those of releases 1.4 and 1.5. Setup landed at +16.5, +11.5 and +14.8 ps, hold at FF at +11.1, +10.3 and +10.6 ps in both modes, the worst signal slew at 0.288, 0.287 and 0.293 ns, port-register skew at 16.3, 15.3 and 16.7 ps and the drop at 0.93% or less, so every figure stayed at or above its aim, hold at FF by 0.3 ps at the least. The held route moves the hold of untouched endpoints by 1.6 ps at the 99th percentile, so the 12 ps of the ECO's repair keep the figure near 10 ps, and the threshold swaps repair anything under their own margin of 10 ps.
+Three routed blocks have been through the held route with the hold margin of 12 ps: release 1.3's, in run h4, and those of releases 1.4 and 1.5. Setup landed at +16.5, +11.5 and +14.8 ps, hold at FF at +11.1, +10.3 and +10.6 ps in both modes, the worst signal slew at 0.288, 0.287 and 0.293 ns, port-register skew at 16.3, 15.3 and 16.7 ps and the drop at 0.93% or less, so every figure stayed at or above its aim, hold at FF by 0.3 ps at the least. Release 1.6 (stage-1 registers of SDFHx3) fell back to the full route in its only round and landed at +18.2 ps setup, +10.5 ps hold at FF (+10.7 ps in shift), 0.288 ns slew, 18.9 ps port-register skew and 0.93% drop. The held route moves the hold of untouched endpoints by 1.6 ps at the 99th percentile, so the 12 ps of the ECO's repair keep the figure near 10 ps, and the threshold swaps repair anything under their own margin of 10 ps.

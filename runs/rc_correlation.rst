@@ -99,3 +99,5 @@ Release 1.1 (clean build of commit a62fa36, runs/release.rst) gave 69.6% of 8,95
 Release 1.4 (runs/release.rst) gave 68.5% of 8,017 nets, median -0.6%, with the global route's length within 10% for 54.0% of them. Resistance again agrees with extraction to 0.06 ohm/um on every layer and exactly on every via, and the extracted capacitance per um lies between 0.4% below (M4) and 7.9% above (M6) the used values.
 
 Release 1.5 (runs/release.rst) gave 68.9% of 7,983 nets, median -0.4%, with the global route's length within 10% for 52.6% of them.
+
+Release 1.6 (runs/release.rst) gave 68.2% of 8,022 nets, median -0.3%, with the global route's length within 10% for 52.7% of them. One net was left out because the extraction did not reach its load. Resistance agrees with extraction to 0.06 ohm/um on every layer and exactly on every via, and the extracted capacitance per um lies between 1.3% below (M2) and 7.1% above (M6) the used values.

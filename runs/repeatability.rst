@@ -88,4 +88,19 @@ Instance order
 
 Release 1.5 is a clean build of release 1.4's flow on 10 threads, and its detailed route again differed from release 1.4's from track assignment on. The two builds' databases are equal up to the floorplan (2_floorplan.odb) and differ from the scan stage on (2_scan.odb), although every report of placement, the tree and the global route is equal. A dump of both scan databases, instance by instance and net by net, differs in one thing only: the order in which the block lists 146 of the decap cells that flow/spc/fences.tcl makes in the stage-1 band. Their places and orientations are equal. The scan swap removes 184 tie cells that the test enables of the clock gates no longer need, and the first decap cells made afterwards take the slots that those removals freed. The ties were removed in the order of ``lsort -unique`` over their net handles, whose text holds memory addresses, so the order of the freed slots, and with it the order of the block's instances, followed the addresses of the session. The detailed router reads the instances in that order. Run tc12 had shown that the route repeats exactly when its input database is equal to the byte.
 
-Since commit f31d7cb the ties are removed in the order of their net names. Three clean builds with that change gave equal databases through placement (2_scan.odb, 3_global_place.odb and 3_place.odb, md5 of 3_place.odb 97445db9 in all three): h7 (commit f31d7cb, 5 threads), rel6a (commit f78caed, 10 threads) and rep (commit f78caed, 10 threads with its processes pinned to four cores). The tree stage did not repeat. Its database differed between all three in the orientation of two to five cells (for example _101476_, an INVx1, R0 in rel6a and MY in rep), while its reports were equal, and the global routes of rel6a and rep differ in their reports. optimize_mirroring at the end of the tree stage is the only step that flips a cell about its vertical axis. Run three times in separate sessions on the placed database of these builds, after detailed_placement, it gave equal databases, so what differs between the builds' tree stages was not found. The tree stage of commit f78caed without optimize_mirroring, run twice on that placed database with 10 threads pinned to four and to fifteen cores (runs ma and mb), gave equal databases (4_cts.odb), and a third run on 5 threads (run mc) gave the same database again. Leaving optimize_mirroring out of the tree stage is the next change to the flow. It has not been built through the later stages, so it is not in the flow.
+Since commit f31d7cb the ties are removed in the order of their net names. Three clean builds with that change gave equal databases through placement (2_scan.odb, 3_global_place.odb and 3_place.odb, md5 of 3_place.odb 97445db9 in all three): h7 (commit f31d7cb, 5 threads), rel6a (commit f78caed, 10 threads) and rep (commit f78caed, 10 threads with its processes pinned to four cores). The tree stage did not repeat. Its database differed between all three in the orientation of two to five cells (for example _101476_, an INVx1, R0 in rel6a and MY in rep), while its reports were equal, and the global routes of rel6a and rep differ in their reports. optimize_mirroring at the end of the tree stage is the only step that flips a cell about its vertical axis. Run three times in separate sessions on the placed database of these builds, after detailed_placement, it gave equal databases, so what differs between the builds' tree stages was not found. The tree stage of commit f78caed without optimize_mirroring, run twice on that placed database with 10 threads pinned to four and to fifteen cores (runs ma and mb), gave equal databases (4_cts.odb), and a third run on 5 threads (run mc) gave the same database again. Commit f203492 leaves optimize_mirroring out of the tree stage.
+
+Two clean ``make signoff`` builds of commit f203492 then ran side by side, release 1.6 on 10 threads (run rel7) and run rel7b on 5 threads, which was stopped once its detailed route was written. Every database that both wrote is equal to the byte:
+
+==================  ========  ==========================================
+Database            md5       Equal in
+==================  ========  ==========================================
+1_synth.v           3bebdd9c  rel7, rel7b
+2_scan.odb          d487c1c8  rel7, rel7b
+3_place.odb         97445db9  rel7, rel7b, h7, rel6a, rep
+4_cts.odb           5d91452d  rel7, rel7b, ma, mc
+5_global_route.odb  e9de7c11  rel7, rel7b
+5_route.odb         4201f0fe  rel7, rel7b
+==================  ========  ==========================================
+
+Their detailed-route logs agree line for line once the lines of run time and memory are left out. With the tie order and the tree stage fixed, a clean rebuild of one commit therefore gives the same routed block on this machine at 10 and at 5 threads, and the ECO of every rebuild starts from that block. The ECO and the later stages had been shown to repeat at two thread counts from one routed block (Thread counts with the held route), but rel7b was stopped before its ECO, so the whole chain was not run twice.

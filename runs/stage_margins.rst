@@ -196,3 +196,15 @@ Release 1.5 (runs/release.rst), a clean build of release 1.4's flow whose detail
     stage_margins: FAIL, sign-off lands -35.3 ps from the routed estimate, outside 20 ps
 
 Its first extraction lay 61.6 ps below the estimate (+50.1 ps against -11.5 ps), more than on releases 1.3 and 1.4 (59.0 and 52.7 ps), while sign-off lay 35.3 ps below it, less than on both (39.7 and 38.6 ps). The window therefore follows the ECO's repair more than the first route.
+
+Release 1.6 (runs/release.rst), whose DFE stage-1 registers are SDFHx3 and whose ECO routed every signal net again in its one round, gave:
+
+::
+
+    placement           55.0      51.7             35.6      yes
+    clock tree          20.0      16.1            -32.9      yes
+    global route        50.0      49.0             30.8       no
+    sign-off                      18.2
+    stage_margins: FAIL, sign-off lands -30.8 ps from the routed estimate, outside 20 ps
+
+Its first extraction lay 44.1 ps below the estimate (+49.0 ps against +4.9 ps), against 61.6 ps on release 1.5. Before the ECO, release 1.6 differs from release 1.5 in its stage-1 registers and in the orientation of a few cells of the tree stage, and its placement and routes differ with them. Which paths account for the 17.5 ps was not traced. Sign-off now lies 30.8 ps below the estimate. The window still follows the ECO's repair margin of 15 ps, so it stays open.

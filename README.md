@@ -2,9 +2,13 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-Release 1.5 (tag `v1.5`, commit ca654f3) is the current build, and the first release built by one `make signoff NUM_CORES=10` of one commit from an empty build folder. Its flow is release 1.4's. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.5). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.9% of nets within 10% against 90%), the window between the global route's estimate and sign-off (35.3 ps against 20 ps) and the FFT region's placed density (51.3% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
+Release 1.6 (tag `v1.6`, commit f203492) is the current build, one `make signoff NUM_CORES=10` of one commit from an empty build folder. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.6). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.2% of nets within 10% against 90%), the window between the global route's estimate and sign-off (30.8 ps against 20 ps) and the FFT region's placed density (51.5% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
-Since release 1.5 the flow has three changes (Closure after release 1.4 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order so that builds repeat through placement, and the ECO names the router's pass limit on every route and reports apart the markers that the router carries over from a route that stopped on an error. No build of the present flow has been through sign-off. The two builds that ran its first two changes through the ECO (runs rel6a and rel6c) kept their unrepaired routed blocks, because their ECO then ranked rounds by router markers first, which commit 925d75c undid. The sign-off run of rel6c failed only on 86 signal slew pins (0.360 ns against 0.32 ns) that the unkept round had repaired (runs/eco.rst, Fall-back route of release 1.5).
+Release 1.6 is the first release whose rebuild gives the same routed block: a second clean build of commit f203492 on 5 threads (run rel7b) wrote every database through the detailed route equal to the byte to release 1.6's (runs/repeatability.rst, Instance order). Its flow adds three changes to release 1.5's (Closure after release 1.5 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order, and the tree stage no longer flips cells with optimize_mirroring.
+
+The flow of the present commit is release 1.6's. One change was tried after it and reverted: commit 7568360 started every ECO route from a fresh read of the block into the router and restarted a held route that stopped on a pin without access. Run rel8 of that ECO on release 1.6's routed block cut the largest drift of an untouched endpoint from about 37 ps to 11.3 ps, but failed sign-off on 14 scan enable pins at 0.326 ns at FF and 3 corner spacing markers on M4 (Closure after release 1.5 below).
+
+Release 1.5 (tag `v1.5`, commit ca654f3) was the first release built by one `make signoff` of one commit, with release 1.4's flow, and passed the whole sign-off run and the release run.
 
 Release 1.4 (tag `v1.4`, flow of commit 9574b2c) was built in two steps in one build folder and passed the whole sign-off run and the release run. Release 1.4's ECO routes only the nets that a round changed and holds every other wire, then has the router's own checker read the restored block for markers against the held wires, which the router does not judge while they are held. Release 1.3's ECO routed every signal net again. The change took the ECO's hold buffers from 1,996 to 411 and the untouched endpoints that move by more than 3 ps in a round from 808 to 178, and the threshold swaps now hold the routed register skew to 57.6 ps (Closure after release 1.3 below). Release 1.3 (tag `v1.3`, commit fd450de) was a clean build in one step, and it too passed the whole sign-off run and the release run.
 
@@ -16,11 +20,11 @@ Release 1.0 (tag `v1.0`, flow of commit c4bab53) ended its whole sign-off run wi
 
 ![Routed block](runs/routed.png)
 
-Routed block of release 1.5 (die 242.595 x 161.73 um, commit ca654f3), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
+Routed block of release 1.6 (die 242.595 x 161.73 um, commit f203492), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
 
 ## Targets and results
 
-Figures are from the release 1.5 build and its sign-off run (commit ca654f3) unless the run column names another.
+Figures are from the release 1.6 build and its sign-off run (commit f203492) unless the run column names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -33,21 +37,46 @@ Figures are from the release 1.5 build and its sign-off run (commit ca654f3) unl
 | Cells at synthesis | about 50,000 (limit 100,000) | 72,396 at FFT_WIDTH 14 | size |
 | Outline | 3:2, wider east-west; die area at most 39,300 um2 | die 242.595 x 161.73 um, exactly 3:2, 39,235 um2 | floorplan check, goals |
 | Utilization at the start of placement | 52% (51 to 53) | 52.69% of a 238.28 x 157.41 um core, clock leaf drivers aside | floorplan check |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +14.8 ps (func); shift +359.1 ps | slack |
-| Hold at SS and FF, both modes | 0, uncertainty 8 ps | +22.4 ps SS, +18.1 ps TT, +10.6 ps FF, in func and in shift | slack |
-| Port-register skew | 5% of the period (45.2 ps) | 16.7 ps at SS, 16.1 ps TT, 15.6 ps FF | clocks |
-| Clock slew | 60 ps | 51.7 ps at TT, no pin over | clocks |
-| Signal slew | 0.32 ns | no pin over, worst 0.293 ns at SS | electrical |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +18.2 ps (func); shift +352.2 ps | slack |
+| Hold at SS and FF, both modes | 0, uncertainty 8 ps | func +26.4 ps SS, +18.0 ps TT, +10.5 ps FF; shift +27.8 ps SS, +19.5 ps TT, +10.7 ps FF | slack |
+| Port-register skew | 5% of the period (45.2 ps) | 18.9 ps at SS, 18.9 ps TT, 19.6 ps FF | clocks |
+| Clock slew | 60 ps | 50.3 ps at TT, no pin over | clocks |
+| Signal slew | 0.32 ns | no pin over, worst 0.288 ns at SS | electrical |
 | Routing, DRC and LVS | clean | no router marker, DRC and LVS pass | routing, drc, lvs |
 | Equivalence | every register proved | passes against the RTL and the synthesized netlist | rtl, equiv |
 | Clock-domain crossings | listed with their scheme | passes | crossings |
-| Static IR drop | 1.25% per rail for the block | VDD 0.59%, VSS 0.93% at 69.8 mW | ir, power |
-| SLVT share of instances | at most 28% | 12.2% | own check slvt-share |
+| Static IR drop | 1.25% per rail for the block | VDD 0.50%, VSS 0.93% at 69.7 mW | ir, power |
+| SLVT share of instances | at most 28% | 11.7% | own check slvt-share |
 | Scan chains | eight, flushed | 8 chains of 1,617 and 1,618 flops pass the flush | own check scan-flush |
-| Layer RC correlation | 90% of nets over 20 um within 10% | 68.9% of 7,983 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
-| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 16.5 ps against 55 ps; sign-off 35.3 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
-| Region density (floorplan plan) | at most 50% placed in each region | FFT region 51.3%, others at most 49.0% | own check region-density; pending |
+| Layer RC correlation | 90% of nets over 20 um within 10% | 68.2% of 8,022 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
+| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 35.6 ps against 55 ps; sign-off 30.8 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+| Region density (floorplan plan) | at most 50% placed in each region | FFT region 51.5%, others at most 49.2% | own check region-density; pending |
 
+
+## Closure after release 1.5
+
+Release 1.6 is the first whole build of the flow changes found after release 1.5 (runs/release.rst, Release 1.6; runs/repeatability.rst, Instance order; runs/eco.rst, Fresh router and restarts on pin access).
+
+- The DFE stage-1 registers are SDFHx3 (commit e688a80). Placement's slack rose from +34.4 to +51.7 ps, the routed block extracted at +4.9 ps setup with 84 slew misses against -11.5 ps and 105, and the first extraction lay 44.1 ps below the global route's estimate against 61.6 ps.
+- The scan swap removes its tie cells in name order (commit f31d7cb) and the tree stage no longer runs optimize_mirroring (commit f203492). A second clean build of commit f203492 on 5 threads (run rel7b) wrote every database through the detailed route equal to release 1.6's, so a rebuild now starts its ECO from the same routed block.
+- Release 1.6's held route stopped on a pin without access (DRT-1231) at ``u_lms.spec_we[0]_reg/SE``, as run rel6a had on the same placement, and its full route then stalled at the 3,247 markers that the stopped route had left in the router, which sign-off did not find. Commit 7568360 started every ECO route from a fresh read of the block into the router, and restarted a stopped held route with the nets of the instances on the failing pin's net routed again as well. Run rel8 ran that ECO on release 1.6's routed block. The held route restarted once and ended clean, and the largest move of an untouched endpoint fell to +11.3 ps. But the held route left one scan enable net (net3887, 81 pins) at 0.326 ns of slew at FF, which the ECO's repair did not take up, and sign-off also found 3 corner spacing markers on M4 that the router's check of the restored block had not reported. A clean build of that commit would repeat run rel8, so commit f3764f2 reverts it.
+
+| Figure | Aim | Release 1.5 | Release 1.6 | Run rel8 |
+|---|---|---|---|---|
+| First-round route | held | held | full, after DRT-1231 | held, one restart |
+| Untouched endpoints moved over 3 ps in setup, first round | 3 ps on every one | 186 of 18,406 | 1,642 of 18,517 | 266 of 18,517 |
+| Largest setup move of an untouched endpoint, first round | 3 ps | +39.8 ps | +35.9 ps | +11.3 ps |
+| ECO hold buffers | 500 | 408 | 372 | 372 |
+| Register skew on the routed block, SS | 60 ps | 56.4 ps | 56.0 ps | 56.2 ps |
+| Setup, func, SS | +10 ps | +14.8 ps | +18.2 ps | +17.2 ps |
+| Hold at FF, func / shift | +10 ps | +10.6 / +10.6 ps | +10.5 / +10.7 ps | +10.5 / +10.5 ps |
+| Port-register skew, SS | 40 ps | 16.7 ps | 18.9 ps | 18.6 ps |
+| Signal slew, worst | 0.30 ns | 0.293 ns | 0.288 ns | 0.326 ns at FF, 14 pins over |
+| Drop, VDD / VSS | 1.15% | 0.59% / 0.93% | 0.50% / 0.93% | 0.50% / 0.93% |
+| Sign-off window to the global route's estimate | 20 ps | 35.3 ps | 30.8 ps | 31.8 ps |
+| Whole sign-off run, release run | | SIGNOFF PASS, 29; PASS, 29 | SIGNOFF PASS, 29; PASS, 29 | SIGNOFF FAIL, 27 (electrical, routing); not run |
+
+Register skew is the threshold-swap stage's figure at SS, memories aside.
 
 ## Closure after release 1.4
 
@@ -116,12 +145,12 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 
 ## Open work
 
-- A whole build of the present flow. The changes after release 1.5 have been built through the detailed route (runs h7 and rel6a), and no build of them has passed sign-off: runs rel6a and rel6c failed in their ECO as described above.
-- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.5's first round moved 186 of 18,406 by more than 3 ps in setup, the largest by +39.8 ps on a DFE stage-2 input. Attempts so far: the full route, kept wires with pin access, the held route, the held route with the router's check, routing only reconnected pins' nets (run h5) and keeping long nets on unchanged pins (run h6). The stronger stage-1 registers remove the repeaters on the hops, the cause of the largest moves, and have not been through an ECO yet.
-- Pin access in the held route: three held routes stopped on DRT-1231 at the SE pin of a scan flop whose nets the round routed again, and each round then fell back to the full route. The cause was not found.
-- The tree stage's optimize_mirroring orients a few cells differently from build to build, so a rebuild's detailed route still differs. Leaving it out gave equal tree databases three times, on 10 and 5 threads, and that change has not been built further.
-- Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 8 nets, and the ECO's peak memory is 26 to 27 GB.
-- Hold at FF is +10.6 ps on release 1.5, 0.6 ps above its aim of +10 ps.
+- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.6's only round routed every net after its held route stopped, so it moved 1,642 of 18,517 by more than 3 ps. The held route of run rel8, with the SDFHx3 stage-1 registers, moved 266 by more than 3 ps and the largest by +11.3 ps, against 186 and +39.8 ps on release 1.5. Eight approaches have been tried (runs/eco.rst).
+- Pin access in the held route: five held routes stopped on DRT-1231, each at the scan enable pin of a flop, and runs rel6a, rel7 and rel8, which share one placement, stopped on the same pin (u_lms.spec_we[0]_reg/SE). pin_access reported an access point for every cell pin just before the route, so the cause lies after it and was not found. Restarting with the nets of that pin's net released routed clean in run rel8, but that run failed sign-off as described above, so the restart is not in the flow.
+- After a held route stops, the router keeps its markers (3,247 in release 1.6) for the rest of the session, and the full route that follows reports them in every pass. Sign-off's routing check judges the wires, and it passed on releases 1.5 and 1.6.
+- The ECO's slew repair left one scan enable net over its limit at FF after run rel8's held route, and the router's check of the restored block missed 3 corner spacing markers there. Neither cause was found.
+- Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 16 nets, and the ECO's peak memory is 19 to 27 GB.
+- Hold at FF is +10.5 ps on release 1.6, 0.5 ps above its aim of +10 ps.
 - The three own checks of signoff/pending.
 
 ## Closure after release 1.1
@@ -172,15 +201,15 @@ Specification, model and bench follow both changes, and coverage and mutants wer
 
 ## Status
 
-Passing on release 1.5: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
+Passing on release 1.6: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
 
 Not signed off: three own checks fail. Each stands in signoff/pending:
 
-| Item | Figure on release 1.5 | Cause |
+| Item | Figure on release 1.6 | Cause |
 |---|---|---|
-| Layer RC correlation | 68.9% of 7,983 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
-| Stage margins | sign-off 35.3 ps below the global route's estimate, against 20 ps | the first extraction lies 61.6 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
-| Region density | FFT region 51.3% placed, against 50% | the leaf drivers and the buffers of the split gate enables are placed there; the region routed clean |
+| Layer RC correlation | 68.2% of 8,022 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
+| Stage margins | sign-off 30.8 ps below the global route's estimate, against 20 ps | the first extraction lies 44.1 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
+| Region density | FFT region 51.5% placed, against 50% | the leaf drivers and the buffers of the split gate enables are placed there; the region routed clean |
 
 ## Tools
 

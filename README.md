@@ -6,7 +6,7 @@ Release 1.6 (tag `v1.6`, commit f203492) is the current build, one `make signoff
 
 Release 1.6 is the first release whose rebuild gives the same routed block: a second clean build of commit f203492 on 5 threads (run rel7b) wrote every database through the detailed route equal to the byte to release 1.6's (runs/repeatability.rst, Instance order). Its flow adds three changes to release 1.5's (Closure after release 1.5 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order, and the tree stage no longer flips cells with optimize_mirroring.
 
-The flow of the present commit is release 1.6's. One change was tried after it and reverted: commit 7568360 started every ECO route from a fresh read of the block into the router and restarted a held route that stopped on a pin without access. Run rel8 of that ECO on release 1.6's routed block cut the largest drift of an untouched endpoint from about 37 ps to 11.3 ps, but failed sign-off on 14 scan enable pins at 0.326 ns at FF and 3 corner spacing markers on M4 (Closure after release 1.5 below).
+The flow of the present commit is release 1.6's. One change was tried after it and reverted: commit 7568360 started every ECO route from a fresh read of the block into the router and restarted a held route that stopped on a pin without access. Run rel8 of that ECO on release 1.6's routed block cut the largest drift of an untouched endpoint from +39.8 ps on release 1.5 to +11.3 ps, but failed sign-off on 14 scan enable pins at 0.326 ns at FF and 3 corner spacing markers on M4 (Closure after release 1.5 below).
 
 Release 1.5 (tag `v1.5`, commit ca654f3) was the first release built by one `make signoff` of one commit, with release 1.4's flow, and passed the whole sign-off run and the release run.
 

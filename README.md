@@ -4,7 +4,7 @@
 
 Release 1.6 (tag `v1.6`, commit f203492) is the current build, one `make signoff NUM_CORES=10` of one commit from an empty build folder. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.6). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.2% of nets within 10% against 90%), the window between the global route's estimate and sign-off (30.8 ps against 20 ps) and the FFT region's placed density (51.5% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
-Release 1.6 is the first release whose rebuild gives the same routed block: a second clean build of commit f203492 on 5 threads (run rel7b) wrote every database through the detailed route equal to the byte to release 1.6's (runs/repeatability.rst, Instance order). Its flow adds three changes to release 1.5's (Closure after release 1.5 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order, and the tree stage no longer flips cells with optimize_mirroring.
+Release 1.6 is the first release that a rebuild repeats: a second clean build of commit f203492, on 5 threads through the detailed route (run rel7b) and on 10 threads from there (run rel7c), wrote every database and view equal to the byte to release 1.6's, but for the dates in the SPEF and GDS headers, and its sign-off run ended SIGNOFF PASS with the same figures (runs/repeatability.rst, Instance order). Its flow adds three changes to release 1.5's (Closure after release 1.5 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order, and the tree stage no longer flips cells with optimize_mirroring.
 
 The flow of the present commit is release 1.6's. One change was tried after it and reverted: commit 7568360 started every ECO route from a fresh read of the block into the router and restarted a held route that stopped on a pin without access. Run rel8 of that ECO on release 1.6's routed block cut the largest drift of an untouched endpoint from +39.8 ps on release 1.5 to +11.3 ps, but failed sign-off on 14 scan enable pins at 0.326 ns at FF and 3 corner spacing markers on M4 (Closure after release 1.5 below).
 
@@ -58,7 +58,7 @@ Figures are from the release 1.6 build and its sign-off run (commit f203492) unl
 Release 1.6 is the first whole build of the flow changes found after release 1.5 (runs/release.rst, Release 1.6; runs/repeatability.rst, Instance order; runs/eco.rst, Fresh router and restarts on pin access).
 
 - The DFE stage-1 registers are SDFHx3 (commit e688a80). Placement's slack rose from +34.4 to +51.7 ps, the routed block extracted at +4.9 ps setup with 84 slew misses against -11.5 ps and 105, and the first extraction lay 44.1 ps below the global route's estimate against 61.6 ps.
-- The scan swap removes its tie cells in name order (commit f31d7cb) and the tree stage no longer runs optimize_mirroring (commit f203492). A second clean build of commit f203492 on 5 threads (run rel7b) wrote every database through the detailed route equal to release 1.6's, so a rebuild now starts its ECO from the same routed block.
+- The scan swap removes its tie cells in name order (commit f31d7cb) and the tree stage no longer runs optimize_mirroring (commit f203492). A second clean build of commit f203492 on 5 threads (run rel7b) wrote every database through the detailed route equal to release 1.6's, and its ECO and later stages on 10 threads (run rel7c) gave release 1.6's databases, views and sign-off figures again.
 - Release 1.6's held route stopped on a pin without access (DRT-1231) at ``u_lms.spec_we[0]_reg/SE``, as run rel6a had on the same placement, and its full route then stalled at the 3,247 markers that the stopped route had left in the router, which sign-off did not find. Commit 7568360 started every ECO route from a fresh read of the block into the router, and restarted a stopped held route with the nets of the instances on the failing pin's net routed again as well. Run rel8 ran that ECO on release 1.6's routed block. The held route restarted once and ended clean, and the largest move of an untouched endpoint fell to +11.3 ps. But the held route left one scan enable net (net3887, 81 pins) at 0.326 ns of slew at FF, which the ECO's repair did not take up, and sign-off also found 3 corner spacing markers on M4 that the router's check of the restored block had not reported. A clean build of that commit would repeat run rel8, so commit f3764f2 reverts it.
 
 | Figure | Aim | Release 1.5 | Release 1.6 | Run rel8 |

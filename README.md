@@ -146,7 +146,7 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 ## Open work
 
 - Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.6's only round routed every net after its held route stopped, so it moved 1,642 of 18,517 by more than 3 ps. The held route of run rel8, with the SDFHx3 stage-1 registers, moved 266 by more than 3 ps and the largest by +11.3 ps, against 186 and +39.8 ps on release 1.5. Eight approaches have been tried (runs/eco.rst).
-- Pin access in the held route: five held routes stopped on DRT-1231, each at the scan enable pin of a flop, and runs rel6a, rel7 and rel8, which share one placement, stopped on the same pin (u_lms.spec_we[0]_reg/SE). pin_access reported an access point for every cell pin just before the route, so the cause lies after it and was not found. Restarting with the nets of that pin's net released routed clean in run rel8, but that run failed sign-off as described above, so the restart is not in the flow.
+- Pin access in the held route: five held routes stopped on DRT-1231, each at the scan enable pin of a flop, and runs rel6a, rel7 and rel8, which share one placement, stopped on the same pin (u_lms.spec_we[0]_reg/SE). pin_access reported an access point for every cell pin just before the route, and a probe (run p1) showed that the pin's net was one of the held nets, which the route should have left fixed. Why the router took that net up was not found. Restarting with the nets of that pin's net released routed clean in run rel8, but that run failed sign-off as described above, so the restart is not in the flow.
 - After a held route stops, the router keeps its markers (3,247 in release 1.6) for the rest of the session, and the full route that follows reports them in every pass. Sign-off's routing check judges the wires, and it passed on releases 1.5 and 1.6.
 - Run rel8's held route gave one scan enable net a wire whose resistance took its far pins to 0.326 ns at FF, and the ECO's slew repair, which times nets by wire load in its session (EST-0027), does not see such slew. The router's check of the restored block also missed 3 corner spacing markers there, for a cause not found.
 - Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 16 nets, and the ECO's peak memory is 19 to 27 GB.

@@ -242,6 +242,42 @@ proc hold_nets {block names cell_bins} {
   return [list $held $released]
 }
 
+# pin_access reads the whole block into the router afresh, so every route starts from it. The router
+# otherwise keeps its own copy of the block between the routes of a session and takes in only some
+# edits, and a full route after a held route that had stopped then stalled at 1,521 and 3,247
+# markers (release 1.5, run rel7) that sign-off did not find in release 1.5. Access points are
+# computed while every net is still a signal net, because the router otherwise finds none on the
+# pins of held nets when it writes its result (DRT-0300, run h3).
+proc fresh_router {log} {
+  tee -file $log [list pin_access -verbose 1]
+}
+
+# Nets of every instance on the nets of pins that the router found without an access point
+# (DRT-1231), clock nets aside, from its log. Held routes stopped so on the scan enable pin of one
+# flop, the same in two builds of one placement (runs rel6a and rel7), while a full route of the
+# same block reached that pin.
+proc access_nets {block route_log clocks} {
+  set handle [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
+  close $handle
+  set names {}
+  foreach {line pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    foreach sink [[$iterm getNet] getITerms] {
+      foreach other [[$sink getInst] getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $clocks [$net getName]]} continue
+        dict set names [$net getName] 1
+      }
+    }
+  }
+  return [list [expr {[llength $pins] / 2}] [dict keys $names]]
+}
+
 # held nets back to their own wires and guides, or, when released, to their guides alone for the
 # router to route them again
 proc unhold_nets {block held names release} {
@@ -582,7 +618,6 @@ set best_violations [violations $figures]
 set round_figures [dict create 0 $figures]
 set markers $markers_before
 set round_markers [dict create 0 $markers_before]
-set round_carried [dict create 0 0]
 
 set rounds_done 0
 set rounds {}
@@ -667,7 +702,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # With ECO_HELD_ROUTE set, every other net keeps its wires.
   set drc_report $reports/eco_route_drc.rpt
   set markers 1
-  set failed_route 0
   set held_count 0
   set route_kind "every signal net"
   if {$::env(ECO_HELD_ROUTE)} {
@@ -688,15 +722,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         lappend kept [$net getName]
       }
     }
-    # Access points are computed for every pin while every net is still a signal net, because the
-    # router otherwise finds none on the pins of held nets when it writes its result (DRT-0300, run h3).
-    tee -file $reports/eco_route_${round}_access.log [list pin_access -verbose 1]
+    fresh_router $reports/eco_route_${round}_access.log
     lassign [hold_nets $block $kept [box_bins $cell_boxes]] held released
     set held_count [dict size $held]
     set released_count [llength $released]
     puts "eco: $destroyed touched nets to route, $held_count nets held, $released_count released over new or moved cells"
+    set clocks {}
+    foreach name [clock_nets $block] {
+      dict set clocks $name 1
+    }
     set checks 0
     set check_markers 0
+    set access_retries 0
     while 1 {
       # Each attempt but the last stops after a few passes, because on held wires the router's later
       # passes stalled at the same markers while its memory grew to 37 GB (run h1). Markers left release
@@ -704,16 +741,37 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       # the first attempt and four times as far after each further one, and the nets that they name lose
       # their wires. The last attempt runs every pass of the router, because one short on M2 over a new
       # BUFx16f stayed through the first passes of four attempts with up to 8 um released (run h3).
+      # A pin without an access point stops the route. The block is then restored, the nets of every
+      # instance on that pin's net are routed again as well, and the route starts over from a fresh
+      # router, at most ECO_ACCESS_RETRIES times.
       set markers -1
       for {set attempt 1} {$attempt <= $::env(ECO_ROUTE_ATTEMPTS)} {incr attempt} {
-        set route_log $reports/eco_route_${round}_[expr {$checks + 1}]_$attempt.log
+        set route_log $reports/eco_route_${round}_[expr {$checks + 1}]_$attempt[expr {$access_retries ? "_$access_retries" : ""}].log
         set passes [expr {$attempt < $::env(ECO_ROUTE_ATTEMPTS) ? $::env(ECO_ROUTE_PASSES) : 64}]
         if {[catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access -droute_end_iter $passes]} \
             message]} {
           puts "eco: route attempt $attempt failed: $message"
           set markers -1
-          set failed_route 1
-          break
+          if {$access_retries == $::env(ECO_ACCESS_RETRIES)} break
+          set held [unhold_nets $block $held [dict keys $held] 0]
+          lassign [access_nets $block $route_log $clocks] pins names
+          if {!$pins} break
+          incr access_retries
+          set again [destroy_wires $block $names]
+          incr released_count $again
+          set kept {}
+          foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+              lappend kept [$net getName]
+            }
+          }
+          fresh_router $reports/eco_route_${round}_access_$access_retries.log
+          lassign [hold_nets $block $kept [box_bins $cell_boxes]] held released
+          incr released_count [llength $released]
+          puts "eco: $pins pins without access, wires of $again nets on their instances destroyed,\
+            [dict size $held] nets held, route started again"
+          set attempt 0
+          continue
         }
         set markers [count_markers $drc_report]
         if {!$markers || $attempt == $::env(ECO_ROUTE_ATTEMPTS)} break
@@ -768,10 +826,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
           lappend kept [$net getName]
         }
       }
+      fresh_router $reports/eco_route_${round}_access_check_$checks.log
       set held [lindex [hold_nets $block $kept {}] 0]
     }
     set rerouted [expr {$destroyed + $released_count}]
-    set route_kind "touched nets, $checks checks"
+    set route_kind "touched nets, $checks checks, $access_retries restarts"
   }
 
   # Otherwise, or when the held route does not end clean, every signal net is routed again from its
@@ -797,8 +856,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "eco: wires of $rerouted nets destroyed, $route_kind"
     for {set attempt 1} {1} {incr attempt} {
       set route_log $reports/eco_route_${round}_full_$attempt.log
+      fresh_router $reports/eco_route_${round}_access_full_$attempt.log
       # The router keeps the last pass limit that it was given, so the full route names its own.
-      if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 64]} \
+      if {![catch {tee -file $route_log [list detailed_route -output_drc $drc_report -verbose 1 -no_pin_access -droute_end_iter 64]} \
           message]} break
       set handle [open $route_log]
       set pins [regexp -all -inline {DRT-1231\] Pin (\S+)\s+does not have} [read $handle]]
@@ -819,7 +879,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
           }
         }
       }
-      set failed_route 1
       if {$attempt == 2} {
         lappend nets {*}[dict keys $clocks]
       }
@@ -828,16 +887,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   set markers [count_markers $drc_report]
 
-  # After a route that stopped on an error, the router reports that route's markers again after
-  # every later pass of the session. Release 1.5 and the first build of commit f78caed showed
-  # 1,521 and 3,175, the counts at which their held routes had stopped, in every pass of the full
-  # route, while the passes took no time, and sign-off found no marker in release 1.5. Such a
-  # round reports them apart from its own, and sign-off's routing check judges its wires.
-  set carried 0
-  if {$failed_route} {
-    set carried $markers
-    set markers 0
-  }
 
   # parasitics and timing of the round
   write_db $::env(OUT_DB)
@@ -856,15 +905,13 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     $round $untouched $setup_drift $setup_pin $hold_drift $hold_pin]
   lappend drifts [format "round %d: moved over 3 ps, setup %d and hold %d endpoints; 99th percentile of the move, setup %.1f ps and hold %.1f ps" \
     $round $setup_over $hold_over $setup_percentile $hold_percentile]
-  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again (%s), %d nets held, %d route attempts, %d router markers, %d carried over from a failed route, %.1f min" \
+  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again (%s), %d nets held, %d route attempts, %d router markers, %.1f min" \
     $round $added $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted $route_kind $held_count $attempt $markers \
-    $carried \
     [expr {([clock seconds] - $round_started) / 60.0}]]
   set rounds_done $round
   file copy -force $::env(OUT_DB) [round_file $round odb]
   file copy -force $spef [round_file $round spef]
   dict set round_markers $round $markers
-  dict set round_carried $round $carried
   dict set round_figures $round $figures
   if {[violations $figures] < $best_violations} {
     set best_round $round
@@ -905,11 +952,7 @@ if {[violations $kept] || [dict get $round_markers $best_round]} {
   }
   puts $handle "verdict: misses left, [join $parts {, }]"
 } else {
-  puts $handle "verdict: no setup, hold, slew or capacitance miss on the stage's own extraction, and no router marker that it counts"
-}
-if {[dict get $round_carried $best_round]} {
-  puts $handle "verdict: the router reported [dict get $round_carried $best_round] markers carried over from a failed route,\
-    which the stage does not count, so sign-off's routing check judges the kept round's wires"
+  puts $handle "verdict: no setup, hold, slew or capacitance miss on the stage's own extraction and no router marker"
 }
 puts $handle "\n[join $log \n]"
 close $handle

@@ -111,6 +111,9 @@ ECO_ROUTE_ATTEMPTS = 3
 # The router's check of the restored block is run this many times, each after routing again the
 # nets of the markers between routed and held wires that the one before found.
 ECO_ROUTE_CHECKS = 3
+# A held route that stops on a pin without an access point starts over this many times, each with
+# the nets of the instances on that pin's net routed again too, before the round routes every net.
+ECO_ACCESS_RETRIES = 2
 
 # Threshold swaps after the last route, margins in ps. The greedy pass gains each failing endpoint
 # while every other check through the swapped cell stays above its margin. The margins are the

@@ -495,6 +495,47 @@ proc repair_clock_slew {database spef} {
   return [expr {$resized + $added}]
 }
 
+# Loads over the slew target on the extracted wires get a buffer of their own at their centroid,
+# one for each net. repair_design times nets by wire load (EST-0027), so it misses the slew that a
+# routed wire's resistance adds: in run rel8, 14 scan enable pins of one 81-pin net reached
+# 0.326 ns at FF some 19 um from its BUFx24, whose own pin saw 54 ps. The loads of clock nets are
+# left to the clock slew repair.
+proc repair_wire_slew {block round} {
+  set clocks {}
+  foreach name [clock_nets $block] {
+    dict set clocks $name 1
+  }
+  set target [expr {[sta::max_slew_check_limit] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  set loads {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $target} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq "" || [dict exists $clocks [get_full_name $net]]} continue
+    dict lappend loads [get_full_name $net] $pin
+  }
+  set buffer [lindex [get_lib_cells BUFx6f_ASAP7_75t_L] 0]
+  set units [[$block getDb] getDbuPerMicron]
+  set count 0
+  dict for {name pins} $loads {
+    set x 0
+    set y 0
+    set worst 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+      incr x $load_x
+      incr y $load_y
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set location [list [expr {double($x) / [llength $pins] / $units}] [expr {double($y) / [llength $pins] / $units}]]
+    insert_buffer -buffer_cell $buffer -net [get_nets $name] -load_pins $pins -location $location \
+      -buffer_name wire_slew_buffer_${round}_$count -net_name wire_slew_net_${round}_$count
+    puts [format "eco: wire slew on %s, %d loads up to %.1f ps, buffer at (%.2f, %.2f)" $name [llength $pins] $worst \
+      {*}$location]
+    incr count
+  }
+  return $count
+}
+
 proc check_slvt_cap {block} {
   global kit
   lassign [slvt_count $block] slvt instances
@@ -634,6 +675,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   # electrical repair, with the scan enable free, because sign-off judges the slew of its constant net too
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
+  set wire_slew_buffers [repair_wire_slew $block $round]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -803,8 +845,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
       # The router's check of the restored block, every net a signal net again. Markers between a
       # routed and a held net cost both their wires, and the pass is routed again with every other
-      # net held.
+      # net held. The check runs on a fresh router, because the router's own copy still holds the
+      # held nets as special wiring, which has no corner spacing rule against signal wires: run rel8
+      # passed its check so and sign-off found 3 corner spacing markers on M4, which a check of the
+      # same database in a session of its own reports.
       incr checks
+      fresh_router $reports/eco_check_${round}_${checks}_access.log
       set check_report $reports/eco_check_${round}_$checks.rpt
       set die [$block getDieArea]
       tee -file $reports/eco_check_${round}_$checks.log \
@@ -905,8 +951,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     $round $untouched $setup_drift $setup_pin $hold_drift $hold_pin]
   lappend drifts [format "round %d: moved over 3 ps, setup %d and hold %d endpoints; 99th percentile of the move, setup %.1f ps and hold %.1f ps" \
     $round $setup_over $hold_over $setup_percentile $hold_percentile]
-  lappend rounds [format "round %d: %d cells added, %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again (%s), %d nets held, %d route attempts, %d router markers, %.1f min" \
-    $round $added $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted $route_kind $held_count $attempt $markers \
+  lappend rounds [format "round %d: %d cells added (%d for wire slew), %d resized (%d clock drivers or leaves), %d removed, %d changed in all, %d nets touched, %d nets routed again (%s), %d nets held, %d route attempts, %d router markers, %.1f min" \
+    $round $added $wire_slew_buffers $resized $clock_drivers $removed [llength $changed] $destroyed $rerouted $route_kind $held_count $attempt $markers \
     [expr {([clock seconds] - $round_started) / 60.0}]]
   set rounds_done $round
   file copy -force $::env(OUT_DB) [round_file $round odb]

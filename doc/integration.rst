@@ -43,16 +43,16 @@ Every figure below names the run it comes from.
 ====================================  ==================================================================================
 Run                                   Content
 ====================================  ==================================================================================
-release build (commit f203492)        netlist of the RTL of commit f203492 (last changed at commit 694c657) taken to
+release build (commit 9d18f81)        netlist of the RTL of commit 9d18f81 (last changed at commit 694c657) taken to
                                       GDS by one ``make signoff`` of that commit on 10 threads, from an empty build
                                       folder
 sign-off run of the release build     the whole ``signoff run`` on that block, which ended ``SIGNOFF PASS`` with 29
                                       groups, record included, and the project's own checks on it
-views of the release build            ``make views`` of commit f203492, run by that ``make signoff``
+views of the release build            ``make views`` of commit 9d18f81, run by that ``make signoff``
 release run of the release build      ``signoff run --release`` on the same block, which ended ``SIGNOFF PASS``
 ====================================  ==================================================================================
 
-The release build is release 1.6, built by one ``make signoff`` of one commit. The outline, pins, power grid and memory placement are those of release 1.0 (commit c4bab53) to release 1.5. Every register is clocked through one leaf driver, a copy of its clock gate or a clock buffer, made at global placement, and one balanced tree is built over the leaf drivers (Spur canceller block, section Clock tree). Release 1.6 makes the DFE stage-1 registers SDFHx3 and fixes the order of instances in the block and the orientation of the tree stage's cells, so that a rebuild of one commit gives the same routed block. Its post-route ECO routed every signal net again in its single round, after its route of the changed nets alone had stopped on a pin without access, and the threshold swaps found the registers' clock arrivals within 56 ps. The placement, tree and routing therefore differ from release 1.5's, and so do the netlist after the ECO and the port timing. The sign-off run of release 1.6 passes all its groups, record included, since each recorded figure stayed within its tolerance.
+The release build is release 1.7, built by one ``make signoff`` of one commit. The outline, pins, power grid and memory placement are those of release 1.0 (commit c4bab53) to release 1.6. Every register is clocked through one leaf driver, a copy of its clock gate or a clock buffer, made at global placement, and one balanced tree is built over the leaf drivers (Spur canceller block, section Clock tree). Release 1.6 made the DFE stage-1 registers SDFHx3 and fixed the order of instances in the block and the orientation of the tree stage's cells, so that a rebuild of one commit gives the same routed block. Release 1.7 changes only the post-route ECO, and its block is that of release 1.6 to the byte up to and including the detailed route. In its single round the ECO placed a buffer on each of 32 nets whose loads were over the slew target on their extracted wires, added 372 hold buffers and routed again only the 3,149 nets that it had changed or released, while every other net kept its wires. That route stopped once on a pin without access and was started again with the nets of the instances on that pin's net released as well. The threshold swaps found the registers' clock arrivals within 56.1 ps and made no swap. The netlist after the ECO, the wires of the nets that it routed and the port timing therefore differ from release 1.6's. The sign-off run of release 1.7 passes all its groups, record included, since each recorded figure stayed within its tolerance.
 
 Outline and pins
 ----------------
@@ -135,13 +135,13 @@ The views of the release build, timed at SS with their netlist, SPEF and functio
 =================================  ==========  ===================================================
 Path                               Slack (ps)  Worst endpoint
 =================================  ==========  ===================================================
-dfe_in pins to stage 1             185.8       ``u_dfe.stage1_data[109]_reg``
-dfe_in_valid to the stage 1 gates  158.0       ``u_dfe.u_gate_stage1_leaf9`` (enable)
-stage 1 to stage 2                 587.3       ``u_dfe.stage2_data[251]_reg``
-stage 2 to dfe_out pins            146.8       dfe_out_data[249]
+dfe_in pins to stage 1             185.7       ``u_dfe.stage1_data[128]_reg``
+dfe_in_valid to the stage 1 gates  154.2       ``u_dfe.u_gate_stage1_leaf9`` (enable)
+stage 1 to stage 2                 587.1       ``u_dfe.stage2_data[251]_reg``
+stage 2 to dfe_out pins            148.3       dfe_out_data[249]
 =================================  ==========  ===================================================
 
-The worst hold of the stage-to-stage hop at SS is 61.8 ps.
+The worst hold of the stage-to-stage hop at SS is 56.7 ps.
 
 Clocks
 ------
@@ -165,12 +165,12 @@ Corner   clk_core at the pin,     clk_ring at the pin,     clk_core, mean over  
          Liberty (ps)             Liberty (ps)             12,575 registers     644 port registers (ps)
                                                            (ps)
 =======  =======================  =======================  ===================  ========================
-SS       209.3 to 301.9           97.3 to 132.0            313.3                314.4
-TT       162.1 to 238.1           77.4 to 104.3            241.9                243.2
-FF       133.9 to 205.0           65.6 to 88.5             201.8                203.1
+SS       210.2 to 302.1           98.0 to 131.9            314.3                315.5
+TT       163.1 to 238.5           78.0 to 104.3            242.7                244.1
+FF       134.6 to 205.5           66.1 to 88.5             202.5                203.8
 =======  =======================  =======================  ===================  ========================
 
-Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 18.9 ps at SS, 18.9 ps at TT and 19.6 ps at FF, and none of the 658 port registers is over. The worst is ``u_cfg.u_sync_settings_req.sync_q_reg`` at every corner. The 183 port registers of clk_ring lie within 15.6 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 5.6 ps on the west edge, 7.1 ps on the east edge, 11.9 ps on the north edge and 10.3 ps on the south edge.
+Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 18.5 ps at SS, 18.6 ps at TT and 19.3 ps at FF, and none of the 658 port registers is over. The worst is ``u_cfg.u_sync_settings_req.sync_q_reg`` at every corner. The 183 port registers of clk_ring lie within 15.5 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 5.7 ps on the west edge, 7.0 ps on the east edge, 11.9 ps on the north edge and 10.1 ps on the south edge.
 
 The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 49.6 to 60.1 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories.
 
@@ -206,18 +206,18 @@ The Liberty arcs give the block's side of each port against the edge at its cloc
 Ports                          Setup at SS   Hold at SS   Hold at FF   Clock to output,     Clock to output,
                                                                        latest at SS         earliest at FF
 =============================  ============  ===========  ===========  ===================  ===================
-smp_in_valid, smp_in_data      -86.6         179.3        133.8
-dfe_in_valid                   -47.6         165.9        119.8
-dfe_in_data                    -80.1         174.4        134.3
-ring_in_frame, ring_in_data    285.4         48.2         44.4
-scan_in                        -77.1         177.4        129.9
-smp_out_valid, smp_out_data                                            447.1                248.8
-dfe_out_valid, dfe_out_data                                            553.3                264.9
-ring_out_frame, ring_out_data                                          320.2                148.7
-scan_out                                                               579.5                273.4
+smp_in_valid, smp_in_data      -87.7         176.7        134.3
+dfe_in_valid                   -46.4         164.7        118.8
+dfe_in_data                    -80.3         175.4        135.4
+ring_in_frame, ring_in_data    280.0         49.0         44.8
+scan_in                        -77.9         178.2        130.6
+smp_out_valid, smp_out_data                                            444.8                249.1
+dfe_out_valid, dfe_out_data                                            552.5                266.1
+ring_out_frame, ring_out_data                                          320.2                149.1
+scan_out                                                               582.7                274.2
 =============================  ============  ===========  ===========  ===================  ===================
 
-Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+18.2 ps) as its sign-off run and the flow's final report. Their worst hold at SS is +26.4 ps at ``u_lms.u_update.rotate_re[1]_reg/D``, the same path and figure as in the sign-off run. At FF the worst hold is +10.5 ps in both, on the path from ``u_tracker.u_interp.step_tag[36]_reg`` to ``u_tracker.u_interp.step_tag[14]_reg``. The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (at the enable of ``u_dfe.u_gate_stage1_leaf9``) reads 270.7 ps in the views against 270.4 ps in the sign-off run.
+Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+17.9 ps) as its sign-off run and the flow's final report. Their worst hold at SS is +26.5 ps at ``u_lms.u_update.rotate_re[1]_reg/D``, the same path and figure as in the sign-off run. At FF the worst hold is +11.0 ps in both, on the path from ``u_lms.stage[0][18]_reg`` to the scan input of ``u_lms.stage[0][19]_reg``. The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (at the enable of ``u_dfe.u_gate_stage1_leaf9``) reads 268.0 ps in the views against 266.9 ps in the sign-off run.
 
 Resets
 ------
@@ -315,9 +315,9 @@ The whole sign-off run of the release build ended ``SIGNOFF PASS`` with all 29 g
 ======================================  ==========================  ===============================================
 Check                                   Limit                       Figure on the release build
 ======================================  ==========================  ===============================================
-layer RC correlation (own check)        90% of nets over 20 um      68.2% of 8,022 nets
+layer RC correlation (own check)        90% of nets over 20 um      68.1% of 8,052 nets
                                         within 10%
-stage margins (own check)               within 20 ps of the routed  sign-off 30.8 ps below the global route's
+stage margins (own check)               within 20 ps of the routed  sign-off 31.1 ps below the global route's
                                         estimate                    estimate of +49.0 ps
 region density (own check)              at most 50% placed in each  51.5% in the FFT region
                                         region

@@ -325,7 +325,7 @@ Repair at placement and at the global route leaves no wire longer than 85 um wit
 
 The stage margin figures compare the setup WNS at SS of each stage with that of the next. The margin carried at placement (PLACE_SETUP_MARGIN) and at the clock tree (CTS_SETUP_MARGIN) must be at least the WNS lost to the next stage, and sign-off WNS of mode func at SS with extracted parasitics must lie within 20 ps of the global route's estimate. scripts/stage_margins.py reads the margins from flow/spc/config.mk, the WNS from the stage reports and the sign-off figure from the sign-off report of the same 6_final.odb. On the first sign-off run (flow of commit 0ccf25f) placement lost 45 ps against 30, the tree 8 ps against 20, and sign-off landed 47.3 ps below the routed estimate, mostly in the wire delay of the antenna select's high-fanout buffer chain, where the global route's trees differ from the detailed route's. The margins were then set from those losses with some 10 ps of room: 55 ps at placement, 20 ps at the tree and 50 ps at the global route. On the closure build (commit 3812da4) placement lost 91.2 ps, most of it to hold buffers that the tree stage put ahead of an antenna select copy's fan-out, and sign-off landed 85.2 ps below the routed estimate without a post-route ECO.
 
-The post-route ECO stage (flow/eco.tcl) follows detailed routing. It extracts the routed block and gives the driver of any clock net with a register's clock pin over 57 ps of slew at TT the next stronger cell, or, where the driver is already the strongest, a BUFx8 at the centroid of the net's register loads, while buffers and gates on the same net stay on the driver. Buffer inputs on the trunk are not judged, since sign-off judges the registers' clock pins only. It then repairs slew and capacitance with a margin of 10% (the scan enable included), setup at SS with ECO_SETUP_MARGIN (15 ps), hold at SS and FF with ECO_HOLD_MARGIN (12 ps) while keeping ECO_HOLD_SETUP_MARGIN (5 ps) of setup slack, and setup once more without removing hold buffers, with the scan paths included. It then routes only the nets whose pins changed (ECO_HELD_ROUTE). Every other net keeps its wires, which are held as fixed special wiring while the router runs, so that it can neither rip them up nor move them. A held net whose wire crosses a new, resized or moved cell on M1 or M2 is routed again, since its wire can cover the only access to the new pins. The router stops after ECO_ROUTE_PASSES (10) passes. Markers that are left release the held nets that they name and the held nets near them, 0.5 um after the first attempt and 2 um after the second, and the third attempt runs up to the router's 64 passes. Every route names its pass limit, because the router keeps the last one it was given. The router does not judge some rules, such as corner spacing, against held wiring (runs/eco.rst, Held nets). Once every net is a signal net again, the router's own checker (drt::check_drc) therefore reads the whole die, and each marker between a routed net and a held one sends both nets back to the router with every other net held, up to ECO_ROUTE_CHECKS (3) times. If markers still remain, the round falls back to the full route, which routes every signal net again from its guides and keeps the wires of the clock nets that repair did not touch, and its report line says so. The round then extracts the block once more. A second round follows (ECO_ROUNDS) while a round leaves fewer violations than it found. Each round's database and extraction are kept, and the round with the fewest violations is the stage's result, because a round that falls back to the full route can leave more than it found. After a route that stopped on an error, the router reports that route's markers again in every later pass of the session, so such a round reports them apart from its own markers, and sign-off's routing check judges its wires. After each round the stage reports how far setup and hold slack moved on the endpoints that the round did not touch (those outside the fan-out of every net whose pins changed), with the number of them that moved by more than 3 ps and the 99th percentile of the move, and it ends with a verdict line that lists the setup, hold, slew and capacitance misses and the router markers left in the kept round, or states that there are none. Hold at FF lost about 23 ps between repair and the extraction of the new route in every round measured, and setup up to 38 ps where hold buffers had used up the setup slack of shared nets. The flow's own timing after it is in reports/eco_timing.txt of the build folder. Sign-off judges the database after the ECO, so the last row of the stage margin figure compares the global route's estimate with a netlist that the ECO has changed. That row therefore measures the global route's estimate together with the ECO's repair, not the estimate alone.
+The post-route ECO stage (flow/eco.tcl) follows detailed routing. It extracts the routed block and gives the driver of any clock net with a register's clock pin over 57 ps of slew at TT the next stronger cell, or, where the driver is already the strongest, a BUFx8 at the centroid of the net's register loads, while buffers and gates on the same net stay on the driver. Buffer inputs on the trunk are not judged, since sign-off judges the registers' clock pins only. The loads of any signal net whose slew on the extracted wires is over the limit less 10% (0.288 ns) then get a BUFx6f of their own at their centroid, because repair_design times nets by wire load and does not see the slew that a long wire's resistance adds. It then repairs slew and capacitance with a margin of 10% (the scan enable included), setup at SS with ECO_SETUP_MARGIN (15 ps), hold at SS and FF with ECO_HOLD_MARGIN (12 ps) while keeping ECO_HOLD_SETUP_MARGIN (5 ps) of setup slack, and setup once more without removing hold buffers, with the scan paths included. It then routes only the nets whose pins changed (ECO_HELD_ROUTE). Each route starts from pin_access, which reads the whole block into the router again, because the router otherwise keeps its own copy of the block between the commands of a session and takes in only some edits. Every other net keeps its wires, which are held as fixed special wiring while the router runs, so that it can neither rip them up nor move them. A held net whose wire crosses a new, resized or moved cell on M1 or M2 is routed again, since its wire can cover the only access to the new pins. A held route that stops on a pin without an access point (DRT-1231) is restored, the nets of every instance on that pin's net are routed again as well, and the route starts over, at most ECO_ACCESS_RETRIES (2) times. The router stops after ECO_ROUTE_PASSES (10) passes. Markers that are left release the held nets that they name and the held nets near them, 0.5 um after the first attempt and 2 um after the second, and the third attempt runs up to the router's 64 passes. Every route names its pass limit, because the router keeps the last one it was given. The router does not judge some rules, such as corner spacing, against held wiring (runs/eco.rst, Held nets). Once every net is a signal net again, pin_access reads the block into the router afresh and the router's own checker (drt::check_drc) then reads the whole die, and each marker between a routed net and a held one sends both nets back to the router with every other net held, up to ECO_ROUTE_CHECKS (3) times. If markers still remain, the round falls back to the full route, which routes every signal net again from its guides and keeps the wires of the clock nets that repair did not touch, and its report line says so. The round then extracts the block once more. A second round follows (ECO_ROUNDS) while a round leaves fewer violations than it found. Each round's database and extraction are kept, and the round with the fewest violations is the stage's result, because a round that falls back to the full route can leave more than it found. After each round the stage reports how far setup and hold slack moved on the endpoints that the round did not touch (those outside the fan-out of every net whose pins changed), with the number of them that moved by more than 3 ps and the 99th percentile of the move, and it ends with a verdict line that lists the setup, hold, slew and capacitance misses and the router markers left in the kept round, or states that there are none. Hold at FF lost about 23 ps between repair and the extraction of the new route in every round measured, and setup up to 38 ps where hold buffers had used up the setup slack of shared nets. The flow's own timing after it is in reports/eco_timing.txt of the build folder. Sign-off judges the database after the ECO, so the last row of the stage margin figure compares the global route's estimate with a netlist that the ECO has changed. That row therefore measures the global route's estimate together with the ECO's repair, not the estimate alone.
 
 The threshold-swap stage (flow/eco_vt.tcl) runs on the ECO's database and keeps every wire. The kit's R, L and SL flavours of a cell have the same footprint, pins and obstructions and differ only in their implant layers, so a swap leaves the route and its extraction as they are, and no later route can move the timing that the stage judged. A session at TT first gives the driver of any clock net whose register pins exceed VT_CLOCK_SLEW (58 ps) its SL flavour. A session at SS and FF then makes passes over the failing setup endpoints, then the hold endpoints, then setup once more. Each pass tries every flavour of every cell on an endpoint's worst path, the capturing register included, and makes the one swap that gains the endpoint most while both checks at the cell's data pins and at the drivers of its inputs stay above VT_SETUP_MARGIN and VT_HOLD_MARGIN (10 ps each), or no worse than they were. A setup pass also tries the driver of the capturing register's clock net in a slower flavour and that of the launching register in a faster one, where the net clocks registers alone and none of them is a port register. Such a swap moves the clock of every register on the net by a few ps, so both checks are watched at all their data pins, and a slower driver must keep their clock slew at SS, which lies above TT's, under VT_CLOCK_SLEW. Registers of clk_ring, latches, clock gates, memories and clock drivers are left alone, because the scan hops from clk_ring into clk_core are timed in shift mode only. Before those passes the session holds the registers' clock arrivals at SS, the memories aside, within VT_REGISTER_SKEW (58 ps, 2 ps inside the aim of 60 ps, since the views are extracted again after fill). It takes the 58 ps window that leaves the fewest registers outside and can still be reached, and gives the leaf driver of every register outside it the nearest faster or slower flavour that brings all of that leaf's registers inside while their data pins keep both checks. The setup passes then move a leaf only within that window. A third session reports shift mode. The stage's figures are in reports/vt_timing.txt and reports/vt_timing_shift.txt of the build folder.
 
@@ -350,4 +350,4 @@ The release build (commit c4bab53) carried these margins. Placement lost 53.6 ps
 
 Three routed blocks of the leaf tree have been through sign-off with these margins: release 1.2, the build of commit c909e37 from release 1.2's tree, and release 1.3. They share placement and tree, and the last two share the global route, while each detailed route differs. Over them setup at SS landed at +10.4 to +15.2 ps, hold at FF at +12.7 to +13.4 ps in both modes, the worst signal slew at 0.288 to 0.290 ns and the drop at 0.93% or less on both rails, so every margin kept its figure at or above its aim, setup by 0.4 ps at the least. Port-register skew was 43.9 ps on release 1.2 and 16.5 to 16.7 ps once the global route kept M6's capacity. The margins therefore stay as set. Setup is the one figure whose spread between routes (about 5 ps) reaches its distance from the aim.
 
-Three routed blocks have been through the held route with the hold margin of 12 ps: release 1.3's, in run h4, and those of releases 1.4 and 1.5. Setup landed at +16.5, +11.5 and +14.8 ps, hold at FF at +11.1, +10.3 and +10.6 ps in both modes, the worst signal slew at 0.288, 0.287 and 0.293 ns, port-register skew at 16.3, 15.3 and 16.7 ps and the drop at 0.93% or less, so every figure stayed at or above its aim, hold at FF by 0.3 ps at the least. Release 1.6 (stage-1 registers of SDFHx3) fell back to the full route in its only round and landed at +18.2 ps setup, +10.5 ps hold at FF (+10.7 ps in shift), 0.288 ns slew, 18.9 ps port-register skew and 0.93% drop. The held route moves the hold of untouched endpoints by 1.6 ps at the 99th percentile, so the 12 ps of the ECO's repair keep the figure near 10 ps, and the threshold swaps repair anything under their own margin of 10 ps.
+Before release 1.7, three routed blocks had been through the held route with the hold margin of 12 ps: release 1.3's, in run h4, and those of releases 1.4 and 1.5. Setup landed at +16.5, +11.5 and +14.8 ps, hold at FF at +11.1, +10.3 and +10.6 ps in both modes, the worst signal slew at 0.288, 0.287 and 0.293 ns, port-register skew at 16.3, 15.3 and 16.7 ps and the drop at 0.93% or less, so every figure stayed at or above its aim, hold at FF by 0.3 ps at the least. Release 1.6 (stage-1 registers of SDFHx3) fell back to the full route in its only round and landed at +18.2 ps setup, +10.5 ps hold at FF (+10.7 ps in shift), 0.288 ns slew, 18.9 ps port-register skew and 0.93% drop. Release 1.7, on release 1.6's routed block, closed its held route in one round and landed at +17.9 ps setup, +11.0 ps hold at FF in both modes, 0.2945 ns slew, 18.5 ps port-register skew and 0.93% drop. The held route moves the hold of untouched endpoints by 1.6 ps at the 99th percentile, so the 12 ps of the ECO's repair keep the figure near 10 ps, and the threshold swaps repair anything under their own margin of 10 ps.

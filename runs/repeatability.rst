@@ -95,14 +95,14 @@ Two clean ``make signoff`` builds of commit f203492 then ran side by side, relea
 ==================  ========  ==========================================
 Database            md5       Equal in
 ==================  ========  ==========================================
-1_synth.v           3bebdd9c  rel7, rel7b
-2_scan.odb          d487c1c8  rel7, rel7b
-3_place.odb         97445db9  rel7, rel7b, h7, rel6a, rep
-4_cts.odb           5d91452d  rel7, rel7b, ma, mc
-5_global_route.odb  e9de7c11  rel7, rel7b
-5_route.odb         4201f0fe  rel7, rel7b
+1_synth.v           3bebdd9c  rel7, rel7b, rel9
+2_scan.odb          d487c1c8  rel7, rel7b, rel9
+3_place.odb         97445db9  rel7, rel7b, rel9, h7, rel6a, rep
+4_cts.odb           5d91452d  rel7, rel7b, rel9, ma, mc
+5_global_route.odb  e9de7c11  rel7, rel7b, rel9
+5_route.odb         4201f0fe  rel7, rel7b, rel9
 ==================  ========  ==========================================
 
 Their detailed-route logs agree line for line once the lines of run time and memory are left out. With the tie order and the tree stage fixed, a clean rebuild of one commit therefore gives the same routed block on this machine at 10 and at 5 threads, and the ECO of every rebuild starts from that block. The ECO and every later stage then ran on rel7b's build folder with ``make views BLOCK_DIR=build/spc NUM_CORES=10`` of the same commit (run rel7c), followed by the whole ``signoff run signoff/spc.toml``. Its ECO stopped its held route on the same pin as release 1.6's, routed every net again and wrote the same 5_eco.odb (md5 35c4d75d). 5_vt.odb, 6_final.odb, 6_final.def and every view (netlists, LEF, Liberty at SS, TT and FF, SDC) are equal to release 1.6's to the byte. The SPEF files and 6_final.gds differ only in the dates that their headers and the GDS library and cell records carry. The sign-off run on it (847 s) ended ``SIGNOFF PASS spc: 29 passed``, and its report gives the same 97 figures as release 1.6's but for the run time of the RTL simulation.
 
-So two clean builds of commit f203492, on 10 threads and on 5 threads through the detailed route, gave the same block from synthesis to GDS.
+So two clean builds of commit f203492, on 10 threads and on 5 threads through the detailed route, gave the same block from synthesis to GDS. Release 1.7 (run rel9), a clean build of commit 9d18f81 on 10 threads, whose flow differs only in the ECO, wrote the same databases through the detailed route once more (rel9 in the table).

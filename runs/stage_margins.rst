@@ -208,3 +208,15 @@ Release 1.6 (runs/release.rst), whose DFE stage-1 registers are SDFHx3 and whose
     stage_margins: FAIL, sign-off lands -30.8 ps from the routed estimate, outside 20 ps
 
 Its first extraction lay 44.1 ps below the estimate (+49.0 ps against +4.9 ps), against 61.6 ps on release 1.5. Before the ECO, release 1.6 differs from release 1.5 in its stage-1 registers and in the orientation of a few cells of the tree stage, and its placement and routes differ with them. Which paths account for the 17.5 ps was not traced. Sign-off now lies 30.8 ps below the estimate. The window still follows the ECO's repair margin of 15 ps, so it stays open.
+
+Release 1.7 (runs/release.rst) has release 1.6's routed block and a held route in its ECO, which added 32 buffers on wires whose resistance set their slew. It gave:
+
+::
+
+    placement           55.0      51.7             35.6      yes
+    clock tree          20.0      16.1            -32.9      yes
+    global route        50.0      49.0             31.1       no
+    sign-off                      17.9
+    stage_margins: FAIL, sign-off lands -31.1 ps from the routed estimate, outside 20 ps
+
+The first extraction is release 1.6's (44.1 ps below the estimate), and sign-off lands 0.3 ps lower than release 1.6's after a held route in place of a full one. The ECO's repair margin of 15 ps still sets the figure, so the window stays open.

@@ -2,11 +2,11 @@
 
 `spc` is the frequency-domain receive spur canceller of a cellular modem, for ASAP7 at 1.106 GHz. It cuts two antenna streams of 16-bit I/Q at 122.88 Msps into 512-sample overlap-save blocks, transforms them with one shared 512-point FFT, follows up to 32 spurs per antenna and removes them bin by bin with a leaky LMS canceller, then transforms back and returns the cleaned stream at a constant latency of 6,720 cycles. A 257-bit transmit DFE bus crosses the block from north to south through two register stages, and settings arrive on a byte-wide register ring. The block is implemented flat, with 13 SRAM macros.
 
-Release 1.6 (tag `v1.6`, commit f203492) is the current build, one `make signoff NUM_CORES=10` of one commit from an empty build folder. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.6). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.2% of nets within 10% against 90%), the window between the global route's estimate and sign-off (30.8 ps against 20 ps) and the FFT region's placed density (51.5% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
+Release 1.7 (tag `v1.7`, commit 9d18f81) is the current build, one `make signoff NUM_CORES=10` of one commit from an empty build folder. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.7). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.1% of nets within 10% against 90%), the window between the global route's estimate and sign-off (31.1 ps against 20 ps) and the FFT region's placed density (51.5% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
-Release 1.6 is the first release that a rebuild repeats: a second clean build of commit f203492, on 5 threads through the detailed route (run rel7b) and on 10 threads from there (run rel7c), wrote every database and view equal to the byte to release 1.6's, but for the dates in the SPEF and GDS headers, and its sign-off run ended SIGNOFF PASS with the same figures (runs/repeatability.rst, Instance order). Its flow adds three changes to release 1.5's (Closure after release 1.5 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order, and the tree stage no longer flips cells with optimize_mirroring.
+Release 1.7 has release 1.6's RTL and flow up to the detailed route, and every database through the routed block equals release 1.6's byte for byte. Its ECO is new (Closure after release 1.6 below). The held route, which keeps every wire that the round does not change, now closes on this block: it restarts with the failing pin's nets released when it stops on a pin without access, a repair on the extracted wires buffers the loads whose slew comes from a wire's resistance, and the router's check of the restored block runs on a fresh read of the block. Release 1.6's only round had to route every net again after its held route stopped.
 
-The flow of the present commit is release 1.6's. One change was tried after it and reverted: commit 7568360 started every ECO route from a fresh read of the block into the router and restarted a held route that stopped on a pin without access. Run rel8 of that ECO on release 1.6's routed block cut the largest drift of an untouched endpoint from +39.8 ps on release 1.5 to +11.3 ps, but failed sign-off on 14 scan enable pins at 0.326 ns at FF and 3 corner spacing markers on M4 (Closure after release 1.5 below).
+Release 1.6 (tag `v1.6`, commit f203492) is the first release that a rebuild repeats: a second clean build of commit f203492, on 5 threads through the detailed route (run rel7b) and on 10 threads from there (run rel7c), wrote every database and view equal to the byte to release 1.6's, but for the dates in the SPEF and GDS headers, and its sign-off run ended SIGNOFF PASS with the same figures (runs/repeatability.rst, Instance order). Its flow added three changes to release 1.5's (Closure after release 1.5 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order, and the tree stage no longer flips cells with optimize_mirroring.
 
 Release 1.5 (tag `v1.5`, commit ca654f3) was the first release built by one `make signoff` of one commit, with release 1.4's flow, and passed the whole sign-off run and the release run.
 
@@ -20,11 +20,11 @@ Release 1.0 (tag `v1.0`, flow of commit c4bab53) ended its whole sign-off run wi
 
 ![Routed block](runs/routed.png)
 
-Routed block of release 1.6 (die 242.595 x 161.73 um, commit f203492), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
+Routed block of release 1.7 (die 242.595 x 161.73 um, commit 9d18f81), from `make picture-routed`: input rings at the west edge, the FFT engine in the west centre with its delay-line memories along the north edge, the DFE channel east of the middle, the canceller's memories beside it, and the output rings at the east edge. Signals use M2 to M7, and M8 and M9 carry power only.
 
 ## Targets and results
 
-Figures are from the release 1.6 build and its sign-off run (commit f203492) unless the run column names another.
+Figures are from the release 1.7 build and its sign-off run (commit 9d18f81) unless the run column names another.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -37,21 +37,47 @@ Figures are from the release 1.6 build and its sign-off run (commit f203492) unl
 | Cells at synthesis | about 50,000 (limit 100,000) | 72,396 at FFT_WIDTH 14 | size |
 | Outline | 3:2, wider east-west; die area at most 39,300 um2 | die 242.595 x 161.73 um, exactly 3:2, 39,235 um2 | floorplan check, goals |
 | Utilization at the start of placement | 52% (51 to 53) | 52.69% of a 238.28 x 157.41 um core, clock leaf drivers aside | floorplan check |
-| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +18.2 ps (func); shift +352.2 ps | slack |
-| Hold at SS and FF, both modes | 0, uncertainty 8 ps | func +26.4 ps SS, +18.0 ps TT, +10.5 ps FF; shift +27.8 ps SS, +19.5 ps TT, +10.7 ps FF | slack |
-| Port-register skew | 5% of the period (45.2 ps) | 18.9 ps at SS, 18.9 ps TT, 19.6 ps FF | clocks |
-| Clock slew | 60 ps | 50.3 ps at TT, no pin over | clocks |
-| Signal slew | 0.32 ns | no pin over, worst 0.288 ns at SS | electrical |
+| clk_core setup at SS, 0.63 V, 100 C, 5% OCV | 0.904 ns, setup uncertainty 27 ps | +17.9 ps (func); shift +353.4 ps | slack |
+| Hold at SS and FF, both modes | 0, uncertainty 8 ps | func +26.5 ps SS, +17.8 ps TT, +11.0 ps FF; shift +27.0 ps SS, +19.4 ps TT, +11.0 ps FF | slack |
+| Port-register skew | 5% of the period (45.2 ps) | 18.5 ps at SS, 18.6 ps TT, 19.3 ps FF | clocks |
+| Clock slew | 60 ps | 49.9 ps at TT, no pin over | clocks |
+| Signal slew | 0.32 ns | no pin over, worst 0.2945 ns at SS | electrical |
 | Routing, DRC and LVS | clean | no router marker, DRC and LVS pass | routing, drc, lvs |
 | Equivalence | every register proved | passes against the RTL and the synthesized netlist | rtl, equiv |
 | Clock-domain crossings | listed with their scheme | passes | crossings |
 | Static IR drop | 1.25% per rail for the block | VDD 0.50%, VSS 0.93% at 69.7 mW | ir, power |
-| SLVT share of instances | at most 28% | 11.7% | own check slvt-share |
+| SLVT share of instances | at most 28% | 11.6% | own check slvt-share |
 | Scan chains | eight, flushed | 8 chains of 1,617 and 1,618 flops pass the flush | own check scan-flush |
-| Layer RC correlation | 90% of nets over 20 um within 10% | 68.2% of 8,022 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
-| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 35.6 ps against 55 ps; sign-off 30.8 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
+| Layer RC correlation | 90% of nets over 20 um within 10% | 68.1% of 8,052 nets | own check rc-correlation, runs/rc_correlation.rst; pending |
+| Stage margins | margins cover the loss, sign-off within 20 ps of the routed estimate | placement lost 35.6 ps against 55 ps; sign-off 31.1 ps below the global route's estimate | own check stage-margins, runs/stage_margins.rst; pending |
 | Region density (floorplan plan) | at most 50% placed in each region | FFT region 51.5%, others at most 49.2% | own check region-density; pending |
 
+
+## Closure after release 1.6
+
+Release 1.7 changes the ECO alone (runs/eco.rst, Wire slew and a fresh router for the check; runs/release.rst, Release 1.7).
+
+- Every route of a round starts from pin_access, which reads the whole block into the router again, and a held route that stops on a pin without access (DRT-1231) starts over with the nets of every instance on that pin's net released (commit 7568360, restored by commit 1c9e189). Release 1.7's held route stopped on the same pin as release 1.6's, restarted with 91 nets released and ended clean.
+- Loads over the slew target on the extracted wires get a buffer at their centroid ahead of repair_design, which times nets by wire load and so misses slew that a routed wire's resistance makes (commit 9d18f81). Release 1.7's routed block had 84 slew misses, net3887's far scan enable pins at 325.7 ps among them, and the ECO added 32 such buffers.
+- The router's check of the restored block runs after pin_access (commit 9d18f81). Run in the ECO session on the router's own copy, it judged the held nets as special wiring, which has no corner spacing rule against signal wires, and passed the 3 corner spacing markers on M4 that failed run rel8. A check of run rel8's ECO database in a session of its own (probe p2) reports exactly those three markers beside the 329 that both report.
+
+| Figure | Aim | Release 1.6 | Run rel8 | Release 1.7 |
+|---|---|---|---|---|
+| First-round route | held | full, after DRT-1231 | held, one restart | held, one restart |
+| Nets routed again, first round | | 71,377 | 2,961 | 3,149 |
+| Untouched endpoints moved over 3 ps in setup, first round | 3 ps on every one | 1,642 of 18,517 | 266 of 18,517 | 262 of 18,240 |
+| Largest setup move of an untouched endpoint, first round | 3 ps | +35.9 ps | +11.3 ps | -13.9 ps |
+| ECO hold buffers | 500 | 372 | 372 | 372 |
+| Register skew on the routed block, SS | 60 ps | 56.0 ps | 56.2 ps | 56.1 ps |
+| Setup, func, SS | +10 ps | +18.2 ps | +17.2 ps | +17.9 ps |
+| Hold at FF, func / shift | +10 ps | +10.5 / +10.7 ps | +10.5 / +10.5 ps | +11.0 / +11.0 ps |
+| Port-register skew, SS | 40 ps | 18.9 ps | 18.6 ps | 18.5 ps |
+| Signal slew, worst | 0.30 ns | 0.288 ns | 0.326 ns at FF, 14 pins over | 0.2945 ns |
+| Drop, VDD / VSS | 1.15% | 0.50% / 0.93% | 0.50% / 0.93% | 0.50% / 0.93% |
+| Sign-off window to the global route's estimate | 20 ps | 30.8 ps | 31.8 ps | 31.1 ps |
+| Whole sign-off run, release run | | SIGNOFF PASS, 29; PASS, 29 | SIGNOFF FAIL, 27 (electrical, routing); not run | SIGNOFF PASS, 29; PASS, 29 |
+
+Register skew is the threshold-swap stage's figure at SS, memories aside. The drift that the held route leaves comes from coupling. Probe p4 compared run rel8's ECO database with release 1.6's routed block: an endpoint outside the fan-out of every net with a new wire still moved by up to +12.5 ps, and the one that moved most in rel8's report (+11.3 ps) lost 1.85 fF of coupling on a net that kept its wire, because a neighbour that the round routed again moved away. The same comparison on release 1.7 gives 119 such endpoints over 3 ps in setup and 2 in hold.
 
 ## Closure after release 1.5
 
@@ -145,12 +171,9 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 
 ## Open work
 
-- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.6's only round routed every net after its held route stopped, so it moved 1,642 of 18,517 by more than 3 ps. The held route of run rel8, with the SDFHx3 stage-1 registers, moved 266 by more than 3 ps and the largest by +11.3 ps, against 186 and +39.8 ps on release 1.5. Eight approaches have been tried (runs/eco.rst).
-- Pin access in the held route: five held routes stopped on DRT-1231, each at the scan enable pin of a flop, and runs rel6a, rel7 and rel8, which share one placement, stopped on the same pin (u_lms.spec_we[0]_reg/SE). pin_access reported an access point for every cell pin just before the route, and a probe (run p1) showed that the pin's net was one of the held nets, which the route should have left fixed. Why the router took that net up was not found. Restarting with the nets of that pin's net released routed clean in run rel8, but that run failed sign-off as described above, so the restart is not in the flow.
-- After a held route stops, the router keeps its markers (3,247 in release 1.6) for the rest of the session, and the full route that follows reports them in every pass. Sign-off's routing check judges the wires, and it passed on releases 1.5 and 1.6.
-- Run rel8's held route gave one scan enable net a wire whose resistance took its far pins to 0.326 ns at FF, and the ECO's slew repair, which times nets by wire load in its session (EST-0027), does not see such slew. The router's check of the restored block also missed 3 corner spacing markers there, for a cause not found.
-- Run time of the held route: every router pass covers the whole die, so the route after each check took about 6 minutes for 2 to 16 nets, and the ECO's peak memory is 19 to 27 GB.
-- Hold at FF is +10.5 ps on release 1.6, 0.5 ps above its aim of +10 ps.
+- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.7's held route moved 262 of 18,240 by more than 3 ps and the largest by -13.9 ps, against 1,642 and +35.9 ps in release 1.6's full route. The rest comes from the coupling between held wires and the 3,149 nets that the round routes again, which the stage's figure does not separate (Closure after release 1.6). Nine approaches have been tried (runs/eco.rst).
+- Pin access in the held route: six held routes stopped on DRT-1231, each at the scan enable pin of a flop, and runs rel6a, rel7, rel8 and rel9, which share one placement, stopped on the same pin (u_lms.spec_we[0]_reg/SE). A probe (run p1) showed that the pin's net was one of the held nets, which the route should have left fixed. The restart routes clean, but why the router took that net up was not found.
+- Run time and memory of the ECO: every router pass and each pin_access covers the whole die, so release 1.7's single round took 38 minutes and the stage peaked at 24.9 GB.
 - The three own checks of signoff/pending.
 
 ## Closure after release 1.1
@@ -201,14 +224,14 @@ Specification, model and bench follow both changes, and coverage and mutants wer
 
 ## Status
 
-Passing on release 1.6: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
+Passing on release 1.7: the whole `signoff run signoff/spc.toml`, all 29 groups, which cover function (bench, coverage, mutants, gate-level runs), equivalence against the RTL and the synthesized netlist, crossings, constraints and exceptions, setup and hold in both modes at every corner, slew, capacitance and fanout, the clock tree and port-register skew, routing, DRC, LVS, the power grid and static drop on both rails, the block's size and outline, and the record of release 1.2's figures. The release run (`--release`) on the same build passes every group too. The project's own checks for scan flush, four-state reset, SLVT share and shift exceptions pass. The proof against the RTL leaves 138 of its registers (those of u_lms.u_update.step_product) to random runs, which sign-off accepts with a note.
 
 Not signed off: three own checks fail. Each stands in signoff/pending:
 
-| Item | Figure on release 1.6 | Cause |
+| Item | Figure on release 1.7 | Cause |
 |---|---|---|
-| Layer RC correlation | 68.2% of 8,022 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
-| Stage margins | sign-off 30.8 ps below the global route's estimate, against 20 ps | the first extraction lies 44.1 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
+| Layer RC correlation | 68.1% of 8,052 nets against 90% | capacitance per um follows each net's neighbours, which one value per layer cannot follow; five attempts reached at most 72.3% |
+| Stage margins | sign-off 31.1 ps below the global route's estimate, against 20 ps | the first extraction lies 44.1 ps below the estimate, and the figure compares the estimate with a block that the ECO repairs to 15 ps (runs/stage_margins.rst) |
 | Region density | FFT region 51.5% placed, against 50% | the leaf drivers and the buffers of the split gate enables are placed there; the region routed clean |
 
 ## Tools
@@ -221,7 +244,7 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 
 This runs the model tests, `signoff run signoff/spc.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with the floorplan and scan target check and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). The stages of release 1.5 took 2 h 12 min on 10 threads to the end of the own checks, release 1.4 2 h 23 min, release 1.3 2 h 31 min, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
+`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). The stages of release 1.7 took 1 h 49 min on 10 threads to the end of the own checks, release 1.5 2 h 12 min, release 1.4 2 h 23 min, release 1.3 2 h 31 min, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
 
 ## Layout of the repository
 

@@ -21,13 +21,14 @@ bench-signoff:
 # make targets of the project's own checks, run after the sign-off command
 OWN_CHECKS ?=
 
-# full rebuild of the block to GDS and views, then the sign-off command and the project's own checks
+# full rebuild of the block to GDS and views, then the sign-off command, the project's own checks and the ECO's drift report
 signoff:
 	rm -rf build/spc build/kit
 	$(MAKE) views BLOCK_DIR=build/spc
 	status=0; \
 	$(SIGNOFF) run signoff/spc.toml || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) eco-drift || status=1; \
 	exit $$status
 
 clean:

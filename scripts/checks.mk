@@ -15,7 +15,7 @@ CHECK_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(NUM_CORES)
 PLACED_DENSITY_LIMIT = 50
 FINAL_DENSITY_LIMIT = 62
 
-.PHONY: rc-correlation slvt-share region-density stage-margins shift-exceptions physical-checks-bad
+.PHONY: rc-correlation slvt-share region-density stage-margins shift-exceptions physical-checks-bad eco-drift
 
 # LAYER_RC=file judges another layer RC file than the kit's
 rc-correlation:
@@ -36,6 +36,13 @@ region-density:
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py --reports $(REPORTS_DIR) --settings flow/spc/config.mk --signoff $(SIGNOFF_REPORT) \
 		--database $(FINAL_DB)
+
+# Report, not a check: slack drift of the ECO on endpoints whose nets kept their wires, and on those
+# whose nets also kept their capacitance, against the routed block extracted again.
+eco-drift:
+	$(PYTHON) scripts/eco_drift.py --routed $(BLOCK_DIR)/5_route.odb --eco $(BLOCK_DIR)/5_eco.odb \
+		--eco-spef $(BLOCK_DIR)/5_eco.spef --kit $(KIT_DIR) --sdc $(SDC_FUNC) --out $(CHECKS_DIR)/eco_drift \
+		--openroad $(OPENROAD) --threads $(NUM_CORES)
 
 # Each check on a bad input from tests/cases, where it must fail with its own
 # verdict line. The bad databases are made from the placed block.

@@ -171,7 +171,7 @@ The register skew row is the spread of the registers' arrivals in the views' fin
 
 ## Open work
 
-- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.7's held route moved 262 of 18,240 by more than 3 ps and the largest by -13.9 ps, against 1,642 and +35.9 ps in release 1.6's full route. The rest comes from the coupling between held wires and the 3,149 nets that the round routes again, which the stage's figure does not separate (Closure after release 1.6). Nine approaches have been tried (runs/eco.rst).
+- Drift of untouched endpoints: a round should move the slack of every endpoint that it did not touch by 3 ps at most. Release 1.7's held route moved 262 of 18,240 by more than 3 ps and the largest by -13.9 ps, against 1,642 and +35.9 ps in release 1.6's full route. The drift report of scripts/eco_drift.py (`make eco-drift`) splits this: on release 1.7, none of the 13,458 endpoints whose nets kept both their wires and their capacitance moved by 3 ps or more (at most -2.8 ps), and every larger move passes through one of the 3,054 nets with a new wire or one of the 1,530 held nets whose capacitance their new neighbours moved by over 0.1 fF (runs/eco.rst, Drift report). Nine approaches have been tried (runs/eco.rst).
 - Pin access in the held route: six held routes stopped on DRT-1231, each at the scan enable pin of a flop, and runs rel6a, rel7, rel8 and rel9, which share one placement, stopped on the same pin (u_lms.spec_we[0]_reg/SE). A probe (run p1) showed that the pin's net was one of the held nets, which the route should have left fixed. The restart routes clean, but why the router took that net up was not found.
 - Run time and memory of the ECO: every router pass and each pin_access covers the whole die, so release 1.7's single round took 38 minutes and the stage peaked at 24.9 GB.
 - The three own checks of signoff/pending.
@@ -244,7 +244,7 @@ The project needs the installed `signoff` command (version 1.6d), which is its s
 
 This runs the model tests, `signoff run signoff/spc.toml --only lock,design,bench,mutants,coverage`, and the flow through global placement with the floorplan and scan target check and `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml` and then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk). The stages of release 1.7 took 1 h 49 min on 10 threads to the end of the own checks, release 1.5 2 h 12 min, release 1.4 2 h 23 min, release 1.3 2 h 31 min, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
+`make signoff` rebuilds the block from a clean checkout to GDS and views (`make views`), runs the whole `signoff run signoff/spc.toml`, then the project's own checks (scan flush, four-state reset simulation, SLVT share, region density, layer RC correlation, stage margins, shift exceptions; scripts/checks.mk) and the ECO's drift report (`make eco-drift`). The stages of release 1.7 took 1 h 49 min on 10 threads to the end of the own checks, release 1.5 2 h 12 min, release 1.4 2 h 23 min, release 1.3 2 h 31 min, release 1.2 2 h 55 min on 14 threads, and release 1.0 3 h 41 min on 10 threads (runs/release.rst). It runs outside CI. `make handoff` builds the hand-off views listed in Integration of the spur canceller block.
 
 ## Layout of the repository
 
@@ -256,7 +256,7 @@ This runs the model tests, `signoff run signoff/spc.toml --only lock,design,benc
 | tests/ | model tests, the generated vectors and bad inputs of the own checks (tests/cases) |
 | constraints/ | one SDC per mode |
 | flow/ | the flow library: kit set-up, synthesis, floorplan, scan, placement, clock tree, routing, ECO, threshold swaps, finishing and views |
-| scripts/ | the project's own checks, and the split of the timing gap between two views (timing_gap) |
+| scripts/ | the project's own checks, the split of the timing gap between two views (timing_gap) and the ECO's drift report (eco_drift) |
 | signoff/ | sign-off configuration, locked limits, drop feed points and the pending list |
 | doc/ | specification, interface, integration notes and design review |
 | runs/ | run records |

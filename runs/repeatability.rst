@@ -106,3 +106,9 @@ Database            md5       Equal in
 Their detailed-route logs agree line for line once the lines of run time and memory are left out. With the tie order and the tree stage fixed, a clean rebuild of one commit therefore gives the same routed block on this machine at 10 and at 5 threads, and the ECO of every rebuild starts from that block. The ECO and every later stage then ran on rel7b's build folder with ``make views BLOCK_DIR=build/spc NUM_CORES=10`` of the same commit (run rel7c), followed by the whole ``signoff run signoff/spc.toml``. Its ECO stopped its held route on the same pin as release 1.6's, routed every net again and wrote the same 5_eco.odb (md5 35c4d75d). 5_vt.odb, 6_final.odb, 6_final.def and every view (netlists, LEF, Liberty at SS, TT and FF, SDC) are equal to release 1.6's to the byte. The SPEF files and 6_final.gds differ only in the dates that their headers and the GDS library and cell records carry. The sign-off run on it (847 s) ended ``SIGNOFF PASS spc: 29 passed``, and its report gives the same 97 figures as release 1.6's but for the run time of the RTL simulation.
 
 So two clean builds of commit f203492, on 10 threads and on 5 threads through the detailed route, gave the same block from synthesis to GDS. Release 1.7 (run rel9), a clean build of commit 9d18f81 on 10 threads, whose flow differs only in the ECO, wrote the same databases through the detailed route once more (rel9 in the table).
+
+ECO of release 1.7 on 8 threads
+-------------------------------
+
+The ECO of release 1.7 reads the block into the router with pin_access before every route and every check, and restarts a held route that stops on a pin without access. Run rel9b ran it and every later stage a second time, on 8 threads instead of 10, with ``make views BLOCK_DIR=build/spc NUM_CORES=8`` of commit 9d18f81 on a build folder that held copies of release 1.7's databases and stamps up to its routed block, and then the whole ``signoff run signoff/spc.toml``. The ECO took 3,008 s against 2,457 s and made the same round: the same stop on ``u_lms.spec_we[0]_reg/SE``, the same 15 markers at the first check, 32 wire slew buffers and 3,149 nets routed again. 5_eco.odb (md5 12696f81), 5_vt.odb, 6_final.odb and 6_final.def equal release 1.7's to the byte, and so do the netlists, the LEF and the Liberty views. The SPEF differs only in its date, the GDS only in the dates of its library and cell records, and each SDC view holds the same lines, with the two derating lines of fakeram_256x128 written in another place. The sign-off run (913 s) ended ``SIGNOFF PASS spc: 29 passed``, and its report gives the same 97 figures as release 1.7's but for the run time of the RTL simulation. So the new ECO repeats across thread counts as the old one did.
+

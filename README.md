@@ -4,7 +4,7 @@
 
 Release 1.7 (tag `v1.7`, commit 9d18f81) is the current build, one `make signoff NUM_CORES=10` of one commit from an empty build folder. The whole `signoff run signoff/spc.toml` on it passed all 29 groups, record included, and the release run, `signoff run signoff/spc.toml --release`, also ended SIGNOFF PASS with 29 groups (runs/release.rst, Release 1.7). The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.1% of nets within 10% against 90%), the window between the global route's estimate and sign-off (31.1 ps against 20 ps) and the FFT region's placed density (51.5% against 50%). All three stand in signoff/pending with their cause. The drift of untouched endpoints in the ECO also misses its aim (Open work below).
 
-Release 1.7 has release 1.6's RTL and flow up to the detailed route, and every database through the routed block equals release 1.6's byte for byte. Its ECO is new (Closure after release 1.6 below). The held route, which keeps every wire that the round does not change, now closes on this block: it restarts with the failing pin's nets released when it stops on a pin without access, a repair on the extracted wires buffers the loads whose slew comes from a wire's resistance, and the router's check of the restored block runs on a fresh read of the block. Release 1.6's only round had to route every net again after its held route stopped.
+Release 1.7 has release 1.6's RTL and flow up to the detailed route, and every database through the routed block equals release 1.6's byte for byte. Its ECO and every later stage, run again on 8 threads from its routed block (run rel9b), gave the same databases and views and SIGNOFF PASS with the same figures (runs/repeatability.rst, ECO of release 1.7 on 8 threads). Its ECO is new (Closure after release 1.6 below). The held route, which keeps every wire that the round does not change, now closes on this block: it restarts with the failing pin's nets released when it stops on a pin without access, a repair on the extracted wires buffers the loads whose slew comes from a wire's resistance, and the router's check of the restored block runs on a fresh read of the block. Release 1.6's only round had to route every net again after its held route stopped.
 
 Release 1.6 (tag `v1.6`, commit f203492) is the first release that a rebuild repeats: a second clean build of commit f203492, on 5 threads through the detailed route (run rel7b) and on 10 threads from there (run rel7c), wrote every database and view equal to the byte to release 1.6's, but for the dates in the SPEF and GDS headers, and its sign-off run ended SIGNOFF PASS with the same figures (runs/repeatability.rst, Instance order). Its flow added three changes to release 1.5's (Closure after release 1.5 below): the DFE stage-1 registers are SDFHx3, the scan swap removes its tie cells in a fixed order, and the tree stage no longer flips cells with optimize_mirroring.
 

@@ -63,15 +63,19 @@ set_output_delay {*}$core -max 181 $test_out
 set_output_delay {*}$core -min 0 $test_out
 
 # resets
-set resets [get_ports {rst_core_n rst_ring_n}]
-set_input_delay {*}$core -max 0 [get_ports rst_core_n]
-set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ring -max 0 [get_ports rst_ring_n]
-set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
-# resets are asserted asynchronously and released through the synchronizers, so they are bounded to one core period
-set_max_delay 904 -ignore_clock_latency -from $resets
-# nor do they have a hold relation to either clock
-set_false_path -hold -from $resets
+# Both edges of each reset are timed from the mean clock arrival at the port registers, like every other port. A
+# release is held to recovery and removal at the synchronizer and at the core reset's distribution registers, and an
+# assertion reaches the synchronous resets through those registers' asynchronous clears. rst_core_n must be released
+# between 100 ps after one edge and 600 ps before the next, because the far distribution registers are a long wire
+# away, and it acts from the second edge after it falls. rst_ring_n changes at least 1 ns before a clk_ring edge.
+set_input_delay {*}$core -rise -max 304 [get_ports rst_core_n]
+set_input_delay {*}$core -rise -min 100 [get_ports rst_core_n]
+set_input_delay {*}$core -fall -max 0 [get_ports rst_core_n]
+set_input_delay {*}$core -fall -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -rise -max 9000 [get_ports rst_ring_n]
+set_input_delay {*}$ring -rise -min 100 [get_ports rst_ring_n]
+set_input_delay {*}$ring -fall -max 9000 [get_ports rst_ring_n]
+set_input_delay {*}$ring -fall -min 0 [get_ports rst_ring_n]
 
 # crossings
 # clk_core and clk_ring are asynchronous, and every crossing is synchronized or held, so it is bounded to one core period

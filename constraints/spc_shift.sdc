@@ -61,12 +61,8 @@ if {[llength $scan_flops]} {
 set_false_path -hold -to [get_pins -of_objects [get_cells -hierarchical *meta_q_reg] -filter "lib_pin_name == D"]
 
 # resets
-# the tester holds rst_core_n and rst_ring_n inactive through shift, so they have no hold or removal relation,
-# and they are bounded to one core period as asynchronous inputs from a zero input delay, as in mission mode
-set resets [get_ports {rst_core_n rst_ring_n}]
-set_input_delay {*}$core -max 0 [get_ports rst_core_n]
+# test_mode bypasses the synchronizers, so both resets act directly and are timed like the other ports of this mode
+set_input_delay {*}$core -max 2000 [get_ports rst_core_n]
 set_input_delay {*}$core -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ring -max 0 [get_ports rst_ring_n]
+set_input_delay {*}$ring -max 2000 [get_ports rst_ring_n]
 set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
-set_max_delay 904 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets

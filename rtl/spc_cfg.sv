@@ -91,12 +91,13 @@ module spc_cfg (
   end
 
   // status answers
+  // a request is a toggle of status_req, and status_ack toggles with the answer
   localparam logic [6:0] ADDR_ENGINE = 7'h18;
 
   logic       status_start;
   logic [1:0] status_wait;
 
-  assign status_start = status_req_sync && !status_ack && status_wait == 2'b00;
+  assign status_start = status_req_sync != status_ack && status_wait == 2'b00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,9 +106,7 @@ module spc_cfg (
     end else begin
       status_wait <= {status_wait[0], status_start};
       if (status_wait[1]) begin
-        status_ack <= 1'b1;
-      end else if (!status_req_sync) begin
-        status_ack <= 1'b0;
+        status_ack <= !status_ack;
       end
     end
   end
@@ -120,7 +119,14 @@ module spc_cfg (
       tracker_status_addr <= status_addr;
       status_engine <= status_addr == ADDR_ENGINE;
     end
-    if (status_wait[1]) begin
+  end
+
+  // the reset clears the data because a core reset can make status_ack equal a
+  // request that is still open, and the ring then takes the data as the answer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_data <= '0;
+    end else if (status_wait[1]) begin
       status_data <= status_engine ? {4'd0, engine_cycles} : tracker_status_data;
     end
   end

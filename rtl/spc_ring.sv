@@ -210,54 +210,51 @@ module spc_ring (
   end
 
   // status requests
-  // reads carry a toggling tag because a read can be taken while the previous
-  // one still waits for its answer. an answer fills only the read that asked for
-  // it, and a request whose tag is reused by a newer read is marked stale.
-  logic       read_tag;
-  logic       status_pending;
-  logic [6:0] pending_address;
-  logic       request_tag;
-  logic       request_live;
-  logic       answer_ready;
-  logic       answer_tag;
+  // a request toggles status_req and is answered once status_ack has followed
+  // it, so the next request can start three cycles after the last one. reads
+  // carry a toggling tag, and an answer fills only the read that asked for it.
+  // a read that finds a request still open, which happens only after a core
+  // reset, gets no request and returns zero.
+  logic        read_tag;
+  logic        status_waiting;
+  logic        request_tag;
+  logic        request_live;
+  logic        answer_ready;
+  logic        answer_tag;
   logic [15:0] answer_value;
 
   logic status_idle;
-  logic issue_pending;
   logic issue_command;
   logic status_answer;
   logic request_superseded;
   logic answer_superseded;
 
-  assign status_idle = !status_req && !status_ack_sync;
-  assign issue_pending = status_pending && status_idle;
-  assign issue_command = status_command && status_idle && !status_pending;
-  assign status_answer = status_req && status_ack_sync;
+  assign status_idle = status_req == status_ack_sync;
+  assign issue_command = status_command && status_idle;
+  assign status_answer = status_waiting && status_idle;
   assign request_superseded = status_command && request_tag != read_tag;
   assign answer_superseded = status_command && answer_tag != read_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_tag <= 1'b0;
-      status_pending <= 1'b0;
       status_req <= 1'b0;
+      status_waiting <= 1'b0;
       request_live <= 1'b0;
       answer_ready <= 1'b0;
     end else begin
       if (status_command) begin
         read_tag <= !read_tag;
       end
-      if (status_command && !issue_command) begin
-        status_pending <= 1'b1;
-      end else if (issue_pending) begin
-        status_pending <= 1'b0;
+      if (issue_command) begin
+        status_req <= !status_req;
       end
-      if (issue_pending || issue_command) begin
-        status_req <= 1'b1;
+      if (issue_command) begin
+        status_waiting <= 1'b1;
       end else if (status_answer) begin
-        status_req <= 1'b0;
+        status_waiting <= 1'b0;
       end
-      if (issue_pending || issue_command) begin
+      if (issue_command) begin
         request_live <= 1'b1;
       end else if (request_superseded) begin
         request_live <= 1'b0;
@@ -271,13 +268,7 @@ module spc_ring (
   end
 
   always_ff @(posedge clk) begin
-    if (status_command) begin
-      pending_address <= ring_in_data[6:0];
-    end
-    if (issue_pending) begin
-      status_addr <= pending_address;
-      request_tag <= read_tag;
-    end else if (issue_command) begin
+    if (issue_command) begin
       status_addr <= ring_in_data[6:0];
       request_tag <= !read_tag;
     end

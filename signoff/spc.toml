@@ -54,7 +54,7 @@ reason = "lockup latch where a scan chain passes from clk_ring flops to clk_core
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.core_need_reg", "u_cfg.settings_ack_reg", "u_cfg.status_ack_reg", "u_ring.settings_req_reg", "u_ring.status_req_reg"]
-reason = "four-phase request and acknowledge levels, two-stage synchronizers"
+reason = "settings move by four-phase request and acknowledge levels, status requests by toggles of status_req answered by a toggle of status_ack, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -66,13 +66,13 @@ reason = "settings held while the request is high, taken by the core after its s
 scheme = "qualified"
 from = ["u_ring.status_addr[*]_reg"]
 to = ["u_cfg.tracker_status_addr[*]_reg", "u_cfg.status_engine_reg"]
-reason = "status address held while the request is high, taken (and decoded for ENGINE) after the synchronized request"
+reason = "status address held from the toggle of status_req until the answer, taken (and decoded for ENGINE) after the synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg.status_data[*]_reg"]
 to = ["u_ring.answer_value[*]_reg"]
-reason = "status data held while the acknowledge is high, taken after the synchronized acknowledge"
+reason = "status data held from the toggle of status_ack until the next request, taken after the synchronized toggle"
 
 [[crossing]]
 scheme = "reset"

@@ -67,7 +67,8 @@ set_output_delay {*}$core -min 0 $test_out
 # release is held to recovery and removal at the synchronizer and at the core reset's distribution registers, and an
 # assertion reaches the synchronous resets through those registers' asynchronous clears. rst_core_n must be released
 # between 100 ps after one edge and 600 ps before the next, because the far distribution registers are a long wire
-# away, and it acts from the second edge after it falls. rst_ring_n changes at least 1 ns before a clk_ring edge.
+# away, and it acts from the second edge after it falls. rst_ring_n is released between 100 ps after one clk_ring
+# edge and 1 ns before the next, and acts from the first edge at least 1 ns after it falls.
 set_input_delay {*}$core -rise -max 304 [get_ports rst_core_n]
 set_input_delay {*}$core -rise -min 100 [get_ports rst_core_n]
 set_input_delay {*}$core -fall -max 0 [get_ports rst_core_n]

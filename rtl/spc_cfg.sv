@@ -119,14 +119,7 @@ module spc_cfg (
       tracker_status_addr <= status_addr;
       status_engine <= status_addr == ADDR_ENGINE;
     end
-  end
-
-  // the reset clears the data because a core reset can make status_ack equal a
-  // request that is still open, and the ring then takes the data as the answer
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      status_data <= '0;
-    end else if (status_wait[1]) begin
+    if (status_wait[1]) begin
       status_data <= status_engine ? {4'd0, engine_cycles} : tracker_status_data;
     end
   end

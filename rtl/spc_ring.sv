@@ -334,10 +334,12 @@ module spc_ring (
 
   assign read_status = core_status(read_address);
 
+  // a core reset can clear status_ack while an answer is taken, so status reads
+  // return zero while the synchronized core_need shows a core reset
   always_comb begin
     read_value = settings_value;
     if (read_status) begin
-      read_value = answer_ready && answer_tag == read_tag_out ? answer_value : 16'd0;
+      read_value = answer_ready && answer_tag == read_tag_out && !core_need_sync ? answer_value : 16'd0;
     end
   end
 

@@ -76,7 +76,7 @@ When the input keeps the nine-cycle cadence, word n is accepted in cycle t(j) - 
 
     L = 6,720 cycles
 
-after it was accepted. That is within the limit of 8,192. A late word (a gap of more than nine cycles) moves t(j) and so shifts the output of its whole frame, and the latency of the samples before it in that frame grows by the extra gap. smp_out_valid is low in every other cycle, and smp_out_data then holds the last word sent, or zero if no word has been sent since the core reset. The first frame after a core reset leaves in full, so every accepted sample leaves exactly once unless a core reset intervenes.
+after it was accepted. That is within the limit of 8,192. A late word (a gap of more than nine cycles) moves t(j) and so shifts the output of its whole frame, and the latency of the samples before it in that frame grows by the extra gap. smp_out_valid is low in every other cycle, and smp_out_data then holds the last word sent. smp_out_data is zero from the first rising edge of clk_core after rst_core_n falls until the first word after the reset leaves. The first frame after a core reset leaves in full, so every accepted sample leaves exactly once unless a core reset intervenes.
 
 The value of each cleaned word is given by the reference model (Spur canceller block, section Arithmetic). With no spur active, the output equals the input within the pass-through error stated there.
 
@@ -150,7 +150,7 @@ Registers 0x00 to 0x08 are the settings. They live in the clk_ring domain and re
 Settings moves
 ~~~~~~~~~~~~~~
 
-The core works from an active copy of the settings. A write lands in the ring domain's register at once, and a move then copies all settings to a shadow in the core domain, which takes a few clk_ring cycles. The shadow becomes the active copy at the next frame start, so every frame uses one consistent set of settings. A write made while a move is pending is not lost: it is carried by a second move, which starts as soon as the pending one ends. A setting written at least 200 ns before cycle t(j) is in force for frame j and every later frame.
+The core works from an active copy of the settings. A write lands in the ring domain's register at once, and a move then copies all settings to a shadow in the core domain, which takes a few clk_ring cycles. The shadow becomes the active copy at the next frame start, so every frame uses one consistent set of settings. A write made while a move is pending is not lost: it is carried by a second move, which starts as soon as the pending one ends. A setting written at least 200 ns before cycle t(j) is in force for frame j and every later frame. The end of a ring reset counts here as a write of the reset values.
 
 Status updates
 ~~~~~~~~~~~~~~
@@ -184,7 +184,7 @@ rst_ring_n  4 clk_ring cycles          ring_out_frame and ring_out_data are 0 an
 
 Both resets may be asserted together, which is the power-up case. Frames that arrive with their first byte in the first cycle after rst_ring_n's reset ends are handled normally, and so is a sample word accepted in the first cycle after rst_core_n's reset ends.
 
-In test mode (test_mode high) both synchronizers are bypassed. rst_ring_n then acts directly on the ring domain, and rst_core_n acts directly on the register stage that carries the core reset, so the core domain leaves reset at the first rising edge of clk_core after rst_core_n rises.
+In test mode (test_mode high) both synchronizers are bypassed. rst_ring_n then acts directly on the synchronous resets of the ring domain, so a byte sampled at the first rising edge of clk_ring after rst_ring_n rises is handled normally. rst_core_n acts directly on the register stage that carries the core reset, so the core domain leaves reset at the first rising edge of clk_core after rst_core_n rises.
 
 Shared resources
 ----------------

@@ -76,7 +76,7 @@ Arithmetic
 
 This section fixes every rounding and saturation. The reference model (model/spc_model.py) follows it bit for bit, and the RTL must match the model exactly.
 
-Notation: W is FFT_WIDTH (16, or 14 to 15). sat_n(x) clips x to the signed n-bit range. x >>> k is an arithmetic shift right, so it rounds toward minus infinity. rnd(x) = floor(x + 0.5). Complex values are pairs (re, im) and every operation acts on both parts unless stated.
+Notation: W is FFT_WIDTH, which is 14 in this block. sat_n(x) clips x to the signed n-bit range. x >>> k is an arithmetic shift right, so it rounds toward minus infinity. rnd(x) = floor(x + 0.5). Complex values are pairs (re, im) and every operation acts on both parts unless stated.
 
 Input conditioning
 ~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ A spur slot holds: active, pos, count (frames written, 0 to 8), prev_above, and 
 3. The interpolation of p gives the new position P. above = (M[p] is at least THRESH).
 4. If not above and prev_above is 0, the slot is released (active = 0, lock = 0) and nothing else is done.
 5. If above, pos = P. prev_above = above. count = min(count + 1, 8).
-6. A history entry {lock, above, M[p], pos} (bits 33, 32, 31:15, 14:0, with M zero-extended to 17 bits) is written for this frame. The entry carries the lock flag of this frame. The lock flag is set when count is 8, the entries of this frame and the seven before it are all above, and their positions lie within 64 of each other. The spread is taken as max(d) - min(d) over d = ((pos_i - pos + 16384) mod 32768) - 16384 for the eight entries, and lock is 1 when the spread is at most 64.
+6. A history entry {lock, above, M[p], pos} (bits 33, 32, 31:15, 14:0, with M zero-extended to 17 bits) is written for this frame. The entry carries the lock flag of this frame. The lock flag is computed again in every frame. It is 1 when count is 8, the entries of this frame and the seven before it are all above and their positions lie within 64 of each other, and 0 otherwise. The spread is taken as max(d) - min(d) over d = ((pos_i - pos + 16384) mod 32768) - 16384 for the eight entries, and lock is 1 when the spread is at most 64.
 
 Acquisition
 ~~~~~~~~~~~
@@ -169,14 +169,32 @@ Weights are 24-bit complex values with eight fraction bits. With cancellation of
 
 The angle is the phase that a spur at position pos advances over the 384 samples between frames, 2 pi (pos / 64) 384 / 512. Bins are cleaned strictly in slot order, so a bin in the windows of two slots gets both subtractions.
 
-The notch depth is set by how closely the rotation follows the spur. A position that is off by D bins misses the spur's phase advance by phi = 2 pi D 384 / 512 radians a frame, and a drift of r bins a frame adds about pi r, because the phase of a bin turns by about pi as the spur crosses it. Each update removes the fraction mu = STEP / 256 of a bin's error, so a converged bin keeps a residual of at most phi / mu of its uncancelled value. The interpolation steps of 1/64 bin give D up to 1/64 for a clean spur, which is phi = 0.074, and the reset STEP of 128 (mu = 1/2) then leaves 0.15 of the bin (16.6 dB).
+The notch depth is set by how closely the rotation follows the spur. A position that is off by D bins misses the spur's phase advance by phi = 2 pi D 384 / 512 radians a frame, and a drift of r bins a frame adds about pi r, because the phase of a bin turns by about pi as the spur crosses it. Each update removes the fraction mu = STEP / 256 of a bin's error, so a converged bin keeps a residual of at most phi / mu of its uncancelled value. An error of one interpolation step (D = 1/64) is phi = 0.074, and the reset STEP of 128 (mu = 1/2) then leaves 0.15 of the bin (16.6 dB). Below a STEP of about 95, phi / mu exceeds 0.2 for that same error.
 
-For a spur at least 40 dB above the noise in its bins that drifts by at most 0.002 bin a frame, every bin of a slot's window must be left with at most (1 - mu)^a + 0.2 of its uncancelled magnitude, where a is the number of earlier frames in which the bin was in that slot's window. The margin of 0.05 over the derived 0.15 covers rounding and noise in the interpolation. A bin that stays in the window when the centre moves keeps its weight and so its depth. The bin that enters starts from a zero weight and is not cleaned in that frame, like every bin of a slot acquired in the frame.
+The interpolation is that accurate only away from a whole bin. For a spur delta bin from a whole bin, each neighbour of the peak holds about delta of the spur, but the two differ by only about 2 delta^2 of it. Within a few hundredths of a bin the sign of D is therefore decided by the rounding at W = 14, by the error of M (up to 11.8%) and by the leakage of other spurs, and at lower levels the noise decides it further out. In the model runs the rotation misses the phase advance by at most 0.12 rad a frame for a spur 0.1 bin or more from a whole bin and at least 50 dB above the noise, and by up to 0.5 rad a frame for one nearer a whole bin at 58 dB or more.
+
+For a spur that drifts by at most 0.002 bin a frame and lies 80 bins or more from any other, with STEP from 128 to 255 and LEAK 0, every bin of a slot's window keeps at most the fraction below of the modulus ``|X|`` of its uncancelled value (not of M). Here a is the number of frames since the bin last entered the slot's window, so a is 0 in the frame in which the bin enters or the slot is acquired. A spur's level is its amplitude against the rms noise in one bin of the forward transform, the engine's own rounding included.
+
+=============  ==========================  ====================
+Spur level     Distance from a whole bin   Fraction kept
+=============  ==========================  ====================
+58 dB or more  0.1 bin or more             (1 - mu)^a + 0.2
+50 dB or more  0.2 bin or more             (1 - mu)^a + 0.2
+40 dB or more  0.2 bin or more             (1 - mu)^a + 0.3
+=============  ==========================  ====================
+
+The margin over the derived 0.15 covers the error of M, the drift and the noise. The table and the figures below come from Notch depth and pass-through error in the reference model, section Notch depth. Below STEP 128 the residual grows, and at 58 dB or more and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
+
+Nearer a whole bin than the table's distances the bound does not hold. For a spur within 0.1 bin of a whole bin, once every bin of the window has been in it for four frames, a bin keeps up to 0.62 of the centre bin's uncancelled ``|X|`` at 58 dB or more and up to 0.78 at 50 dB. A neighbour then holds a few hundredths of the spur or less and can keep several times its own uncancelled ``|X|``. At 40 dB the noise decides the sign of D up to about 0.15 bin from a whole bin, and a bin there can keep more than its whole uncancelled ``|X|``.
+
+A bin that stays in the window when the centre moves keeps its weight and so its depth. The bin that enters starts from a zero weight and is not cleaned in that frame, like every bin of a slot acquired in the frame.
 
 Output
 ~~~~~~
 
 Inverse output point t of antenna a is time sample n = bitrev9(t) of the block. Samples 128 to 511 are kept as the frame's samples 0 to 383. Each leaves as sat_16(x 2^(16-W)).
+
+With no spur active, the output differs from the input by about 37 rms in each I and Q component, in 16-bit units at W = 14 (-59 dBFS), and the largest error in a sample seen in the model runs is 189. It is the same for noise inputs from -80 to -10 dBFS (Notch depth and pass-through error in the reference model, section Pass-through error).
 
 Units
 -----

@@ -29,6 +29,7 @@ signoff:
 	$(SIGNOFF) run signoff/spc.toml || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) eco-drift || status=1; \
+	$(MAKE) reset-timing || status=1; \
 	exit $$status
 
 clean:

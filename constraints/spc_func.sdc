@@ -65,18 +65,12 @@ set_output_delay {*}$core -min 0 $test_out
 # resets
 # Both edges of each reset are timed from the mean clock arrival at the port registers, like every other port. A
 # release is held to recovery and removal at the synchronizer and at the core reset's distribution registers, and an
-# assertion reaches the synchronous resets through those registers' asynchronous clears. rst_core_n must be released
-# between 100 ps after one edge and 600 ps before the next, because the far distribution registers are a long wire
-# away, and it acts from the second edge after it falls. rst_ring_n is released between 100 ps after one clk_ring
-# edge and 1 ns before the next, and acts from the first edge at least 1 ns after it falls.
-set_input_delay {*}$core -rise -max 304 [get_ports rst_core_n]
-set_input_delay {*}$core -rise -min 100 [get_ports rst_core_n]
-set_input_delay {*}$core -fall -max 0 [get_ports rst_core_n]
-set_input_delay {*}$core -fall -min 0 [get_ports rst_core_n]
-set_input_delay {*}$ring -rise -max 9000 [get_ports rst_ring_n]
-set_input_delay {*}$ring -rise -min 100 [get_ports rst_ring_n]
-set_input_delay {*}$ring -fall -max 9000 [get_ports rst_ring_n]
-set_input_delay {*}$ring -fall -min 0 [get_ports rst_ring_n]
+# assertion reaches the synchronous resets through those registers' asynchronous clears. rst_core_n changes at most
+# 300 ps after an edge of clk_core and acts at the next one, and rst_ring_n at most 9 ns after an edge of clk_ring.
+set_input_delay {*}$core -max 300 [get_ports rst_core_n]
+set_input_delay {*}$core -min 0 [get_ports rst_core_n]
+set_input_delay {*}$ring -max 9000 [get_ports rst_ring_n]
+set_input_delay {*}$ring -min 0 [get_ports rst_ring_n]
 
 # crossings
 # clk_core and clk_ring are asynchronous, and every crossing is synchronized or held, so it is bounded to one core period

@@ -15,7 +15,7 @@ CHECK_OPENROAD = $(OPENROAD) -exit -no_splash -threads $(NUM_CORES)
 PLACED_DENSITY_LIMIT = 50
 FINAL_DENSITY_LIMIT = 62
 
-.PHONY: rc-correlation slvt-share region-density stage-margins shift-exceptions physical-checks-bad eco-drift
+.PHONY: rc-correlation slvt-share region-density stage-margins shift-exceptions physical-checks-bad eco-drift reset-timing
 
 # LAYER_RC=file judges another layer RC file than the kit's
 rc-correlation:
@@ -43,6 +43,17 @@ eco-drift:
 	$(PYTHON) scripts/eco_drift.py --routed $(BLOCK_DIR)/5_route.odb --eco $(BLOCK_DIR)/5_eco.odb \
 		--eco-spef $(BLOCK_DIR)/5_eco.spef --kit $(KIT_DIR) --sdc $(SDC_FUNC) --out $(CHECKS_DIR)/eco_drift \
 		--openroad $(OPENROAD) --threads $(NUM_CORES)
+
+# reset edges against the propagated clocks, each mode and corner in a session of its own (a report)
+RESET_TIMING = $(foreach mode,func shift,$(foreach corner,ss ff,$(CHECKS_DIR)/reset_timing/$(mode)_$(corner).txt))
+
+reset-timing: $(RESET_TIMING)
+
+$(CHECKS_DIR)/reset_timing/%.txt: FORCE
+	mkdir -p $(@D)
+	env KIT_DIR=$(KIT_DIR) IN_DB=$(FINAL_DB) SPEF=$(VIEW_DIR)/$(DESIGN).spef NUM_CORES=$(NUM_CORES) \
+		MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+		SDC=constraints/$(DESIGN)_$(word 1,$(subst _, ,$*)).sdc OUT=$@ $(CHECK_OPENROAD) scripts/reset_timing.tcl
 
 # Each check on a bad input from tests/cases, where it must fail with its own
 # verdict line. The bad databases are made from the placed block.

@@ -39,6 +39,18 @@ model = ["rtl/models/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# The reset inputs are timed as ports of their clocks (Interface of the spur canceller block, Resets). rst_core_n
+# changes at most 300 ps after an edge of clk_core, and rst_ring_n at most 9 ns after an edge of clk_ring.
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "rst_ring_n"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -259,7 +259,9 @@ module spc_ring (
       end else if (request_superseded) begin
         request_live <= 1'b0;
       end
-      if (status_answer) begin
+      if (core_need_sync) begin
+        answer_ready <= 1'b0;
+      end else if (status_answer) begin
         answer_ready <= request_live && !request_superseded;
       end else if (answer_superseded) begin
         answer_ready <= 1'b0;
@@ -334,8 +336,8 @@ module spc_ring (
 
   assign read_status = core_status(read_address);
 
-  // a core reset can clear status_ack while an answer is taken, so status reads
-  // return zero while the synchronized core_need shows a core reset
+  // a core reset can clear status_ack while an answer is taken, so an answer
+  // taken or held while the synchronized core_need shows a core reset is dropped
   always_comb begin
     read_value = settings_value;
     if (read_status) begin

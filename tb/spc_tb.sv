@@ -455,8 +455,10 @@ module spc_tb;
   logic [7:0] ring_high = '0;
   logic [15:0] ring_value = '0;
   bit ring_value_known = 0;
+  bit ring_zero_allowed = 0;
   bit status_zero = 0;
   logic [15:0] status_expect [$];
+  bit status_zero_allowed [$];
   string status_note [$];
   string ring_note = "";
 
@@ -464,6 +466,7 @@ module spc_tb;
   bit ring_expect_frame [16];
   logic [7:0] ring_expect_data [16];
   bit ring_expect_check [16];
+  bit ring_expect_zero [16];
   int ring_expect_capture [16];
   logic [15:0] ring_captured = '0;
   int ring_capture_count = 0;
@@ -475,10 +478,17 @@ module spc_tb;
       ring_expect_frame[i] = 0;
       ring_expect_data[i] = '0;
       ring_expect_check[i] = 1;
+      ring_expect_zero[i] = 0;
       ring_expect_capture[i] = 0;
       ring_expect_note[i] = "";
     end
   end
+
+  function automatic void expect_status(logic [15:0] value, string note, bit zero_allowed = 0);
+    status_expect.push_back(value);
+    status_zero_allowed.push_back(zero_allowed);
+    status_note.push_back(note);
+  endfunction
 
   function automatic bit status_address(logic [6:0] address);
     return (address >= 7'h10 && address <= ENGINE) || address >= 7'h40;
@@ -489,6 +499,7 @@ module spc_tb;
     ring_expect_frame[slot] = 0;
     ring_expect_data[slot] = '0;
     ring_expect_check[slot] = 1;
+    ring_expect_zero[slot] = 0;
     ring_expect_capture[slot] = 0;
     ring_expect_note[slot] = "";
   endfunction
@@ -509,16 +520,19 @@ module spc_tb;
         if (ring_taken && !ring_command[7]) begin
           address = ring_command[6:0];
           ring_value_known = 1;
+          ring_zero_allowed = 0;
           ring_note = "";
           if (address <= 7'h08) ring_value = settings[address];
           else if (!status_address(address) || status_zero) ring_value = '0;
           else if (status_expect.size() > 0) begin
             ring_value = status_expect.pop_front();
+            ring_zero_allowed = status_zero_allowed.pop_front();
             ring_note = status_note.pop_front();
           end else ring_value_known = 0;
           ring_expect_note[slot] = ring_note;
           ring_expect_data[slot] = ring_value[15:8];
           ring_expect_check[slot] = ring_value_known;
+          ring_expect_zero[slot] = ring_zero_allowed;
           ring_expect_capture[slot] = 1;
         end
       end
@@ -527,6 +541,7 @@ module spc_tb;
         if (ring_taken && !ring_command[7]) begin
           ring_expect_data[slot] = ring_value[7:0];
           ring_expect_check[slot] = ring_value_known;
+          ring_expect_zero[slot] = ring_zero_allowed;
           ring_expect_note[slot] = ring_note;
           ring_expect_capture[slot] = 2;
         end
@@ -584,7 +599,8 @@ module spc_tb;
     if (cycle >= 2 && cycle != ring_assert_cycle) begin
       if (ring_out_frame !== ring_expect_frame[slot])
         mismatch($sformatf("ring_out_frame %b, expected %b", ring_out_frame, ring_expect_frame[slot]));
-      else if (ring_expect_check[slot] && ring_out_data !== ring_expect_data[slot])
+      else if (ring_expect_check[slot] && ring_out_data !== ring_expect_data[slot]
+               && !(ring_expect_zero[slot] && ring_out_data === 8'h00))
         mismatch($sformatf("ring_out_data %h, expected %h %s", ring_out_data, ring_expect_data[slot],
                            ring_expect_note[slot]));
       if (ring_expect_capture[slot] == 1) ring_captured[15:8] = ring_out_data;
@@ -773,8 +789,8 @@ module spc_tb;
     for (int i = 0; i < entry_frame[1].size(); i++) begin
       if (entry_frame[1][i] != frame) continue;
       mapped_status(frame, entry_address[1][i], entry_value[1][i], address, value);
-      status_expect.push_back(zero ? 16'h0000 : value);
-      status_note.push_back($sformatf("(case %s, register %h after frame %0d)", case_name, address, frame));
+      expect_status(zero ? 16'h0000 : value, $sformatf("(case %s, register %h after frame %0d)", case_name,
+                                                       address, frame));
       ring_bytes = '{8'h00, {1'b0, address}, 8'($urandom), 8'($urandom)};
       ring_idle(1);
       ring_send();
@@ -1331,6 +1347,194 @@ module spc_tb;
     wait_outputs(3);
   endtask
 
+  // status reads at the minimum spacing
+  logic [8:0] stream_cycles [$];
+  int stream_reset = -1;
+  int stream_reads = 0;
+  string stream_name = "";
+
+  // A read of ENGINE must return 2,048. A read whose byte 2 meets the ring reset at
+  // stream_reset is dropped and gets no expectation.
+  function automatic void stream_read(int idle, int length, logic [6:0] address = ENGINE);
+    int first;
+    repeat (idle) stream_cycles.push_back({1'b0, 8'($urandom)});
+    first = stream_cycles.size();
+    stream_cycles.push_back({1'b1, 8'h00});
+    stream_cycles.push_back({2'b10, address});
+    for (int i = 2; i < length; i++) stream_cycles.push_back({1'b1, 8'($urandom)});
+    stream_reads++;
+    if (length < 3) return;
+    if (stream_reset >= 0 && first + 2 >= stream_reset && first < stream_reset + 4 + RING_RELEASE_EDGES) return;
+    expect_status(16'(ENGINE_POINTS), $sformatf("(%s, read %0d)", stream_name, stream_reads));
+  endfunction
+
+  function automatic void stream_start(string name);
+    stream_name = name;
+    stream_reads = 0;
+    stream_cycles.delete();
+    stream_reset = -1;
+  endfunction
+
+  task automatic stream_drive();
+    int errors_before = errors;
+    ring_drive(stream_cycles, stream_reset, stream_reset < 0 ? -1 : stream_reset + 4);
+    ring_idle(8);
+    if (status_expect.size() != 0) begin
+      mismatch($sformatf("%s: %0d reads never reached byte 2", stream_name, status_expect.size()));
+      status_expect.delete();
+      status_zero_allowed.delete();
+      status_note.delete();
+    end
+    $display("%s: %0d reads, %0d mismatches", stream_name, stream_reads, errors - errors_before);
+  endtask
+
+  // A ring reset of four cycles starts offset cycles after the command byte of the
+  // last read of the opening. Stream frames that end before the reset does are kept,
+  // and a full read of ENGINE follows in the first cycle after the reset.
+  task automatic stream_ring_reset(string name, int opening, int offset);
+    int length = opening == 1 ? 3 : 4;
+    int command;
+    stream_start($sformatf("%s, ring reset %0d cycles after a command", name, offset));
+    case (opening)
+      0: begin
+        stream_read(10, 4);
+        stream_read(2, 2, ACTIVE_A_LO);
+        command = stream_cycles.size() + 3;
+        stream_reset = command + offset;
+        stream_read(2, 2, ACTIVE_A_LO);
+      end
+      1: begin
+        stream_read(10, 3);
+        stream_read(2, 3);
+        command = stream_cycles.size() + 3;
+        stream_reset = command + offset;
+        stream_read(2, 3);
+      end
+      default: begin
+        stream_read(10, 4);
+        stream_read(1, 4);
+        command = stream_cycles.size() + 2;
+        stream_reset = command + offset;
+        stream_read(1, 4);
+      end
+    endcase
+    while (stream_cycles.size() + 2 + length <= stream_reset + 4) stream_read(2, length);
+    stream_read(stream_reset + 4 + RING_RELEASE_EDGES - stream_cycles.size(), 4);
+    repeat (8) stream_read(2, length);
+    stream_drive();
+  endtask
+
+  // A core reset starts offset ring cycles after the command byte of a read. That read
+  // must return 0 when the reset falls before the third edge after its command byte,
+  // and later reads may return 0 until ENGINE takes the count of frame 0 after the reset.
+  bit engine_settled = 0;
+
+  task automatic stream_core_reset(int offset);
+    int errors_before = errors;
+    int reads = 0;
+    int settled = 0;
+    longint command = ring_cycle + 3;
+    engine_settled = 0;
+    fork
+      begin
+        while (ring_cycle < command + offset) tick_ring();
+        core_reset(16);
+        start_feed(0, MAX_WORDS);
+        wait (frames_complete > 1);
+        wait_core(frame_end[1] + 8);
+        engine_settled = 1;
+      end
+    join_none
+    while (settled < 40) begin
+      ring_idle(1);
+      reads++;
+      if (engine_settled) settled++;
+      if (reads == 1 && offset < 3)
+        expect_status(16'h0000, $sformatf("(core reset %0d cycles after a command, read %0d)", offset, reads));
+      else
+        expect_status(16'(ENGINE_POINTS), $sformatf("(core reset %0d cycles after a command, read %0d)", offset,
+                                                    reads), !engine_settled);
+      ring_bytes = '{8'h00, {1'b0, ENGINE}, 8'($urandom), 8'($urandom)};
+      ring_send();
+    end
+    ring_idle(8);
+    $display("core reset %0d cycles after a command: %0d reads, %0d mismatches", offset, reads, errors - errors_before);
+  endtask
+
+  task automatic test_status_spacing();
+    watchdog_cycles = core_cycle + 200000;
+    load_case("workload");
+    start_feed(0, MAX_WORDS);
+    wait (frames_complete > 1);
+    wait_core(frame_end[1] + 8);
+
+    // case A: status reads that return no data, then a stream
+    stream_start("case A");
+    stream_read(10, 4);
+    repeat (2) stream_read(2, 2, ACTIVE_A_LO);
+    repeat (40) stream_read(2, 4);
+    stream_drive();
+
+    stream_start("case A, 3-byte reads");
+    stream_read(10, 4);
+    repeat (4) stream_read(2, 3);
+    repeat (40) stream_read(2, 4);
+    stream_drive();
+
+    stream_start("case A, reads at one idle cycle");
+    stream_read(10, 4);
+    repeat (3) stream_read(1, 4);
+    repeat (40) stream_read(2, 4);
+    stream_drive();
+
+    for (int idle = 2; idle <= 3; idle++) begin
+      stream_start($sformatf("case A, full read %0d idle cycles after two short ones", idle));
+      stream_read(10, 4);
+      repeat (2) stream_read(2, 2, ACTIVE_A_LO);
+      stream_read(idle, 4);
+      repeat (40) stream_read(2, 4);
+      stream_drive();
+    end
+
+    for (int idle = 2; idle <= 5; idle++) begin
+      stream_start($sformatf("case A, full read %0d idle cycles after three short ones", idle));
+      stream_read(10, 4);
+      repeat (3) stream_read(2, 2, ACTIVE_A_LO);
+      stream_read(idle, 4);
+      repeat (40) stream_read(2, 4);
+      stream_drive();
+    end
+
+    // case B: 3-byte reads
+    stream_start("case B");
+    stream_read(10, 3);
+    repeat (39) stream_read(2, 3);
+    stream_drive();
+
+    // case C: a stream after reads at one idle cycle
+    for (int count = 3; count <= 4; count++) begin
+      stream_start($sformatf("case C, %0d reads at one idle cycle", count));
+      stream_read(10, 4);
+      repeat (count - 1) stream_read(1, 4);
+      repeat (40) stream_read(2, 4);
+      stream_drive();
+    end
+
+    // ring resets
+    for (int offset = 1; offset <= 6; offset++) begin
+      stream_ring_reset("case A", 0, offset);
+      stream_ring_reset("case B", 1, offset);
+      stream_ring_reset("case C", 2, offset);
+    end
+
+    // core resets
+    for (int offset = 1; offset <= 6; offset++) stream_core_reset(offset);
+
+    feed_last = feed_index;
+    wait (!feed_active);
+    wait_outputs(frames_complete);
+  endtask
+
   // tones of the slots run, the same on both antennas
   localparam int TONES = 32;
   localparam int TONE_WEAK = 24;
@@ -1670,7 +1874,11 @@ module spc_tb;
       "slots": test_slots();
       "ring": test_ring();
       "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
+      "reset_ring": begin
+        test_reset_ring();
+        core_reset(16);
+        test_status_spacing();
+      end
       "reset_sweep": test_reset_sweep();
       "cadence": test_cadence();
       default: mismatch($sformatf("unknown test %s", test_name));

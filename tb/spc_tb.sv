@@ -637,8 +637,6 @@ module spc_tb;
     ring_send();
   endtask
 
-  // A status read needs two idle cycles before it, because the answer of the
-  // previous frame may still be on its way back from the core.
   task automatic ring_read(logic [6:0] address, output logic [15:0] value);
     int previous = ring_capture_count;
     ring_idle(1);

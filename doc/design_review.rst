@@ -147,3 +147,53 @@ The tree with one leaf driver for every register (section Clock tree of the bloc
      - minor
      - Those registers are named and left out of the skew figure, and their paths get hold buffers from repair.
      - run n1: 107.4 ps with them, 47.9 ps without (runs/clock_tree.rst, Leaf tree)
+
+Review of the status crossing
+-----------------------------
+
+The status handshake was changed from four phases to toggles, and the reset inputs were given timing windows. The changed plan and interface were reviewed against the requirements alone, with cases worked cycle by cycle. Normal traffic passed at every frame spacing, and a ring reset in every phase of a handshake left the next read correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A read made while the core is held in reset gets no answer before its byte 2 leaves, and the plan said only that the ring node takes the answer, so the previous read's value could leave in its place.
+     - serious
+     - The plan states that bytes 2 and 3 carry an answer only if it was taken for that read, and are 0x0000 otherwise. The read tags already did this.
+     - bench run ``test=ring``: status reads while the core is in reset
+   * - H2
+     - A core reset cleared status_data while the ring node could be taking it, so a read could leave with a mix of the answer and zero.
+     - serious
+     - status_data is not reset. Status reads return 0x0000 while the synchronized core move request shows a core reset, and an answer taken or held while it is high is dropped.
+     - bench run ``test=reset_ring``: a core reset one to six cycles after a command byte, strict zero for the first two; seen to fail on tests/cases/bench_faults/status_answer_kept.patch
+   * - H3
+     - The release rule of rst_ring_n named no window in which either edge may take the release, and a zero-delay simulation takes it one edge earlier than the text.
+     - serious
+     - Both resets are timed as ports from the mean clock arrival, and the interface states for each edge which clock edge takes it and when it can be one edge later.
+     - sign-off timing (recovery and removal), scripts/reset_timing.tcl on release 1.8
+   * - H4
+     - The plan counted the core's release edges from the rise of rst_core_n and the interface from the edge that takes the release.
+     - minor
+     - Both count from the edge that takes the release, as the first.
+     - text
+   * - H5
+     - Read literally, the core's rule of starting an answer whenever the two levels differ starts four answers for one request.
+     - minor
+     - The plan states that no answer starts while one is in progress.
+     - bench runs ``test=ring`` and ``test=reset_ring``
+   * - H6
+     - The round trip has no cycle to spare if status_req toggles one edge after the command byte, and the plan did not say at which edge it toggles.
+     - minor
+     - The plan states that status_req toggles at the edge that samples the command byte and that the ring node compares its synchronizer's output directly.
+     - bench run ``test=reset_ring``: 2-byte reads at one idle cycle followed by full reads
+   * - H7
+     - The interface did not say what a read made just before a core reset returns.
+     - minor
+     - The interface states it: 0x0000 if rst_core_n falls before the third clk_ring edge after the command byte, the value or 0x0000 if it falls later.
+     - bench run ``test=reset_ring``

@@ -145,7 +145,9 @@ Address    Name          Access  Reset        Function
 0x60+s     POS_B         ro      0x0000       bits 14:0 tracked position of slot s of antenna B
 =========  ============  ======  ===========  ==========================================================
 
-Registers 0x00 to 0x08 are the settings. They live in the clk_ring domain and read back at once. Registers from 0x10 are status of the core domain. A status read is answered by the core through a request and acknowledge handshake, and returns the value the core holds when it answers, which is within about three clk_ring cycles of the command byte. If the core domain is in reset, or has not answered when byte 2 must leave, the read returns 0x0000. One status round trip takes about six clk_ring cycles, so a frame that reads status must follow the previous frame after at least two idle cycles, or it can return 0x0000.
+Registers 0x00 to 0x08 are the settings. They live in the clk_ring domain and read back at once. Registers from 0x10 are status of the core domain. The command byte of a status read sends a request to the core, which answers with the value that it holds in one clk_core cycle. That cycle ends before the first rising edge of clk_ring after the one that samples the command byte. The answer is back in the ring domain two cycles later, and the next request can start then. Command bytes are at least three cycles apart, so every status read is answered, whatever the length and spacing of the frames before it. These times hold with clk_core at its period of 904 ps.
+
+A status read returns 0x0000 if the core domain is in reset when its command byte is sampled, or if rst_core_n falls before the third rising edge of clk_ring after that one. If rst_core_n falls later, before byte 2 leaves, the read returns its value or 0x0000. After a core reset ends, status reads return 0x0000 until the settings move that the core requests has landed, a few clk_ring cycles later, while every status register still reads 0.
 
 Settings moves
 ~~~~~~~~~~~~~~
@@ -162,9 +164,11 @@ ENGINE counts the cycles of frame j in which a valid point enters the FFT engine
 Resets
 ------
 
-Each reset input is asserted asynchronously and released through a two-stage synchronizer of its own clock. The ring domain leaves reset at the second rising edge of clk_ring after rst_ring_n rises. The core domain leaves reset at the third rising edge of clk_core after rst_core_n rises, because one register stage after the synchronizer carries the reset to the units. Every port of the core domain leaves reset at that same edge. The first cycle after a reset ends is the cycle that begins at that edge, and a transfer presented in that cycle is taken. Release the reset at least 100 ps before a rising edge to avoid a one-cycle uncertainty.
+Each reset input is asserted asynchronously and released through a two-stage synchronizer of its own clock. Both inputs are timed like the other ports, from the rising edge of their clock at its mean arrival at the port registers (Integration of the spur canceller block, Port budgets). The times below count from that edge.
 
-An assertion acts at once. From the first rising edge of its clock after a reset input falls, the domain behaves as stated below for a reset that is asserted.
+A release of rst_core_n that comes at or after a rising edge of clk_core, and at most 300 ps after it, is taken at the next edge. A release at another time can be taken one edge later. Counted with the edge that takes the release as the first, the core domain leaves reset at the third rising edge of clk_core, because one register stage after the synchronizer carries the reset to the units. Every port of the core domain leaves reset at that same edge. A release of rst_ring_n at most 9 ns after a rising edge of clk_ring is taken at the next edge, and the ring domain leaves reset at the second rising edge of clk_ring counted the same way. The first cycle after a reset ends is the cycle that begins at the edge at which the domain leaves reset, and a transfer presented in that cycle is taken.
+
+An assertion acts through the asynchronous clears of the synchronizers and of the core reset's distribution registers, which then reach the synchronous resets of their units. The core domain behaves as stated below for a reset that is asserted from the first rising edge of clk_core that comes at least 1 ns after rst_core_n falls, which is the second or the third edge after the fall, and part of it can do so earlier. The ring domain does so from the next rising edge of clk_ring after a fall at most 9 ns after an edge.
 
 ==========  =========================  =======================================================================
 Reset       Minimum length             While asserted, and after it ends

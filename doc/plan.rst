@@ -22,7 +22,7 @@ Every flip-flop behind a reset synchronizer has a synchronous reset or none, bec
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
 
-The core reset synchronizer ``u_reset_core`` drives only a row of eight distribution registers in the top level (``unit_rst_n``), one for the sample port registers and one for each of u_sched, u_framer, u_fft, u_cfg, u_tracker, u_lms and u_reasm. Each is cleared asynchronously by rst_core_n and loads the synchronizer's output at every edge. The assertion therefore reaches every unit at the first edge, and the release reaches all of them together one edge after the synchronizer, at the third rising edge of clk_core after rst_core_n rises. In test mode the synchronizer is bypassed and rst_core_n drives the registers directly. The registers carry a keep attribute, because synthesis would otherwise merge them into one flop.
+The core reset synchronizer ``u_reset_core`` drives only a row of eight distribution registers in the top level (``unit_rst_n``), one for the sample port registers and one for each of u_sched, u_framer, u_fft, u_cfg, u_tracker, u_lms and u_reasm. Each is cleared asynchronously by rst_core_n and loads the synchronizer's output at every edge. The assertion therefore reaches the units through the clears, and the release reaches all of them together one edge after the synchronizer. Counted with the edge at which the synchronizer's first stage takes the release as the first, the units leave reset at the third rising edge of clk_core. The constraints time both edges of rst_core_n against the propagated clock (Interface of the spur canceller block, Resets). A release within 300 ps after an edge reaches every clear in time for the next edge. The assertion runs through the clears and the reset nets of up to 399 flops of a unit, 0.95 ns at SS with setup and uncertainty in release 1.8, so the interface states it from the timing of the release build as acting from the first edge at least 1 ns after the fall. In test mode the synchronizer is bypassed and rst_core_n drives the registers directly. The registers carry a keep attribute, because synthesis would otherwise merge them into one flop.
 
 The FFT engine registers its copy once more for each of its nine stages and once for its output (``stage_rst_n``), so the engine enters and leaves reset one cycle after the other units. No port can see this. While the other units are in reset they ignore the engine's output, and the engine's first block after a reset starts at least 3,447 cycles later, after 384 words at one word every nine cycles.
 
@@ -45,7 +45,7 @@ stage_rst_n[0..9]   u_fft stages 0 to 8 with their twiddles and     3 to 38
                     delay lines, and the output
 ==================  ==============================================  =====
 
-The minimum length of rst_core_n is 16 clk_core cycles. Every reset flop of the core domain is then in reset for at least 16 edges, including those behind the FFT's second register stage. The length covers the two cycles after which dfe_out_valid is known. The handshakes with the ring node need no particular length, because a core reset only drops the core's acknowledge levels and raises its move request, and the ring node follows those levels whenever it samples them.
+The minimum length of rst_core_n is 16 clk_core cycles. Every reset flop of the core domain is then in reset for at least 16 edges, including those behind the FFT's second register stage. The length covers the two cycles after which dfe_out_valid is known. The handshakes with the ring node need no particular length, because a core reset only clears the core's acknowledge levels and raises its move request, and the ring node follows those levels whenever it samples them.
 
 Synthesis turns an enable of four or more flops into a clock gate. Every reset in the core domain takes priority over its enable, so synthesis either leaves a flop with a reset on the free-running clock or folds the reset into the enable of its gate, which then opens while the reset is asserted. A flop reset by a domain reset must never sit behind a clock gate, because it would get no edge while the gate is closed and could keep its state through a whole reset. flow/check_gated_resets.tcl stops synthesis when one does, so the engine's output valid and direction pipes are plain registers.
 
@@ -254,14 +254,20 @@ settings acknowledge        core to ring     level acknowledge, two-stage synchr
 settings data (122 bits)    ring to core     held while the request is high, qualified by it
 core move request           core to ring     level, two-stage synchronizer, high from core reset until
                                              a move has landed
-status request              ring to core     level request, two-stage synchronizer
-status address (7 bits)     ring to core     held while the request is high
-status acknowledge          core to ring     level acknowledge, two-stage synchronizer
-status data (16 bits)       core to ring     held while the acknowledge is high
+status request              ring to core     toggle, two-stage synchronizer
+status address (7 bits)     ring to core     held from the request's toggle until its answer
+status acknowledge          core to ring     toggle, two-stage synchronizer
+status data (16 bits)       core to ring     held from the acknowledge's toggle until the next request
 rst_core_n, rst_ring_n      outside to each  reset synchronizer
 ==========================  ===============  ===========================================================
 
-The handshakes are four-phase, so a reset of either side alone leaves both in a state from which the next move completes: a reset drops that side's level, and the other side follows it to idle. This replaces a toggle handshake, whose state after a one-sided reset would depend on the parity of earlier moves. Every crossing is bounded in the constraints by set_max_delay -ignore_clock_latency of 0.904 ns with set_false_path -hold.
+The settings handshake is four-phase, so a reset of either side alone leaves both in a state from which the next move completes: a reset drops that side's level, and the other side follows it to idle. A toggle handshake would leave the state after a one-sided reset to the parity of earlier moves.
+
+Status needs a shorter round trip, because a read must have its answer before its byte 2 leaves, and command bytes can come every three clk_ring cycles. The ring node decodes a status read from the ring_in pins and toggles status_req, with status_addr, at the edge that samples the command byte. The core starts an answer when the synchronized status_req differs from status_ack and no answer is in progress, and three clk_core cycles later loads status_data and toggles status_ack, so the two are equal again. The ring node compares status_req with the output of its synchronizer for status_ack and takes status_data at the next edge once they are equal. With clk_core at 904 ps the answer leaves the core at most 6.4 ns after the edge that samples the command byte, so the first stage of the ring node's synchronizer takes it at the next clk_ring edge. The ring node takes the answer at the third edge after the command byte, four edges before byte 2 leaves, and a request can start at the same edge, once for every command byte.
+
+Each read carries a toggling tag, and bytes 2 and 3 carry an answer only if it was taken for that read. Otherwise they are 0x0000, and an answer that comes after its read has passed is dropped. The comparison of the two levels, in place of a stored parity, is what keeps a one-sided reset safe. A ring reset clears status_req, and the core answers that change, so both sides are equal again before the four cycles of the reset end. A core reset clears status_ack. The core then answers any status_req left at 1, which the ring node ignores unless a read waits for it. status_data is not reset and changes only with an answer. The core's move request, which the ring node already synchronizes, is high from the core reset until the settings move after it has landed. Status reads return 0x0000 while the ring node sees it high, and an answer taken or held then is dropped, because after a reset of the minimum length the request can fall again before the read's byte 2 leaves. That covers a read that waits for an answer when the core reset makes the two levels equal, and an answer taken while the reset clears status_ack. A read whose command byte finds a request still open gets no request and returns 0x0000. This happens only while the core is in reset or in the first clk_ring cycles after it, while every status register still reads 0.
+
+Every crossing between the clocks is bounded in the constraints by set_max_delay -ignore_clock_latency of 0.904 ns with set_false_path -hold. The reset inputs are timed as ports against the propagated clocks (Interface of the spur canceller block, Resets).
 
 Floorplan
 ---------

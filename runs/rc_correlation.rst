@@ -103,3 +103,5 @@ Release 1.5 (runs/release.rst) gave 68.9% of 7,983 nets, median -0.4%, with the 
 Release 1.6 (runs/release.rst) gave 68.2% of 8,022 nets, median -0.3%, with the global route's length within 10% for 52.7% of them. One net was left out because the extraction did not reach its load. Resistance agrees with extraction to 0.06 ohm/um on every layer and exactly on every via, and the extracted capacitance per um lies between 1.3% below (M2) and 7.1% above (M6) the used values.
 
 Release 1.7 (runs/release.rst), with release 1.6's routed block and an ECO that held every wire it did not change, gave 68.1% of 8,052 nets, median -0.7%, with the global route's length within 10% for 54.3% of them. One net was left out because the extraction did not reach its load.
+
+Release 1.8 (runs/release.rst), with new RTL in the ring node and a placement and route of its own, gave 68.8% of 7,949 nets, median -1.0%, with the global route's length within 10% for 54.0% of them.

@@ -220,3 +220,15 @@ Release 1.7 (runs/release.rst) has release 1.6's routed block and a held route i
     stage_margins: FAIL, sign-off lands -31.1 ps from the routed estimate, outside 20 ps
 
 The first extraction is release 1.6's (44.1 ps below the estimate), and sign-off lands 0.3 ps lower than release 1.6's after a held route in place of a full one. The ECO's repair margin of 15 ps still sets the figure, so the window stays open.
+
+Release 1.8 (runs/release.rst) has new RTL in the ring node and the core's status answers, and a new placement with it. It gave:
+
+::
+
+    placement           55.0      54.5             36.1      yes
+    clock tree          20.0      18.4            -30.1      yes
+    global route        50.0      48.5             24.8       no
+    sign-off                      23.7
+    stage_margins: FAIL, sign-off lands -24.8 ps from the routed estimate, outside 20 ps
+
+Its first extraction lay 35.2 ps below the estimate (+48.5 ps against +13.3 ps), and the ECO repaired it to +23.7 ps. The window is narrower than on any release before it (30.8 to 39.7 ps), on another placement and route, but it still follows the ECO's repair margin and stays outside 20 ps, so it stays open.

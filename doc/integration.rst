@@ -189,13 +189,12 @@ dfe_out_valid, dfe_out_data                      func    output 450 ps of clk_co
 ring_in_frame, ring_in_data                      func    input 4 ns of clk_ring
 ring_out_frame, ring_out_data                    func    output 4 ns of clk_ring
 scan_en, test_mode, scan_in, scan_out            func    181 ps of clk_core (20% of the period)
-rst_core_n, rst_ring_n                           func    904 ps to the first register, no hold check
-rst_core_n, rst_ring_n                           shift   input 0 ps, 904 ps to the first register, no hold
-                                                         check
-every other port                                 shift   2 ns of the 10 ns clock
+rst_core_n                                       func    input 300 ps of clk_core, both edges
+rst_ring_n                                       func    input 9 ns of clk_ring, both edges
+every other port, the resets among them          shift   2 ns of the 10 ns clock
 ===============================================  ======  ============================================
 
-The reset inputs are asserted asynchronously and released through synchronizers, so the constraints of both modes bound them to one core period with ``set_max_delay -ignore_clock_latency`` and drop their hold check. scan_en and test_mode are held at 0 by case analysis in the functional mode.
+The reset inputs are asserted asynchronously and released through synchronizers, and both of their edges are timed like those of the other inputs. A release is held to the recovery and removal checks of the registers that the reset clears, the synchronizer's stages and the core reset's distribution registers. The assertion reaches the synchronous resets through the clear-to-output arcs of those registers, which the timer follows only when told to, so scripts/reset_timing.tcl reports it (Resets below). scan_en and test_mode are held at 0 by case analysis in the functional mode.
 
 Timing at the edges
 ~~~~~~~~~~~~~~~~~~~
@@ -228,17 +227,21 @@ Each domain has its own active-low reset, asserted asynchronously and released t
 Reset         Minimum length        Domain leaves reset at      A reset of this domain alone
 ============  ====================  ==========================  ====================================================
 rst_core_n    16 clk_core cycles    the third rising edge of    Samples are dropped and smp_out_valid is low, frames
-                                    clk_core after the release  in progress are lost, spur slots are released and
-                                                                status reads 0. The ring keeps forwarding frames and
-                                                                the DFE pipe keeps passing words. After the reset the
+                                    clk_core, counting the      in progress are lost, spur slots are released and
+                                    edge that takes the         status reads 0. The ring keeps forwarding frames and
+                                    release as the first        the DFE pipe keeps passing words. After the reset the
                                                                 core asks the ring node for a settings move.
 rst_ring_n    4 clk_ring cycles     the second rising edge of   Ring frames are dropped and ring_out is 0. The
-                                    clk_ring after the release  settings return to their reset values, are moved to
-                                                                the core when the reset ends and take effect at the
+                                    clk_ring, counted the same  settings return to their reset values, are moved to
+                                    way                         the core when the reset ends and take effect at the
                                                                 next frame start. The core keeps processing samples.
 ============  ====================  ==========================  ====================================================
 
-Both resets may be asserted together, which is the power-up case. A release less than 100 ps before a rising edge of the domain's clock can take effect one cycle later. In test mode the synchronizers are bypassed and each reset acts directly.
+Both resets may be asserted together, which is the power-up case. In test mode the synchronizers are bypassed and each reset acts directly.
+
+The edges count from the mean clock arrival at the port registers, like every port budget. A release of rst_core_n at most 300 ps after a rising edge of clk_core is taken at the next edge, and a release at another time can be taken one edge later. A release of rst_ring_n at most 9 ns after a rising edge of clk_ring is taken at the next edge. An assertion of rst_core_n makes the core domain behave as reset from the first rising edge that comes at least 1 ns after the fall, which is the second or the third edge after it. An assertion of rst_ring_n at most 9 ns after a rising edge of clk_ring acts at the next edge.
+
+Sign-off checks the recovery and removal of every register that a reset clears, but it does not follow the clear-to-output arcs, so the assertion is checked by ``make reset-timing`` (scripts/reset_timing.tcl) at SS and FF in both modes. On release 1.8 the release of rst_core_n has +301.9 ps of recovery slack at SS and +20.7 ps of removal slack at FF, and the assertion's worst path, to ``u_tracker.scan_select[46]_reg`` through ``unit_rst_n[5]``, takes 0.95 ns at SS with the setup time and uncertainty. The figures of each edge, mode and corner are in runs/status_reads.rst, section Reset timing.
 
 Test
 ----

@@ -3,7 +3,7 @@ Integration of the spur canceller block
 
 The block ``spc`` is a hard macro of the modem, placed four times, once for each pair of receive antennas. It takes a sample stream at its west edge and returns the cleaned stream at its east edge, carries the transmit DFE bus from its north edge to its south edge through two register stages, and joins the register ring at its south-west corner. What is seen at the ports cycle by cycle is specified in Interface of the spur canceller block.
 
-The release build passes all 29 groups of the sign-off command, record included, but the block is not signed off, because three targets of the specification that the project's own checks measure are missed. They are listed at the end with their figures. The figures of this document are from the release build unless they name another.
+The release build passes 28 groups of the sign-off command, and its sign-off run wrote the record, but the block is not signed off, because three targets of the specification that the project's own checks measure are missed. They are listed at the end with their figures. The figures of this document are from the release build unless they name another.
 
 Views
 -----
@@ -43,16 +43,18 @@ Every figure below names the run it comes from.
 ====================================  ==================================================================================
 Run                                   Content
 ====================================  ==================================================================================
-release build (commit 9d18f81)        netlist of the RTL of commit 9d18f81 (last changed at commit 694c657) taken to
+release build (commit 2380632)        netlist of the RTL of commit 2380632 (last changed at that commit) taken to
                                       GDS by one ``make signoff`` of that commit on 10 threads, from an empty build
                                       folder
-sign-off run of the release build     the whole ``signoff run`` on that block, which ended ``SIGNOFF PASS`` with 29
-                                      groups, record included, and the project's own checks on it
-views of the release build            ``make views`` of commit 9d18f81, run by that ``make signoff``
-release run of the release build      ``signoff run --release`` on the same block, which ended ``SIGNOFF PASS``
+sign-off run of the release build     the whole ``signoff run --record`` on that block from commit 972c196, which
+                                      differs from 2380632 in the testbench only, and the project's own checks on
+                                      it. It ended ``SIGNOFF PASS`` with 28 groups passed and wrote the record.
+views of the release build            ``make views`` of commit 2380632, run by that ``make signoff``
+release run of the release build      ``signoff run --release`` on the same block, which ended ``SIGNOFF PASS`` with
+                                      29 groups passed
 ====================================  ==================================================================================
 
-The release build is release 1.7, built by one ``make signoff`` of one commit. The outline, pins, power grid and memory placement are those of release 1.0 (commit c4bab53) to release 1.6. Every register is clocked through one leaf driver, a copy of its clock gate or a clock buffer, made at global placement, and one balanced tree is built over the leaf drivers (Spur canceller block, section Clock tree). Release 1.6 made the DFE stage-1 registers SDFHx3 and fixed the order of instances in the block and the orientation of the tree stage's cells, so that a rebuild of one commit gives the same routed block. Release 1.7 changes only the post-route ECO, and its block is that of release 1.6 to the byte up to and including the detailed route. In its single round the ECO placed a buffer on each of 32 nets whose loads were over the slew target on their extracted wires, added 372 hold buffers and routed again only the 3,149 nets that it had changed or released, while every other net kept its wires. That route stopped once on a pin without access and was started again with the nets of the instances on that pin's net released as well. The threshold swaps found the registers' clock arrivals within 56.1 ps and made no swap. The netlist after the ECO, the wires of the nets that it routed and the port timing therefore differ from release 1.6's. The sign-off run of release 1.7 passes all its groups, record included, since each recorded figure stayed within its tolerance.
+The release build is release 1.8, built by one ``make signoff`` of one commit. Its RTL differs from release 1.7's (commit 9d18f81) only in rtl/spc_ring.sv and rtl/spc_cfg.sv, where the status request and its answer now pass by a handshake, and its constraints time the reset inputs as ports. The flow is that of release 1.7. The outline, pins, power grid and memory placement are those of release 1.0 (commit c4bab53). Every register is clocked through one leaf driver, a copy of its clock gate or a clock buffer, made at global placement, and one balanced tree is built over the leaf drivers (Spur canceller block, section Clock tree). Synthesis gave 71,998 cells, and the block was placed, clocked and routed afresh from that netlist. In its single round the post-route ECO placed a buffer on each of 43 nets whose loads were over the slew target on their extracted wires, sized up one copy of a clock gate, added 548 hold buffers and routed again the 3,263 nets that it had touched, while 71,596 nets kept their wires. The check after that route found 11 markers between routed and held nets, so the wires of 21 nets were removed and routed again, and the second check found none. The threshold swaps then changed three cells for hold and no clock driver.
 
 Outline and pins
 ----------------
@@ -135,13 +137,13 @@ The views of the release build, timed at SS with their netlist, SPEF and functio
 =================================  ==========  ===================================================
 Path                               Slack (ps)  Worst endpoint
 =================================  ==========  ===================================================
-dfe_in pins to stage 1             185.7       ``u_dfe.stage1_data[128]_reg``
-dfe_in_valid to the stage 1 gates  154.2       ``u_dfe.u_gate_stage1_leaf9`` (enable)
-stage 1 to stage 2                 587.1       ``u_dfe.stage2_data[251]_reg``
-stage 2 to dfe_out pins            148.3       dfe_out_data[249]
+dfe_in pins to stage 1             198.8       ``u_dfe.stage1_data[170]_reg``
+dfe_in_valid to the stage 1 gates  131.6       ``u_dfe.u_gate_stage1`` (enable)
+stage 1 to stage 2                 570.9       ``u_dfe.stage2_valid_reg``
+stage 2 to dfe_out pins            159.2       dfe_out_data[231]
 =================================  ==========  ===================================================
 
-The worst hold of the stage-to-stage hop at SS is 56.7 ps.
+The worst hold of the stage-to-stage hop at SS is 74.9 ps.
 
 Clocks
 ------
@@ -165,14 +167,14 @@ Corner   clk_core at the pin,     clk_ring at the pin,     clk_core, mean over  
          Liberty (ps)             Liberty (ps)             12,575 registers     644 port registers (ps)
                                                            (ps)
 =======  =======================  =======================  ===================  ========================
-SS       210.2 to 302.1           98.0 to 131.9            314.3                315.5
-TT       163.1 to 238.5           78.0 to 104.3            242.7                244.1
-FF       134.6 to 205.5           66.1 to 88.5             202.5                203.8
+SS       203.5 to 286.2           102.1 to 132.8           306.3                310.1
+TT       154.6 to 231.8           81.3 to 106.1            235.9                239.2
+FF       126.5 to 201.1           68.9 to 91.1             196.2                199.2
 =======  =======================  =======================  ===================  ========================
 
-Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 18.5 ps at SS, 18.6 ps at TT and 19.3 ps at FF, and none of the 658 port registers is over. The worst is ``u_cfg.u_sync_settings_req.sync_q_reg`` at every corner. The 183 port registers of clk_ring lie within 15.5 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 5.7 ps on the west edge, 7.0 ps on the east edge, 11.9 ps on the north edge and 10.1 ps on the south edge.
+Registers on the port paths must lie within 5% of the period (45.2 ps) of their mean arrival at every corner. The sign-off run of the release build measured 12.4 ps at SS, 14.0 ps at TT and 16.1 ps at FF, and none of the 668 port registers is over. The worst is ``u_dfe.stage1_data[60]_reg`` at SS and ``smp_out_data_q[23]_reg`` at TT and FF. The 178 port registers of clk_ring lie within 12.5 ps of their mean at SS, against 500 ps. The final report of the release build gives the spread of each edge at SS as the largest distance from the mean of all port registers: 14.0 ps on the west edge, 7.5 ps on the east edge, 10.6 ps on the north edge and 11.9 ps on the south edge.
 
-The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 49.6 to 60.1 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories.
+The memories are clocked ahead of the flops that drive their inputs, because of their 50 ps hold time. The clock tree of the release build gives them a lead of 46.2 to 64.3 ps over the mean arrival at those flops (build/spc/reports/cts_memory_clocks.txt), listed for each memory under Memories. Two lead by less than their 50 ps hold time (u_lms.u_spec_1 by 46.2 ps and u_reasm.u_ring_b by 49.5 ps), and the hold of their inputs passes in the sign-off run.
 
 Port budgets
 ------------
@@ -205,18 +207,18 @@ The Liberty arcs give the block's side of each port against the edge at its cloc
 Ports                          Setup at SS   Hold at SS   Hold at FF   Clock to output,     Clock to output,
                                                                        latest at SS         earliest at FF
 =============================  ============  ===========  ===========  ===================  ===================
-smp_in_valid, smp_in_data      -87.7         176.7        134.3
-dfe_in_valid                   -46.4         164.7        118.8
-dfe_in_data                    -80.3         175.4        135.4
-ring_in_frame, ring_in_data    280.0         49.0         44.8
-scan_in                        -77.9         178.2        130.6
-smp_out_valid, smp_out_data                                            444.8                249.1
-dfe_out_valid, dfe_out_data                                            552.5                266.1
-ring_out_frame, ring_out_data                                          320.2                149.1
-scan_out                                                               582.7                274.2
+smp_in_valid, smp_in_data      -98.2         176.7        127.8
+dfe_in_valid                   -13.6         176.1        118.8
+dfe_in_data                    -83.6         179.6        130.4
+ring_in_frame, ring_in_data    320.6         53.3         42.8
+scan_in                        -64.8         179.3        127.2
+smp_out_valid, smp_out_data                                            441.2                256.8
+dfe_out_valid, dfe_out_data                                            534.3                263.9
+ring_out_frame, ring_out_data                                          349.1                137.5
+scan_out                                                               583.8                255.4
 =============================  ============  ===========  ===========  ===================  ===================
 
-Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+17.9 ps) as its sign-off run and the flow's final report. Their worst hold at SS is +26.5 ps at ``u_lms.u_update.rotate_re[1]_reg/D``, the same path and figure as in the sign-off run. At FF the worst hold is +11.0 ps in both, on the path from ``u_lms.stage[0][18]_reg`` to the scan input of ``u_lms.stage[0][19]_reg``. The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (at the enable of ``u_dfe.u_gate_stage1_leaf9``) reads 268.0 ps in the views against 266.9 ps in the sign-off run.
+Timed at SS in OpenSTA, the netlist, SPEF and functional constraints of the views of the release build give the same worst setup (+23.7 ps) as its sign-off run and the flow's final report. Their worst hold at SS is +26.1 ps at ``u_lms.u_update.weight_im[12]_reg/D``, the same path and figure as in the sign-off run. At FF the worst hold is +11.1 ps in both, on the path from ``u_tracker.u_interp.step_tag[64]_reg`` to the scan input of ``u_tracker.tag_pipe[5][11]_reg``. The constraints name one reference register for every corner, where sign-off picks one for each, so the worst setup at FF (at the enable of ``u_dfe.u_gate_stage1``) reads 263.6 ps in the views against 262.5 ps in the sign-off run.
 
 Resets
 ------
@@ -253,10 +255,10 @@ The chain lengths below are from the scan chain file of the release build.
 =========  =============  ===============================================================================
 Chains     Scan flops     Note
 =========  =============  ===============================================================================
-0 to 5     1,617 each
-6          1,618
-7          1,618          one clk_core flop, then 388 clk_ring flops, then the lockup latch
-                          ``scan_lockup_7`` (DLLx1 on clk_ring), then 1,229 clk_core flops
+0 to 4     1,616 each
+5, 6       1,617 each
+7          1,617          one clk_core flop, then 381 clk_ring flops, then the lockup latch
+                          ``scan_lockup_7`` (DLLx1 on clk_ring), then 1,235 clk_core flops
 =========  =============  ===============================================================================
 
 Every scan flop of the kit has an inverting output only, so a bit is inverted at each flop and the lockup latch passes it unchanged. scan_chains.txt gives each chain's cells in order from scan_in, with their clocks, and the modem's patterns are built from it. In functional mode scan_out is driven by the chain ends and carries no function.
@@ -281,7 +283,7 @@ The static drop allowed from the modem's bumps to the cells is 2.5% of the suppl
 
 The block's drop is judged with feed points where the modem's straps cross its M9 straps, every 21.6 um along each strap. VDD is fed from 5.4 um above the south end of each VDD strap and VSS from 16.2 um above the south end of each VSS strap, so the two nets are fed 10.8 um apart. flow/spc/feed_points.tcl writes the points into signoff/spc.feeds.toml from the floorplan's M9 straps (``make feeds``), and for the release build it gave 176 VDD points and 154 VSS points, on every one of the 22 M9 straps of each net. The points assume that the modem's straps cross the block's M9 straps on the layer above and join every strap at these crossings or closer together. A sparser feed adds drop that the block's figure does not contain.
 
-The sign-off run of the release build gave 69.7 mW at the workload's activity at TT. It gave a drop of 0.50% (3.53 mV) on VDD and 0.93% (6.53 mV) on VSS, both at ``u_fft.u_delay64.u_mem``, which meets the block's 1.25% on both rails.
+The sign-off run of the release build gave 69.8 mW at the workload's activity at TT. It gave a drop of 0.53% (3.68 mV) on VDD at ``clkload5`` and 0.93% (6.51 mV) on VSS at ``u_fft.u_delay64.u_mem``, which meets the block's 1.25% on both rails.
 
 Memories
 --------
@@ -291,19 +293,19 @@ The block holds 13 memories of the kit, each behind a wrapper with a clock gate 
 ==========================  ===================  ================================  ==========  ==========
 Instance                    Master               Function                          Liberty mW  Lead (ps)
 ==========================  ===================  ================================  ==========  ==========
-u_framer.u_ring_a.u_mem     fakeram_256x128      input ring, antenna A             0.30        57.0
-u_framer.u_ring_b.u_mem     fakeram_256x128      input ring, antenna B             0.30        52.7
-u_fft.u_delay256.u_mem      fakeregfile_128x64   FFT delay line of 256 points      2.50        60.1
-u_fft.u_delay128.u_mem      fakeregfile_64x64    FFT delay line of 128 points      2.50        52.7
-u_fft.u_delay64.u_mem       fakeregfile_64x64    FFT delay line of 64 points       4.83        56.6
-u_lms.u_spec_0.u_mem        fakeram_256x64       spectrum buffer 0                 0.73        54.3
-u_lms.u_spec_1.u_mem        fakeram_256x64       spectrum buffer 1                 0.74        55.4
-u_lms.u_weight_a.u_mem      fakeram7_128x64      LMS weights, antenna A            0.14        54.0
-u_lms.u_weight_b.u_mem      fakeram7_128x64      LMS weights, antenna B            0.14        52.3
-u_tracker.u_hist_a.u_mem    fakeram7_256x34      spur history, antenna A           0.14        55.0
-u_tracker.u_hist_b.u_mem    fakeram7_256x34      spur history, antenna B           0.14        49.7
-u_reasm.u_ring_a.u_mem      fakeram_256x128      output ring, antenna A            0.52        49.6
-u_reasm.u_ring_b.u_mem      fakeram_256x128      output ring, antenna B            0.52        57.2
+u_framer.u_ring_a.u_mem     fakeram_256x128      input ring, antenna A             0.30        62.9
+u_framer.u_ring_b.u_mem     fakeram_256x128      input ring, antenna B             0.30        50.4
+u_fft.u_delay256.u_mem      fakeregfile_128x64   FFT delay line of 256 points      2.50        58.2
+u_fft.u_delay128.u_mem      fakeregfile_64x64    FFT delay line of 128 points      2.50        64.3
+u_fft.u_delay64.u_mem       fakeregfile_64x64    FFT delay line of 64 points       4.83        57.1
+u_lms.u_spec_0.u_mem        fakeram_256x64       spectrum buffer 0                 0.73        62.0
+u_lms.u_spec_1.u_mem        fakeram_256x64       spectrum buffer 1                 0.74        46.2
+u_lms.u_weight_a.u_mem      fakeram7_128x64      LMS weights, antenna A            0.14        53.4
+u_lms.u_weight_b.u_mem      fakeram7_128x64      LMS weights, antenna B            0.14        54.2
+u_tracker.u_hist_a.u_mem    fakeram7_256x34      spur history, antenna A           0.14        60.2
+u_tracker.u_hist_b.u_mem    fakeram7_256x34      spur history, antenna B           0.14        59.0
+u_reasm.u_ring_a.u_mem      fakeram_256x128      output ring, antenna A            0.52        52.0
+u_reasm.u_ring_b.u_mem      fakeram_256x128      output ring, antenna B            0.52        49.5
 ==========================  ===================  ================================  ==========  ==========
 
 The power column is the Liberty power of each memory in the sign-off run of the release build. The lead column is the clock lead of each memory described under Clocks. The drop analysis adds 3 mW for each fakeram_256x128 and 1.5 mW for each other memory, 25.5 mW in all.
@@ -313,19 +315,19 @@ The kit's memories are abstract views with one typical Liberty view, which timin
 Not signed off
 --------------
 
-The whole sign-off run of the release build ended ``SIGNOFF PASS`` with all 29 groups passed, record included. Three targets of the specification that the sign-off command does not measure are missed in the project's own checks, and each has a row in signoff/pending.
+The whole sign-off run of the release build ended ``SIGNOFF PASS`` with 28 groups passed and wrote the record. Three targets of the specification that the sign-off command does not measure are missed in the project's own checks, and each has a row in signoff/pending.
 
 ======================================  ==========================  ===============================================
 Check                                   Limit                       Figure on the release build
 ======================================  ==========================  ===============================================
-layer RC correlation (own check)        90% of nets over 20 um      68.1% of 8,052 nets
+layer RC correlation (own check)        90% of nets over 20 um      68.8% of 7,949 nets
                                         within 10%
-stage margins (own check)               within 20 ps of the routed  sign-off 31.1 ps below the global route's
-                                        estimate                    estimate of +49.0 ps
-region density (own check)              at most 50% placed in each  51.5% in the FFT region
+stage margins (own check)               within 20 ps of the routed  sign-off 24.8 ps below the global route's
+                                        estimate                    estimate of +48.5 ps
+region density (own check)              at most 50% placed in each  51.4% in the FFT region
                                         region
 ======================================  ==========================  ===============================================
 
 The region density does not affect the views either: the FFT region routed without overflow or router marker.
 
-The other two do not affect the views either. The layer RC figure says that the per-layer values which placement, the tree and the global route use cannot predict each net's extracted delay, because capacitance follows each net's neighbours. The stage margin figure says that the global route's estimate lay 44.1 ps above the extraction of the detailed route, which the post-route ECO then repairs. The equivalence with the RTL is not a full proof, because 138 of its 40,829 compare points rest on 20,000 random cycles. The run reports the recovery of the reset paths, which passes, but has no removal check, so removal is left unchecked.
+The other two do not affect the views either. The layer RC figure says that the per-layer values which placement, the tree and the global route use cannot predict each net's extracted delay, because capacitance follows each net's neighbours. The stage margin figure says that the global route's estimate lay 35.2 ps above the extraction of the detailed route, which the post-route ECO then repairs. The equivalence with the RTL is not a full proof, because 138 of its 40,808 compare points rest on 20,000 random cycles. The run checks recovery and removal on the reset paths, and both pass (at least 301.9 ps and 20.7 ps).

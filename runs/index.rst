@@ -141,7 +141,8 @@ place, release 1.8     2380632  detailed place   +54.5      0.0         n/a     
 tree, release 1.8      2380632  clock tree       +18.4      0.0         +6.5    n/a       n/a    840 hold buffers
 route, release 1.8     2380632  global route     +48.5      0.0         +5.9    0         n/a    56.8%
 detail, release 1.8    2380632  routed           +13.3 ext  0.0 ext     +2.6    0         0      145 slew misses
-ECO, release 1.8       2380632  ECO              +23.7 ext  0.0 ext     +11.1   0         0      81,531 instances, held route without restart, 548 hold and 43 slew buffers
+ECO, release 1.8       2380632  ECO              +23.7 ext  0.0 ext     +0.0    0         0      81,531 instances, held route without restart, 548 hold and 43 slew buffers
+swaps, release 1.8     2380632  swaps, GDS       +23.7 ext  0.0 ext     +11.1   0         0      56.9%, register skew 43.3 ps, three swaps for hold
 sign-off, release 1.8  2380632  sign-off         +23.7      0.0         +11.1   0         0      cells 11,922 um2, 69.8 mW, SIGNOFF FAIL on record alone
 record run, 1.8        972c196  sign-off         +23.7      0.0         +11.1   0         0      --record, SIGNOFF PASS, 28 groups
 release run, 1.8       f2803c9  sign-off         +23.7      0.0         +11.1   0         0      --release, SIGNOFF PASS, 29 groups

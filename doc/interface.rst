@@ -76,7 +76,7 @@ When the input keeps the nine-cycle cadence, word n is accepted in cycle t(j) - 
 
     L = 6,720 cycles
 
-after it was accepted. That is within the limit of 8,192. A late word (a gap of more than nine cycles) moves t(j) and so shifts the output of its whole frame, and the latency of the samples before it in that frame grows by the extra gap. smp_out_valid is low in every other cycle, and smp_out_data then holds the last word sent. smp_out_data is zero from the first rising edge of clk_core after rst_core_n falls until the first word after the reset leaves. The first frame after a core reset leaves in full, so every accepted sample leaves exactly once unless a core reset intervenes.
+after it was accepted. That is within the limit of 8,192. A late word (a gap of more than nine cycles) moves t(j) and so shifts the output of its whole frame, and the latency of the samples before it in that frame grows by the extra gap. smp_out_valid is low in every other cycle, and smp_out_data then holds the last word sent. smp_out_data is zero from the first rising edge of clk_core at which the core domain behaves as reset (see Resets) until the first word after the reset leaves. The first frame after a core reset leaves in full, so every accepted sample leaves exactly once unless a core reset intervenes.
 
 The value of each cleaned word is given by the reference model (Spur canceller block, section Arithmetic). With no spur active, the output equals the input within the pass-through error stated there.
 

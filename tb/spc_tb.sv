@@ -331,6 +331,10 @@ module spc_tb;
     if (cycle >= 2 && cycle != core_assert_cycle) begin
       if (!rst_core_n || cycle < core_ready) begin
         if (smp_out_valid !== 1'b0) mismatch("smp_out_valid high during core reset");
+
+        // zero after the second edge after the fall, the first one 1 ns after it
+        if (cycle > core_assert_cycle + 1 && smp_out_data !== '0)
+          mismatch($sformatf("smp_out_data %h during core reset", smp_out_data));
       end else if (expect_cycle.size() > 0 && expect_cycle[0] == cycle) begin
         index = expect_index.pop_front();
         void'(expect_cycle.pop_front());

@@ -171,21 +171,23 @@ The angle is the phase that a spur at position pos advances over the 384 samples
 
 The notch depth is set by how closely the rotation follows the spur. A position that is off by D bins misses the spur's phase advance by phi = 2 pi D 384 / 512 radians a frame, and a drift of r bins a frame adds about pi r, because the phase of a bin turns by about pi as the spur crosses it. Each update removes the fraction mu = STEP / 256 of a bin's error, so a converged bin keeps a residual of at most phi / mu of its uncancelled value. An error of one interpolation step (D = 1/64) is phi = 0.074, and the reset STEP of 128 (mu = 1/2) then leaves 0.15 of the bin (16.6 dB). Below a STEP of about 95, phi / mu exceeds 0.2 for that same error.
 
-The interpolation is that accurate only away from a whole bin. For a spur delta bin from a whole bin, each neighbour of the peak holds about delta of the spur, but the two differ by only about 2 delta^2 of it. Within a few hundredths of a bin the sign of D is therefore decided by the rounding at W = 14, by the error of M (up to 11.8%) and by the leakage of other spurs, and at lower levels the noise decides it further out. In the model runs the rotation misses the phase advance by at most 0.12 rad a frame for a spur 0.1 bin or more from a whole bin and at least 50 dB above the noise, and by up to 0.5 rad a frame for one nearer a whole bin at 58 dB or more.
+The interpolation is that accurate only away from a whole bin. For a spur delta bin from a whole bin, each neighbour of the peak holds about delta of the spur, but the two differ by only about 2 delta^2 of it. A sidelobe of another spur is almost the same in both neighbours, while the spur's own parts in them have opposite signs, so the sidelobe adds to one neighbour and takes from the other. A sidelobe of about delta^2 of the spur's amplitude can therefore reverse the sign of D, which at 0.1 bin is a sidelobe 40 dB below the spur. Within a few hundredths of a bin the sign is also decided by the rounding at W = 14 and by the error of M (up to 11.8%), and at lower levels the noise decides it further out. In the model runs with four spurs of one amplitude 120 bins apart, the rotation misses the phase advance by at most 0.12 rad a frame for a spur 0.1 bin or more from a whole bin and at least 50 dB above the noise alone, and by up to 0.5 rad a frame for one nearer a whole bin at 58 dB or more above it.
 
-For a spur that drifts by at most 0.002 bin a frame and lies 80 bins or more from any other, with STEP from 128 to 255 and LEAK 0, every bin of a slot's window keeps at most the fraction below of the modulus ``|X|`` of its uncancelled value (not of M). Here a is the number of frames since the bin last entered the slot's window, so a is 0 in the frame in which the bin enters or the slot is acquired. A spur's level is its amplitude against the rms noise in one bin of the forward transform, the engine's own rounding included.
+For a spur that drifts by at most 0.002 bin a frame and lies 80 bins or more from any other, with STEP from 128 to 255, LEAK 0 and input that does not clip, every bin of a slot's window keeps at most the fraction below of the modulus ``|X|`` of its uncancelled value (not of M) in at least 999 of every 1,000 frames. Here a is the number of frames since the bin last entered the slot's window, so a is 0 in the frame in which the bin enters or the slot is acquired. The depth is random, because one large noise sample can move the interpolated position by several steps for a frame, and no level bounds the fraction in every frame.
 
-=============  ==========================  ====================
-Spur level     Distance from a whole bin   Fraction kept
-=============  ==========================  ====================
-58 dB or more  0.1 bin or more             (1 - mu)^a + 0.2
-50 dB or more  0.2 bin or more             (1 - mu)^a + 0.2
-40 dB or more  0.2 bin or more             (1 - mu)^a + 0.3
-=============  ==========================  ====================
+A spur's level compares its peak with what else its bins can hold. A spur of amplitude A (16-bit units) on a whole bin gives ``|X|`` = A / 4 at W = 14. Its bins also hold the noise, of rms sigma in one bin of the forward transform (the engine's own rounding included), and the sidelobes of the other spurs of the antenna. Spur j of amplitude A_j at a distance of d_j bins leaves a sidelobe of at most (A_j / 4) / (512 sin(pi d_j / 512)), about (A_j / 4) / (pi d_j). The level is A / 4 against sigma plus the sum of these sidelobes, in dB. The two are added, because a sidelobe keeps its size from frame to frame. For example, a lone spur of amplitude 6,000 in noise of 96 rms a component (sigma = 1.80) is at 58.4 dB. Two spurs of one amplitude 84 bins apart are at 48 dB or less, and a spur between two of twice its amplitude, 110 bins away on either side, is at 38 dB or less.
 
-The margin over the derived 0.15 covers the error of M, the drift and the noise. The table and the figures below come from Notch depth and pass-through error in the reference model, section Notch depth. Below STEP 128 the residual grows, and at 58 dB or more and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
+=============  ==========================  ====================  ==========================
+Spur level     Distance from a whole bin   Fraction kept         Largest in the model runs
+=============  ==========================  ====================  ==========================
+52 dB or more  0.1 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.2004
+46 dB or more  0.3 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.2008
+40 dB or more  0.2 bin or more             (1 - mu)^a + 0.3      (1 - mu)^a + 0.338
+=============  ==========================  ====================  ==========================
 
-Nearer a whole bin than the table's distances the bound does not hold. For a spur within 0.1 bin of a whole bin, once every bin of the window has been in it for four frames, a bin keeps up to 0.62 of the centre bin's uncancelled ``|X|`` at 58 dB or more and up to 0.78 at 50 dB. A neighbour then holds a few hundredths of the spur or less and can keep several times its own uncancelled ``|X|``. At 40 dB the noise decides the sign of D up to about 0.15 bin from a whole bin, and a bin there can keep more than its whole uncancelled ``|X|``.
+The margin over the derived 0.15 covers the error of M, the drift, the noise and the sidelobes. The table and the figures below come from Notch depth and pass-through error in the reference model, sections Notch depth and Spurs of unequal level. There, of the spectra run on 200 seeds each at a row's level and near its distance, the worst kept more than the fraction in 1 of 5,800 frames in the first two rows and 1 of 2,800 in the third. Below STEP 128 the residual grows. For four spurs of one amplitude 120 bins apart, each 58 dB above the noise alone and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
+
+Nearer a whole bin than the table's distances the bound does not hold. For a spur within 0.1 bin of a whole bin at 50 dB or more, once every bin of the window has been in it for four frames, a bin keeps at most 0.8 of the centre bin's uncancelled ``|X|`` in at least 999 of every 1,000 frames, and up to 0.791 in the model runs. A neighbour then holds a few hundredths of the spur or less and can keep several times its own uncancelled ``|X|``. At 40 dB or less the noise and the sidelobes decide the sign of D up to about 0.15 bin from a whole bin, and a bin of a spur within 0.1 bin of a whole bin can keep more than the centre bin's whole uncancelled ``|X|``.
 
 A bin that stays in the window when the centre moves keeps its weight and so its depth. The bin that enters starts from a zero weight and is not cleaned in that frame, like every bin of a slot acquired in the frame.
 

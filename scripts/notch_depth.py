@@ -25,12 +25,63 @@ SWEEP_REPEATS = 4
 EDGES = (0.05, 0.1, 0.15, 0.2)
 NEAR = (0.0, 0.02, 0.05, 0.1, 0.51)
 
+UNEQUAL_REPEATS = 8
+UNEQUAL_RANDOM = 20000
+UNEQUAL_NOISE = (2, 4, 8, 16, 32, 64, 100, 160, 250, 400, 600, 960)
+OFFSETS = (0.02, 0.05, 0.08, 0.1, 0.12, 0.15, 0.2, 0.25, 0.3, 0.4, 0.5)
+FLANKS = ("held", "80", "120", "250")
 
-def samples(frequencies, drift, amplitude, noise, seed):
+# frequencies, drifts, amplitudes, noise
+REPORT_SPECTRA = (
+    ([260.102, 40.199, 150.529, 370.567], [-0.0001, 0, 0, 0], [3569, 3570, 7000, 7000], 4),
+    ([260.243, 39.643, 150.601, 370.548], [0, 0, 0, 0], [2597, 2911, 7000, 7000], 100),
+    ([260.072, 40.085, 150.598, 370.474], [0, 0, 0, 0], [3064, 3439, 7000, 7000], 4),
+)
+
+# failures of a table by noise level and leakage level; frequencies, drifts, amplitudes, noise, STEP, seed
+SEARCH_SPECTRA = (
+    ([511.133324, 101.5], [-0.002, -0.002], [3523.12, 4210.11], 32, 129, (33, 14, 19259)),
+    ([509.891253, 400.282507], [-0.002, 0.002], [5937.07, 7521.74], 100, 128, (33, 14, 30421)),
+    ([8.786243, 181.45291], [-0.001347, 0.000077], [3432.59, 9648.43], 160, 128, (33, 15, 24748)),
+    ([161.206918, 322.540251], [0.0, 0.002], [3432.59, 9248.94], 160, 128, (33, 15, 37545)),
+    ([482.202443, 244.397549], [0.0, 0.0], [2578.32, 26115.27], 400, 224, (33, 12, 479)),
+    ([168.217491, 475.550824, 251.550824], [0.0, -0.002, -0.002], [3795.89, 6651.5, 15508.48], 600, 255,
+     (33, 12, 749)),
+    ([69.07167, 499.643341, 285.500393], [0.0, 0.0, 0.0], [3432.59, 2759.57, 1184.97], 160, 128, (33, 13, 4946)),
+    ([176.06824, 369.5], [0.0, -0.002], [7999.53, 15083.78], 400, 128, (33, 13, 4624)),
+)
+
+# failures of a bound on every frame, at one level of noise and sidelobes
+TAIL_SPECTRA = (
+    ([255.895], [0.0], [15771.039059207877], 1000, 255, (42, 48, 1, 1, 1000, 255, 2)),
+    ([255.895], [0.0], [15771.039059207877], 1000, 255, (61, 15)),
+    ([256.08], [0.002], [4069.7652332333687], 250, 128, (48, 16, 0, 250, 128, 1, 2)),
+    ([255.68], [-0.002], [9950.852924491202], 1000, 128, (46, 1, 1, 1000, 128, 1, 70)),
+    ([255.79], [0.0], [6278.5637365499315], 1000, 128, (45, 1, 1, 1000, 128, 0, 81)),
+    ([255.943, 342.60966666666667], [0.0, 0.0], [16000, 15583.716755141508], 4, 128, (47, 9, 1, 0, 1, 1)),
+    ([256.06, 341.42], [0.0, 0.0], [16000, 15370.840364248188], 4, 128, (47, 10, 0, 2, 1, 10)),
+    ([255.985], [-0.002], [15771.039059207877], 1000, 128, (48, 3, 1, 1000, 128, 1, 8)),
+)
+
+# rows of the specification: level, distance, bound over (1 - mu)^a
+TABLE = ((52, 0.1, 0.2), (46, 0.3, 0.2), (40, 0.2, 0.3))
+NEAR_BOUND = (50, 0.8)
+
+# levels, offsets, distance edge (negative: within that distance, against the centre bin), bound
+TAIL_ROWS = (
+    ((48, 50, 52), (0.10, 0.11, 0.12, 0.13, 0.15), 0.1, 0.2),
+    ((44, 46), (0.30, 0.32, 0.35, 0.38, 0.45), 0.3, 0.2),
+    ((40, 42), (0.20, 0.21, 0.23, 0.25, 0.30), 0.2, 0.3),
+    ((48, 50, 52), (0.03, 0.05, 0.06, 0.08, 0.095), -0.1, 0.8),
+)
+TAIL_REPEATS = 200
+
+
+def samples(frequencies, drifts, amplitudes, noise, seed):
     rng = np.random.default_rng(seed)
     n = np.arange(FRAMES * model.ADVANCE)
     signal = np.zeros(n.size, dtype=complex)
-    for frequency in frequencies:
+    for frequency, drift, amplitude in zip(frequencies, drifts, amplitudes):
         turns = np.cumsum(frequency + drift * n / model.ADVANCE) / model.POINTS
         signal += amplitude * np.exp(2j * np.pi * (turns + rng.uniform()))
     signal += noise * (rng.normal(size=n.size) + 1j * rng.normal(size=n.size))
@@ -39,9 +90,9 @@ def samples(frequencies, drift, amplitude, noise, seed):
     return np.clip(rounded, -32768, 32767).astype(np.int64), clipped
 
 
-def windows(frequencies, drift, step, amplitude, noise, seed):
+def windows(frequencies, drifts, amplitudes, step, noise, seed):
     """Run one antenna; return one record a frame for every active slot."""
-    words, clipped = samples(frequencies, drift, amplitude, noise, seed)
+    words, clipped = samples(frequencies, drifts, amplitudes, noise, seed)
     words = model.condition_input(words, WIDTH)
     state = model.AntennaState(WIDTH)
     settings = model.AntennaSettings(1, 1, step, 0, THRESH, 0xFFFFFFFF)
@@ -55,7 +106,7 @@ def windows(frequencies, drift, step, amplitude, noise, seed):
         cleaned = model.antenna_step(spectrum, state, settings, frame)
         before = np.hypot(spectrum[:, 0], spectrum[:, 1])
         after = np.hypot(cleaned[:, 0], cleaned[:, 1])
-        now = [f + drift * (frame + 1 / 3) for f in frequencies]
+        now = [f + d * (frame + 1 / 3) for f, d in zip(frequencies, drifts)]
 
         for index, slot in enumerate(state.slots):
             if not slot.active:
@@ -70,9 +121,12 @@ def windows(frequencies, drift, step, amplitude, noise, seed):
             age = {b: earlier.get(b, -1) + 1 for b in window}
             ages[index] = age
 
-            spur = min(now, key=lambda f: model.distance(round(f) % model.POINTS, middle))
+            nearest = min(range(len(now)), key=lambda k: model.distance(round(now[k]) % model.POINTS, middle))
+            spur = now[nearest]
             records.append({
                 "frame": frame,
+                "index": nearest,
+                "now": now,
                 "spur": spur,
                 "distance": abs(spur - round(spur)),
                 "bins": window,
@@ -97,7 +151,7 @@ def near_case(args):
     offsets = (-0.04, -0.03, -0.02, 0.02, 0.03, 0.04)
     frequencies = [40 + 80 * i + offset for i, offset in enumerate(offsets)]
     drift = DRIFT if antenna == "A" else 0.0
-    records, clipped = windows(frequencies, drift, 128, 8000, 4, (1, repeat, int(antenna == "A")))
+    records, clipped = windows(frequencies, [drift] * 6, [8000] * 6, 128, 4, (1, repeat, int(antenna == "A")))
     over = []
     centre = 0.0
     for record in records:
@@ -124,7 +178,7 @@ def sweep_cases():
 def sweep_case(case):
     noise, step, offset, drift, seed = case
     frequencies = [60 + 120 * i + offset * (-1) ** i for i in range(4)]
-    records, _ = windows(frequencies, drift, step, SWEEP_AMPLITUDE, noise, seed)
+    records, _ = windows(frequencies, [drift] * 4, [SWEEP_AMPLITUDE] * 4, step, noise, seed)
     rows = []
     for record in records:
         excess, _ = kept(record, step)
@@ -136,7 +190,7 @@ def sweep_case(case):
 
 def bin_noise(noise):
     """Complex rms of a forward bin for noise alone."""
-    words, _ = samples([], 0.0, 0, noise, (3, noise))
+    words, _ = samples([], [], [], noise, (3, noise))
     words = model.condition_input(words, WIDTH)
     power = []
     for frame in range(1, FRAMES):
@@ -164,6 +218,310 @@ def passthrough(dbfs):
     return dbfs, rms, float(np.abs(error).max())
 
 
+def interference(now, amplitudes, index, floor):
+    """Bin noise and the largest sidelobes of the other spurs at one spur, in 16-bit amplitude units."""
+    total = 4 * floor
+    for k, (frequency, amplitude) in enumerate(zip(now, amplitudes)):
+        if k == index:
+            continue
+        gap = abs((frequency - now[index] + model.POINTS / 2) % model.POINTS - model.POINTS / 2)
+        total += amplitude / (model.POINTS * math.sin(math.pi * gap / model.POINTS))
+    return total
+
+
+def sidelobe_scale(width):
+    return model.POINTS * math.sin(math.pi * width / model.POINTS)
+
+
+def report_cases():
+    """The spectra of the report, a weaker spur near bin 260 between two of 7000, and those of the search."""
+    cases = []
+    for n, (frequencies, drifts, amplitudes, noise) in enumerate(REPORT_SPECTRA):
+        for repeat in range(UNEQUAL_REPEATS):
+            cases.append((f"report {n + 1}", frequencies, drifts, amplitudes, 128, noise, (5, n, repeat)))
+    for n, (frequencies, drifts, amplitudes, noise, step, seed) in enumerate(SEARCH_SPECTRA + TAIL_SPECTRA):
+        for repeat in range(UNEQUAL_REPEATS):
+            cases.append((f"search {n + 1}", frequencies, drifts, amplitudes, step, noise,
+                          seed if repeat == 0 else (9, n, repeat)))
+    return cases
+
+
+def alone_cases(floors):
+    """One spur in noise of 100 rms a component."""
+    cases = []
+    for a, offset in enumerate(OFFSETS):
+        for b, sign in enumerate((1, -1)):
+            for c, level in enumerate(range(34, 65)):
+                amplitude = 4 * floors[100] * 10 ** (level / 20)
+                for f, step in enumerate((128, 192, 255)):
+                    for g in range(4):
+                        cases.append(("alone", [256 + sign * offset], [DRIFT * (g % 2)], [amplitude], step, 100,
+                                      (6, a, b, c, f, g)))
+    return cases
+
+
+def flank(victim, geometry):
+    """Places of the other spurs, near half a bin, and the share of the leakage that each takes."""
+    if geometry == "held":
+        # 384 / 512 of a multiple of 4 / 3 bins is a whole turn, so the leakage keeps its phase
+        options = [84 + 4 * m / 3 for m in range(3)]
+        width = max(options, key=lambda w: abs(math.sin(math.pi * ((victim + w) % 1))))
+        return [victim - width, victim + width], width, 2
+    base = {"80": 80, "120": 120, "250": 250}[geometry]
+    width = base + (0.5 - victim % 1) % 1
+    if geometry == "250":
+        return [victim + width], width, 1
+    return [victim - width, victim + width], width, 2
+
+
+def leaked_cases(floors):
+    """One spur of 4000 whose level is set by the other spurs, in noise of 4 rms or with noise taking half."""
+    cases = []
+    for a, offset in enumerate(OFFSETS):
+        for b, sign in enumerate((1, -1)):
+            victim = 256 + sign * offset
+            for c, level in enumerate(range(34, 60, 2)):
+                for e, geometry in enumerate(FLANKS):
+                    places, width, count = flank(victim, geometry)
+                    for h, (name, noise) in enumerate((("leaked", 4), ("mixed", 16), ("mixed", 100), ("mixed", 250))):
+                        total = 4000 * 10 ** (-level / 20)
+                        amplitude = 4000
+                        if name == "mixed":
+                            # noise and sidelobes take half of the total each
+                            amplitude = 4000 * 8 * floors[noise] / total
+                            total = amplitude * 10 ** (-level / 20)
+                        leak = total - 4 * floors[noise] if name == "leaked" else total / 2
+                        other = leak * sidelobe_scale(width) / count
+                        if leak <= 0 or amplitude + count * other + 4.5 * 1.42 * noise > 32000:
+                            continue
+                        for f, step in enumerate((128, 255)):
+                            for g in range(2):
+                                cases.append((name, [victim] + places, [DRIFT * g] + [0.0] * count,
+                                              [amplitude] + [other] * count, step, noise, (7, a, b, c, e, h, f, g)))
+    return cases
+
+
+def random_cases():
+    """Two to five spurs 80 bins or more apart, of amplitudes from 300 to 20000."""
+    cases = []
+    for r in range(UNEQUAL_RANDOM):
+        rng = np.random.default_rng((8, r))
+        count = int(rng.integers(2, 6))
+        gaps = 80 + rng.dirichlet(np.ones(count)) * (model.POINTS - 80 * count)
+        start = rng.uniform(0, model.POINTS)
+        frequencies = list((start + np.concatenate(([0], np.cumsum(gaps[:-1])))) % model.POINTS)
+        noise = int(rng.choice(UNEQUAL_NOISE))
+        while True:
+            amplitudes = np.exp(rng.uniform(math.log(300), math.log(20000), count))
+            if amplitudes.sum() + 4.5 * 1.42 * noise <= 32000:
+                break
+        if rng.uniform() < 1 / 3:
+            drifts = [0.0] * count
+        else:
+            drifts = list(rng.uniform(-DRIFT, DRIFT, count))
+        step = int(rng.integers(128, 256))
+        cases.append(("random", frequencies, drifts, [float(x) for x in amplitudes], step, noise, (8, r)))
+    return cases
+
+
+def unequal_case(args):
+    case, floor = args
+    name, frequencies, drifts, amplitudes, step, noise, seed = case
+    records, clipped = windows(frequencies, drifts, amplitudes, step, noise, seed)
+    rows = []
+    strays = 0
+    for record in records:
+        index = record["index"]
+        if model.distance(round(record["spur"]) % model.POINTS, record["bins"][1]) > 1:
+            strays += 1
+            continue
+        excess, _ = kept(record, step)
+        settled = min(record["age"]) >= 4
+        against_centre = float(record["after"].max() / record["before"][1]) if settled else None
+        level = 20 * math.log10(amplitudes[index] / interference(record["now"], amplitudes, index, floor))
+        rows.append((level, record["distance"], float(excess.max()), against_centre, index, record["frame"]))
+    return rows, strays, clipped
+
+
+def tail_cases(floors):
+    """Spurs at a row's level and near its distance, limited by noise or by one sidelobe, on many seeds."""
+    cases = []
+    for row, (levels, offsets, edge, bound) in enumerate(TAIL_ROWS):
+        for a, level in enumerate(levels):
+            for b, offset in enumerate(offsets):
+                victim = 256 + offset
+                for c, drift in enumerate((0.0, DRIFT, -DRIFT)):
+                    for step in (128, 255):
+                        for e, kind in enumerate(("noise 250", "noise 1000", "sidelobe", "both")):
+                            total = 10 ** (-(level + 0.01) / 20)
+                            if kind.startswith("noise"):
+                                noise = int(kind.split()[1])
+                                frequencies, drifts = [victim], [drift]
+                                amplitudes = [4 * floors[noise] / total]
+                            else:
+                                # one spur 84 to 86.7 bins away, whose sidelobe keeps its phase
+                                noise = 4 if kind == "sidelobe" else 250
+                                width = max((84 + 4 * m / 3 for m in range(3)),
+                                            key=lambda w: abs(math.sin(math.pi * ((victim + w) % 1))))
+                                amplitude = 8000 if kind == "sidelobe" else 8 * floors[noise] / total
+                                leak = amplitude * total - 4 * floors[noise] if kind == "sidelobe" else amplitude * total / 2
+                                frequencies, drifts = [victim, victim + width], [drift, 0.0]
+                                amplitudes = [amplitude, leak * sidelobe_scale(width)]
+                            if sum(amplitudes) + 4.5 * 1.42 * noise > 32767:
+                                continue
+                            for repeat in range(TAIL_REPEATS):
+                                cases.append(((row, level, kind, offset, drift, step), frequencies, drifts, amplitudes,
+                                              step, noise, (10, row, a, b, c, step, e, repeat), edge, bound))
+    return cases
+
+
+def tail_case(args):
+    """Windows of spur 0 at the row's distance or beyond, and those that keep more than the bound."""
+    case, floor = args
+    key, frequencies, drifts, amplitudes, step, noise, seed, edge, bound = case
+    records, clipped = windows(frequencies, drifts, amplitudes, step, noise, seed)
+    count = over = 0
+    worst = 0.0
+    for record in records:
+        if record["index"] != 0 or model.distance(round(record["spur"]) % model.POINTS, record["bins"][1]) > 1:
+            continue
+        if edge > 0 and record["distance"] >= edge:
+            excess, ratio = kept(record, step)
+            value = float(excess.max())
+        elif edge < 0 and record["distance"] < -edge and min(record["age"]) >= 4:
+            value = float(record["after"].max() / record["before"][1])
+        else:
+            continue
+        count += 1
+        over += value > bound
+        worst = max(worst, value)
+    return key, count, over, worst, clipped
+
+
+def tail_report(results):
+    print()
+    print(f"rows at their level on {TAIL_REPEATS} seeds a case: windows counted, windows over the bound, rate and worst")
+    print("(a case is a spur at the level, with noise of 250 or 1000 rms alone, a sidelobe with noise of 4,")
+    print(" or both in equal parts; distance edge < 0 marks the figure within 0.1 bin against the centre bin)")
+    groups = {}
+    clipped = 0
+    for key, count, over, worst, cut in results:
+        if cut:
+            clipped += 1
+            continue
+        entry = groups.setdefault(key, [0, 0, 0.0])
+        entry[0] += count
+        entry[1] += over
+        entry[2] = max(entry[2], worst)
+    print(f"runs left out for clipped input: {clipped}")
+    for row, (levels, offsets, edge, bound) in enumerate(TAIL_ROWS):
+        for level in levels:
+            keys = [k for k in groups if k[0] == row and k[1] == level]
+            count = sum(groups[k][0] for k in keys)
+            over = sum(groups[k][1] for k in keys)
+            worst_key = max(keys, key=lambda k: (groups[k][1] / max(groups[k][0], 1), groups[k][1], groups[k][0]))
+            worst_count, worst_over, _ = groups[worst_key]
+            largest = max(groups[k][2] for k in keys)
+            _, _, kind, offset, drift, step = worst_key
+            print(f"{level} dB, edge {edge}, bound {bound}: {count} windows, {over} over ({over / count:.1e}),"
+                  f" largest {largest:.4f}; worst case {kind}, offset {offset}, drift {drift:+.3f}, STEP {step}:"
+                  f" {worst_over} of {worst_count} ({worst_over / max(worst_count, 1):.1e})")
+
+
+def unequal_report(cases, results):
+    print(f"unequal levels: W {WIDTH}, LEAK 0, THRESH 0x{THRESH:x}, {FRAMES} frames, STEP 128 to 255")
+    print("level: amplitude against 4 times the rms of a forward bin on the noise alone")
+    print("plus the sum of A_j / (512 sin(pi d_j / 512)) over the other spurs, at the frame")
+
+    def describe(row):
+        name, frequencies, drifts, amplitudes, step, noise, seed = cases[row[6]]
+        spurs = ", ".join(f"{f:.3f} ({a:.0f}, {d:+.4f})" for f, a, d in zip(frequencies, amplitudes, drifts))
+        return (f"{name} {seed}: spur {row[4]} at {row[0]:.1f} dB, {row[1]:.3f} bin, frame {row[5]},"
+                f" STEP {step}, noise {noise}; spurs (amplitude, drift) {spurs}")
+
+    kept_rows = []
+    left_out = {}
+    for number, (case, (rows, strays, clipped)) in enumerate(zip(cases, results)):
+        if clipped:
+            left_out[case[0]] = left_out.get(case[0], 0) + 1
+            continue
+        for row in rows:
+            kept_rows.append(row + (number,))
+    runs = {}
+    for case in cases:
+        runs[case[0]] = runs.get(case[0], 0) + 1
+    print()
+    print(f"runs: {runs}")
+    print(f"left out for clipped input: {left_out or 'none'}, window records {len(kept_rows)},"
+          f" slots more than one bin from every spur {sum(r[1] for r in results)}")
+
+    print()
+    print("report and search spectra, worst over the repeats (first repeat of a search on its own seed)")
+    print(f"{'spectrum':>10} {'level':>6} {'distance':>9} {'kept less (1-mu)^a':>19} {'centre':>7}")
+    names = [name for name in runs if name.startswith(("report", "search"))]
+    for name in names:
+        rows = [r for r in kept_rows if cases[r[6]][0] == name and r[4] == 0]
+        centres = [r[3] for r in rows if r[3] is not None]
+        print(f"{name:>10} {min(r[0] for r in rows):6.1f} {min(r[1] for r in rows):9.3f}"
+              f" {max(r[2] for r in rows):19.3f} {max(centres) if centres else float('nan'):7.2f}")
+
+    levels = range(34, 62, 2)
+    print()
+    print("worst kept |X| less (1 - mu)^a by level and above, over every set, with the number of window records")
+    print(f"{'distance':>9} " + " ".join(f"{'>= ' + str(x):>13}" for x in levels))
+    for edge in (0.1, 0.15, 0.2, 0.3):
+        cells = []
+        for x in levels:
+            chosen = [r[2] for r in kept_rows if r[1] >= edge and r[0] >= x]
+            cells.append(f"{max(chosen):6.3f} {len(chosen):>6}" if chosen else f"{'-':>13}")
+        print(f"{edge:>9} " + " ".join(cells))
+
+    print()
+    print("within 0.1 bin of a whole bin: worst |X| left in a window bin against the centre bin's uncancelled |X|,")
+    print("every window bin 4 frames or more in the window, by level and above")
+    cells = []
+    for x in levels:
+        chosen = [r[3] for r in kept_rows if r[1] < 0.1 and r[0] >= x and r[3] is not None]
+        cells.append(f"{max(chosen):6.3f} {len(chosen):>6}" if chosen else f"{'-':>13}")
+    print(f"{'< 0.1':>9} " + " ".join(cells))
+
+    print()
+    print("the table of the specification, worst in the runs by set")
+    sets = [name for name in runs if not name.startswith(("report", "search"))]
+    print(f"{'row':>26} " + " ".join(f"{name:>9}" for name in sets) + f" {'bound':>6}")
+    for level, edge, bound in TABLE:
+        cells = []
+        for name in sets:
+            chosen = [r[2] for r in kept_rows if cases[r[6]][0] == name and r[0] >= level and r[1] >= edge]
+            cells.append(f"{max(chosen):9.3f}" if chosen else f"{'-':>9}")
+        print(f"{f'{level} dB, {edge} bin':>26} " + " ".join(cells) + f" {bound:6.2f}")
+    level, bound = NEAR_BOUND
+    cells = []
+    for name in sets:
+        chosen = [r[3] for r in kept_rows if cases[r[6]][0] == name and r[0] >= level and r[1] < 0.1 and r[3] is not None]
+        cells.append(f"{max(chosen):9.3f}" if chosen else f"{'-':>9}")
+    print(f"{f'{level} dB, within 0.1 bin':>26} " + " ".join(cells) + f" {bound:6.2f}")
+
+    print()
+    print("worst record of each row")
+    for level, edge, bound in TABLE:
+        chosen = [r for r in kept_rows if r[0] >= level and r[1] >= edge]
+        worst = max(chosen, key=lambda r: r[2])
+        over = sum(1 for r in chosen if r[2] > bound)
+        print(f"{level} dB or more, {edge} bin or more: {worst[2]:.4f}, {over} of {len(chosen)} windows over {bound}")
+        print("    " + describe(worst))
+    level, bound = NEAR_BOUND
+    chosen = [r for r in kept_rows if r[0] >= level and r[1] < 0.1 and r[3] is not None]
+    worst = max(chosen, key=lambda r: r[3])
+    over = sum(1 for r in chosen if r[3] > bound)
+    print(f"within 0.1 bin, {level} dB or more: {worst[3]:.4f}, {over} of {len(chosen)} windows over {bound}")
+    print("    " + describe(worst))
+    whole = [r for r in kept_rows if r[1] < 0.1 and r[3] is not None and r[3] > 1]
+    print(f"within 0.1 bin, centre bin's whole |X| or more kept: {len(whole)} records,"
+          f" levels up to {max(r[0] for r in whole):.1f} dB")
+    print("    " + describe(max(whole, key=lambda r: r[0])))
+
+
 def band_name(band):
     return f"{NEAR[band]:.2f}-{min(NEAR[band + 1], 0.5):.2f}"
 
@@ -175,9 +533,27 @@ def band(distance):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--part", choices=("all", "equal", "unequal"), default="all")
     options = parser.parse_args()
 
-    with Pool(options.jobs) as pool:
+    if options.part != "unequal":
+        equal_levels(options.jobs)
+    if options.part != "equal":
+        with Pool(options.jobs) as pool:
+            noises = sorted(set(UNEQUAL_NOISE) | {250, 1000})
+            floors = dict(zip(noises, pool.map(bin_noise, noises)))
+            cases = report_cases() + alone_cases(floors) + leaked_cases(floors) + random_cases()
+            results = pool.map(unequal_case, [(case, floors[case[5]]) for case in cases], chunksize=4)
+            tails = tail_cases(floors)
+            tail_results = pool.map(tail_case, [(case, floors[case[5]]) for case in tails], chunksize=16)
+        if options.part == "all":
+            print()
+        unequal_report(cases, results)
+        tail_report(tail_results)
+
+
+def equal_levels(jobs):
+    with Pool(jobs) as pool:
         near = pool.map(near_case, [(r, a) for r in range(4) for a in "AB"])
         sweep = pool.map(sweep_case, sweep_cases(), chunksize=8)
         floors = dict(zip(SWEEP_NOISE, pool.map(bin_noise, SWEEP_NOISE)))

@@ -4,7 +4,7 @@
 
 Release 1.8 (tag `v1.8`) is the current build, one `make signoff NUM_CORES=10` of commit 2380632 from an empty build folder (run rel10). The whole `signoff run signoff/spc.toml` on it, run with `--record` on commit 972c196, which changes only a comment of the bench, passed all 28 groups that apply and wrote the record, and the release run, `signoff run signoff/spc.toml --release` on commit f2803c9, which adds that record, ended SIGNOFF PASS with 29 groups, record included (runs/release.rst, Release 1.8). The sign-off run inside `make signoff` had failed its record check alone, because the exceptions that the reset inputs no longer need were fewer than release 1.7's record. The block is still not signed off, because three targets that the project's own checks measure are missed: the layer RC correlation (68.8% of nets within 10% against 90%), the window between the global route's estimate and sign-off (24.8 ps against 20 ps) and the FFT region's placed density (51.4% against 50%). All three stand in signoff/pending with their cause.
 
-Release 1.8 changes the RTL of the ring node and the core's status answers, so that every status read is answered whatever the spacing of the frames before it, and times both edges of the reset inputs as ports of their clocks. Its flow is release 1.7's. Earlier releases are listed under Releases below and recorded in runs/release.rst.
+Release 1.8 changes the RTL of the ring node and the core's status answers, so that every status read is answered whatever the spacing of the frames before it, and times both edges of the reset inputs as ports of their clocks. Its flow is release 1.7's. Earlier releases are listed under Releases below and recorded in runs/release.rst. Later commits change the documents, the model runs behind the notch depth that the specification states (runs/model_notch.rst) and one check of the bench, that smp_out_data is zero during a core reset, which CI runs on the RTL of release 1.8.
 
 ![Routed block](runs/routed.png)
 

@@ -171,23 +171,36 @@ The angle is the phase that a spur at position pos advances over the 384 samples
 
 The notch depth is set by how closely the rotation follows the spur. A position that is off by D bins misses the spur's phase advance by phi = 2 pi D 384 / 512 radians a frame, and a drift of r bins a frame adds about pi r, because the phase of a bin turns by about pi as the spur crosses it. Each update removes the fraction mu = STEP / 256 of a bin's error, so a converged bin keeps a residual of at most phi / mu of its uncancelled value. An error of one interpolation step (D = 1/64) is phi = 0.074, and the reset STEP of 128 (mu = 1/2) then leaves 0.15 of the bin (16.6 dB). Below a STEP of about 95, phi / mu exceeds 0.2 for that same error.
 
-The interpolation is that accurate only away from a whole bin. For a spur delta bin from a whole bin, each neighbour of the peak holds about delta of the spur, but the two differ by only about 2 delta^2 of it. A sidelobe of another spur is almost the same in both neighbours, while the spur's own parts in them have opposite signs, so the sidelobe adds to one neighbour and takes from the other. A sidelobe of about delta^2 of the spur's amplitude can therefore reverse the sign of D, which at 0.1 bin is a sidelobe 40 dB below the spur. Within a few hundredths of a bin the sign is also decided by the rounding at W = 14 and by the error of M (up to 11.8%), and at lower levels the noise decides it further out. In the model runs with four spurs of one amplitude 120 bins apart, the rotation misses the phase advance by at most 0.12 rad a frame for a spur 0.1 bin or more from a whole bin and at least 50 dB above the noise alone, and by up to 0.5 rad a frame for one nearer a whole bin at 58 dB or more above it.
+The interpolation is that accurate only away from a whole bin. For a spur delta bin from a whole bin, each neighbour of the peak holds about delta of the spur, but the two differ by only about 2 delta^2 of it. A sidelobe of another spur is almost the same in both neighbours, while the spur's own parts in them have opposite signs, so the sidelobe adds to one neighbour and takes from the other. A sidelobe of about delta^2 of the spur's amplitude can therefore reverse the sign of D, which at 0.1 bin is a sidelobe 40 dB below the spur. The engine's fixed offset near bin 0 acts on D in the same way, and it stays in a window bin that holds little of the spur, because the weight turns with the spur and the offset does not. Within a few hundredths of a bin the sign is also decided by the rounding at W = 14 and by the error of M (up to 11.8%), and at lower levels the noise decides it further out. In the model runs with four spurs of one amplitude 120 bins apart, the rotation misses the phase advance by at most 0.12 rad a frame for a spur 0.1 bin or more from a whole bin and at least 50 dB above the rms of a forward bin for the noise alone, and by up to 0.5 rad a frame for one nearer a whole bin at 58 dB or more above it.
 
 For a spur that drifts by at most 0.002 bin a frame and lies 80 bins or more from any other, with STEP from 128 to 255, LEAK 0 and input that does not clip, every bin of a slot's window keeps at most the fraction below of the modulus ``|X|`` of its uncancelled value (not of M) in at least 999 of every 1,000 frames. Here a is the number of frames since the bin last entered the slot's window, so a is 0 in the frame in which the bin enters or the slot is acquired. The depth is random, because one large noise sample can move the interpolated position by several steps for a frame, and no level bounds the fraction in every frame.
 
-A spur's level compares its peak with what else its bins can hold. A spur of amplitude A (16-bit units) on a whole bin gives ``|X|`` = A / 4 at W = 14. Its bins also hold the noise, of rms sigma in one bin of the forward transform (the engine's own rounding included), and the sidelobes of the other spurs of the antenna. Spur j of amplitude A_j at a distance of d_j bins leaves a sidelobe of at most (A_j / 4) / (512 sin(pi d_j / 512)), about (A_j / 4) / (pi d_j). The level is A / 4 against sigma plus the sum of these sidelobes, in dB. The two are added, because a sidelobe keeps its size from frame to frame. For example, a lone spur of amplitude 6,000 in noise of 96 rms a component (sigma = 1.80) is at 58.4 dB. Two spurs of one amplitude 84 bins apart are at 48 dB or less, and a spur between two of twice its amplitude, 110 bins away on either side, is at 38 dB or less.
+A spur's level compares its peak with what else its bins can hold. A spur of amplitude A (16-bit units) on a whole bin gives ``|X|`` = A / 4 at W = 14. Its bins also hold three other parts. The first is the noise with the engine's rounding, of rms sigma in one bin of the forward transform. The rounding alone is 0.54 rms, so white noise of n rms in each input component gives sigma = sqrt((n / 64)^2 + 0.54^2), and input without noise gives 0.54. The second is a fixed offset o that the rounding leaves in every bin, nearly the same for any input with noise or a signal. It is largest at bin 0, and the bound below is taken for the bin of the slot's window nearest bin 0, counting distances both ways round (bin 511 is 1 bin from bin 0).
+
+=========================  =====
+Distance from bin 0        o
+=========================  =====
+0                          3.4
+1 to 3 bins                2.8
+4 to 15 bins               2.2
+16 to 63 bins              1.6
+64 to 127 bins             1.0
+128 to 256 bins            0.7
+=========================  =====
+
+The third part is the sidelobes of the other spurs of the antenna. Spur j of amplitude A_j at a distance of d_j bins leaves a sidelobe of at most (A_j / 4) / (512 sin(pi d_j / 512)), about (A_j / 4) / (pi d_j). The level is A / 4 against sigma + o plus the sum of these sidelobes, in dB. The offset and the sidelobes are added to sigma, because they keep their size from frame to frame. For example, a lone spur of amplitude 6,000 in noise of 96 rms a component (sigma = 1.59) is at 56.3 dB at bin 200.3 and at 49.6 dB at bin 1.3. Two spurs of one amplitude 84 bins apart are at 48 dB or less, and a spur between two of twice its amplitude, 110 bins away on either side, is at 38 dB or less.
 
 =============  ==========================  ====================  ==========================
 Spur level     Distance from a whole bin   Fraction kept         Largest in the model runs
 =============  ==========================  ====================  ==========================
-52 dB or more  0.1 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.2004
-46 dB or more  0.3 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.2008
-40 dB or more  0.2 bin or more             (1 - mu)^a + 0.3      (1 - mu)^a + 0.338
+52 dB or more  0.1 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.1995
+46 dB or more  0.3 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.2064
+40 dB or more  0.2 bin or more             (1 - mu)^a + 0.3      (1 - mu)^a + 0.3274
 =============  ==========================  ====================  ==========================
 
-The margin over the derived 0.15 covers the error of M, the drift, the noise and the sidelobes. The table and the figures below come from Notch depth and pass-through error in the reference model, sections Notch depth and Spurs of unequal level. There, of the spectra run on 200 seeds each at a row's level and near its distance, the worst kept more than the fraction in 1 of 5,800 frames in the first two rows and 1 of 2,800 in the third. Below STEP 128 the residual grows. For four spurs of one amplitude 120 bins apart, each 58 dB above the noise alone and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
+The margin over the derived 0.15 covers the error of M, the drift, the noise, the offset and the sidelobes. The table and the figures below come from Notch depth and pass-through error in the reference model, sections Notch depth and Spurs of unequal level. There, of the spectra run on 200 seeds each at a row's level and near its distance, beside bin 256 and beside bin 0, the worst kept more than the fraction in no frame of 5,800 in the first row, 1 of 5,800 in the second and 1 of 2,800 in the third. Below STEP 128 the residual grows. For four spurs of one amplitude 120 bins apart, each 58 dB above the rms of a forward bin for the noise alone and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
 
-Nearer a whole bin than the table's distances the bound does not hold. For a spur within 0.1 bin of a whole bin at 50 dB or more, once every bin of the window has been in it for four frames, a bin keeps at most 0.8 of the centre bin's uncancelled ``|X|`` in at least 999 of every 1,000 frames, and up to 0.791 in the model runs. A neighbour then holds a few hundredths of the spur or less and can keep several times its own uncancelled ``|X|``. At 40 dB or less the noise and the sidelobes decide the sign of D up to about 0.15 bin from a whole bin, and a bin of a spur within 0.1 bin of a whole bin can keep more than the centre bin's whole uncancelled ``|X|``.
+Nearer a whole bin than the table's distances the bound does not hold. For a spur within 0.1 bin of a whole bin at 50 dB or more, once every bin of the window has been in it for four frames, a bin keeps at most 0.8 of the centre bin's uncancelled ``|X|`` in at least 999 of every 1,000 frames, and up to 0.792 in the model runs. A neighbour then holds a few hundredths of the spur or less and can keep several times its own uncancelled ``|X|``. At 40 dB or less the noise, the offset and the sidelobes decide the sign of D up to about 0.15 bin from a whole bin, and a bin of a spur within 0.1 bin of a whole bin can keep more than the centre bin's whole uncancelled ``|X|``.
 
 A bin that stays in the window when the centre moves keeps its weight and so its depth. The bin that enters starts from a zero weight and is not cleaned in that frame, like every bin of a slot acquired in the frame.
 

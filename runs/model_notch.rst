@@ -8,7 +8,7 @@ The notch depth bound of the block specification (Spur canceller block, section 
     python3 scripts/notch_depth.py --jobs 14 --part equal
     python3 scripts/notch_depth.py --jobs 14 --part unequal
 
-The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run on the working tree that became commit 7825c13 in 12 min 7 s on 14 cores, and on that commit again in 16 min 47 s on 8 cores with the same output. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, and (5, ...) to (9, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on. Each spur starts at a phase drawn from the seed.
+The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run in 23 min 52 s on 14 cores. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, (5, ...) to (10, ...) and (12, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on, and (11, noise, s) for the engine's error. Each spur starts at a phase drawn from the seed.
 
 Notch depth
 -----------
@@ -107,85 +107,113 @@ The runs above hold every spur of an antenna at one amplitude, and with spurs of
 
 Cause. A sidelobe of another spur is almost equal in the two neighbours of the peak, while the spur's own parts in them have opposite signs, so the sidelobe adds to one neighbour and takes from the other. The neighbours of a spur delta bin from a whole bin differ by about 2 delta^2 of it, so a sidelobe of about delta^2 of its peak, 40 dB below it at 0.1 bin, reverses the sign of D. A sidelobe also stays in the bins, since it turns at another rate than the spur and the weight cannot follow it. In report 1 the spurs of 7,000 leave sidelobes of up to 7,000 / 4 / (512 sin(pi 110 / 512)) = 5.5 each at the weaker spur and the spur near bin 40 up to 1.8 more, against a peak of 892 and a bin noise of 0.90.
 
-The first restatement kept the noise level and added a leakage level, the amplitude against the sum of the sidelobes, with a threshold for each row. A search of the model for failures of that draft broke every row and the figure near a whole bin, with spurs at both thresholds at once, where noise and sidelobes each took their full share (search 1 to 8 below, each first run on the seed it was found on). The level of the specification therefore adds the two: A / 4 against the bin noise sigma plus the sum of (A_j / 4) / (512 sin(pi d_j / 512)) over the other spurs, at the positions of the frame. The sum bounds the sidelobes whatever their phase and the other spurs' distance from a whole bin.
+The first restatement kept the noise level and added a leakage level, the amplitude against the sum of the sidelobes, with a threshold for each row. A search of the model for failures of that draft broke every row and the figure near a whole bin, with spurs at both thresholds at once, where noise and sidelobes each took their full share (search 1 to 8 below, each first run on the seed it was found on). The level therefore adds the two, and the sum of (A_j / 4) / (512 sin(pi d_j / 512)) over the other spurs, at the positions of the frame, bounds the sidelobes whatever their phase and the other spurs' distance from a whole bin.
 
-The second draft stated that bound in every frame, at 48 dB for 0.1 bin, 44 dB for 0.3 bin and 40 dB for 0.2 bin, with 0.8 near a whole bin at 48 dB. A second search broke each of them with a lone spur in noise just at the row's level (search 9 to 13). In search 10 a noise sample moved the interpolated position in frame 20 so that the rotation missed the phase advance by 0.495 rad against 0.053 rad in the frames around it, and in frame 21 every window bin kept about half of its ``|X|``. Near a whole bin a sidelobe that keeps its phase reversed the sign of D at 0.054 to 0.060 bin (search 14 and 15). The noise is random, so no level bounds the fraction in every frame, and the specification now states each bound for at least 999 of every 1,000 frames, with the largest fraction seen.
+The second draft stated that bound in every frame, at 48 dB for 0.1 bin, 44 dB for 0.3 bin and 40 dB for 0.2 bin, with 0.8 near a whole bin at 48 dB. A second search broke each of them with a lone spur in noise just at the row's level (search 9 to 13). In search 10 a noise sample moved the interpolated position in frame 20 so that the rotation missed the phase advance by 0.495 rad against 0.053 rad in the frames around it, and in frame 21 every window bin kept about half of its ``|X|``. Near a whole bin a sidelobe that keeps its phase reversed the sign of D at 0.054 to 0.060 bin (search 14 and 15). The noise is random, so no level bounds the fraction in every frame, and the specification states each bound for at least 999 of every 1,000 frames, with the largest fraction seen.
 
-Five sets of runs, besides the report and search spectra with eight starting phases each, set the rows. Every run is one antenna for 30 frames with LEAK 0 and THRESH 0x200, and the spur of a window is the nearest spur, which no slot missed by more than one bin. No input clipped.
+The third draft took sigma as the rms of a forward bin on the noise alone, averaged over the 512 bins. A third search broke the first row and the figure near a whole bin with lone spurs near bin 0 (search 17 and 18, a spur of 2,150 at bin 1.1081 in noise of 59 rms and one at bin 4.055 in noise of 88, at 52.0 and 50.0 dB by that sigma). On 1,000 seeds the first kept more than (1 - mu)^a + 0.2 in 1,003 of 29,000 windows, always in bin 0, and the second more than 0.8 of the centre bin in 584 of 25,000. Rounding half up at every stage of the engine leaves a fixed offset in every bin, 3.4 at bin 0 and falling to 0.35 at bin 256, which the average over the bins hides. It does not turn with the spur, so it stays in a window bin that holds little of the spur, and for a spur whose centre bin is a multiple of 4 it keeps its phase against the spur, like a held sidelobe, and reverses the sign of D. The same search found that noise-free input gave a sigma of 0 on the noise alone, while the engine's rounding of the spurs is 0.54 rms a bin (search 19, two spurs of 18,000 and 14,572 and no noise, 57 of 15,000 windows over 0.8 on 600 seeds). The specification therefore splits the engine's error into its random part, 0.54 rms in power with the noise, so sigma = sqrt((n / 64)^2 + 0.54^2) for white noise of n rms a component, and the offset, bounded by distance from bin 0 and added with the sidelobes. The run measures both against the exact transform:
 
-* Alone: one spur in noise of 100 rms a component at levels from 34 to 64 dB in steps of 1 dB, 0.02 to 0.5 bin on either side of a whole bin, STEP 128, 192 and 255, static and drifting by 0.002 bin a frame, two starting phases: 8,184 runs.
+::
+
+    noise 59                         rms 0.531, offset at bin 0 3.35, at bin 256 0.35
+    noise 250                        rms 0.537, offset at bin 0 3.38, at bin 256 0.38
+    noise 1000                       rms 0.537, offset at bin 0 3.36, at bin 256 0.36
+    6000 at 256.3, no noise          rms 0.537, offset at bin 0 3.38, at bin 256 0.35
+    20000 at 100.4, noise 4          rms 0.536, offset at bin 0 3.36, at bin 256 0.36
+    8000 at 1.1 and 200.3, noise 16  rms 0.536, offset at bin 0 3.38, at bin 256 0.35
+      0 to   0 bins from bin 0: largest |mean| 3.38, bound 3.4
+      1 to   3 bins from bin 0: largest |mean| 2.77, bound 2.8
+      4 to  15 bins from bin 0: largest |mean| 2.15, bound 2.2
+     16 to  63 bins from bin 0: largest |mean| 1.51, bound 1.6
+     64 to 127 bins from bin 0: largest |mean| 0.98, bound 1.0
+    128 to 256 bins from bin 0: largest |mean| 0.67, bound 0.7
+
+Six sets of runs, besides the report and search spectra with eight starting phases each, set the rows. Every run is one antenna for 30 frames with LEAK 0 and THRESH 0x200, and the spur of a window is the nearest spur, which no slot missed by more than one bin. No input clipped. A spur's level is the specification's, with the offset bound of its window.
+
+* Alone: one spur near bin 256 in noise of 100 rms a component at levels from 34 to 64 dB in steps of 1 dB, 0.02 to 0.5 bin on either side of a whole bin, STEP 128, 192 and 255, static and drifting by 0.002 bin a frame, two starting phases: 8,184 runs.
 * Leaked: a spur of 4,000 in noise of 4 rms, with its level from 34 to 58 dB set by other spurs near half a bin. They sit on both sides about 80 or 120 bins away, on both sides 84 to 86.7 bins away (a whole number of turns in 384 / 512 of the distance, so the sidelobes keep their phase from frame to frame), or as one spur about 250 bins away. STEP 128 and 255, static and drifting: 4,400 runs.
-* Mixed: the same places, with noise of 16, 100 or 250 rms and the sidelobes taking half of the total each: 13,552 runs.
-* Random: two to five spurs at least 80 bins apart, of amplitudes from 300 to 20,000 (log-uniform, the amplitudes and 4.5 times the noise within 32,000), at any distance from a whole bin, static in a third of the runs and otherwise each drifting by up to 0.002 bin a frame, with noise from 2 to 960 rms a component and STEP from 128 to 255: 20,000 runs.
-* Tail: for each row, a spur at two or three levels 2 dB apart around the row's level, at five distances from the row's edge inwards, static or drifting either way, STEP 128 or 255, held at its level by noise of 250 or 1,000 rms alone, by one sidelobe 84 to 86.7 bins away that keeps its phase, or by noise and sidelobe in equal parts, on 200 seeds each: 240,000 runs.
+* Mixed: the same places, with noise of 16, 100 or 250 rms and the sidelobes taking half of the total each: 13,288 runs, those that would clip left out.
+* Random: two to five spurs at least 80 bins apart, of amplitudes from 300 to 20,000 (log-uniform, the amplitudes and 4.5 times the noise within 32,000), at any distance from a whole bin and any place, static in a third of the runs and otherwise each drifting by up to 0.002 bin a frame, with noise from 2 to 960 rms a component and STEP from 128 to 255: 20,000 runs.
+* Tail near bin 256: for each row, a spur at two or three levels 2 dB apart around the row's level, at five distances from the row's edge inwards, static or drifting either way, STEP 128 or 255, held at its level by noise of 250 or 1,000 rms alone, by one sidelobe 84 to 86.7 bins away that keeps its phase, or by noise and sidelobe in equal parts, on 200 seeds each: 240,000 runs.
+* Tail near bin 0: for each row, a lone spur at the row's level and at its first three distances, beside bins 0, 1, 2, 4, 8 and 16 above bin 0 and bins 511 and 510 below it, static or drifting either way, STEP 128 or 255, in noise of 4, 59 or 250 rms, on 200 seeds each: 345,600 runs. In noise of 4 the offset takes most of the level. Spurs whose peak stays below THRESH are not acquired and give no windows, which leaves 556,400 windows in the row for 40 dB.
 
-Worst ``|X|`` kept less (1 - mu)^a over the window bins of spurs at the distance given and at the level given or more, over every set but the tail, with the number of window records:
+Worst ``|X|`` kept less (1 - mu)^a over the window bins of spurs at the distance given and at the level given or more, over every set but the two tails, with the number of window records:
 
 ::
 
      distance         >= 40         >= 42         >= 44         >= 46         >= 48         >= 50         >= 52         >= 54
-          0.1  0.969 1007517  0.539 910619  0.539 810399  0.539 694840  0.539 580199  0.178 466741  0.168 361579  0.163 266329
-         0.15  0.307 851471  0.223 769562  0.216 683563  0.182 584125  0.179 485590  0.178 388465  0.164 300125  0.163 219881
-          0.2  0.307 723405  0.216 653242  0.216 579438  0.179 493046  0.179 407220  0.167 323818  0.164 248335  0.163 181018
-          0.3  0.216 515529  0.216 468358  0.216 417594  0.171 354460  0.171 292615  0.167 229903  0.163 173906  0.163 124863
+          0.1  0.539 1000946  0.539 889295  0.539 783050  0.539 663063  0.195 529432  0.164 404268  0.164 311179  0.154 227986
+         0.15  0.272 844274  0.216 748459  0.182 657532  0.179 554245  0.179 439644  0.161 331670  0.159 254666  0.154 186310
+          0.2  0.216 716179  0.216 632583  0.179 555287  0.179 465165  0.179 365406  0.159 271726  0.159 207757  0.154 152143
+          0.3  0.216 511338  0.216 452159  0.177 398518  0.168 331312  0.158 257493  0.158 186326  0.158 141767  0.154 103911
 
 Within 0.1 bin of a whole bin, the worst ``|X|`` left in a window bin against the centre bin's uncancelled ``|X|``, every window bin four frames or more in the window:
 
 ::
 
-        < 0.1  1.028 251565  0.931 229787  0.839 205835  0.839 181871  0.839 156420  0.669 128975  0.575 102725  0.503  77627
+        < 0.1  0.971 253441  0.885 228813  0.839 204538  0.839 178436  0.802 148229  0.601 120139  0.575  93815  0.456  69318
 
 The tail runs count, for each row and level, the windows in which a bin keeps more than the bound, over all cases and in the worst case:
 
 ::
 
-    48 dB, edge 0.1, bound 0.2: 545600 windows, 132 over (2.4e-04), largest 0.2560; worst case noise 250, offset 0.11, drift +0.000, STEP 128: 32 of 5800 (5.5e-03)
-    50 dB, edge 0.1, bound 0.2: 545600 windows, 12 over (2.2e-05), largest 0.2314; worst case noise 1000, offset 0.11, drift +0.000, STEP 128: 6 of 5800 (1.0e-03)
-    52 dB, edge 0.1, bound 0.2: 545600 windows, 3 over (5.5e-06), largest 0.2004; worst case noise 250, offset 0.1, drift +0.002, STEP 128: 1 of 5800 (1.7e-04)
-    44 dB, edge 0.3, bound 0.2: 580676 windows, 18 over (3.1e-05), largest 0.2224; worst case noise 250, offset 0.38, drift +0.002, STEP 128: 8 of 5176 (1.5e-03)
-    46 dB, edge 0.3, bound 0.2: 609513 windows, 1 over (1.6e-06), largest 0.2008; worst case noise 1000, offset 0.3, drift +0.002, STEP 128: 1 of 5800 (1.7e-04)
-    40 dB, edge 0.2, bound 0.3: 393200 windows, 1 over (2.5e-06), largest 0.3380; worst case noise 1000, offset 0.23, drift -0.002, STEP 255: 1 of 2800 (3.6e-04)
-    42 dB, edge 0.2, bound 0.3: 450601 windows, 0 over (0.0e+00), largest 0.2782; worst case noise 1000, offset 0.2, drift +0.002, STEP 128: 0 of 5800 (0.0e+00)
-    48 dB, edge -0.1, bound 0.8: 504000 windows, 11 over (2.2e-05), largest 0.8809; worst case sidelobe, offset 0.03, drift +0.002, STEP 128: 7 of 5000 (1.4e-03)
-    50 dB, edge -0.1, bound 0.8: 504000 windows, 0 over (0.0e+00), largest 0.7914; worst case noise 250, offset 0.03, drift +0.000, STEP 128: 0 of 5000 (0.0e+00)
+    near bin 256
+    48 dB, edge 0.1, bound 0.2: 545600 windows, 67 over (1.2e-04), largest 0.2437; worst case noise 250, bin 256, offset 0.11, drift +0.000, STEP 128: 16 of 5800 (2.8e-03)
+    50 dB, edge 0.1, bound 0.2: 545600 windows, 5 over (9.2e-06), largest 0.2291; worst case noise 1000, bin 256, offset 0.11, drift +0.000, STEP 128: 5 of 5800 (8.6e-04)
+    52 dB, edge 0.1, bound 0.2: 545600 windows, 0 over (0.0e+00), largest 0.1995; worst case noise 250, bin 256, offset 0.1, drift +0.000, STEP 128: 0 of 5800 (0.0e+00)
+    44 dB, edge 0.3, bound 0.2: 607793 windows, 4 over (6.6e-06), largest 0.2126; worst case noise 1000, bin 256, offset 0.35, drift +0.002, STEP 128: 2 of 5800 (3.4e-04)
+    46 dB, edge 0.3, bound 0.2: 609591 windows, 1 over (1.6e-06), largest 0.2064; worst case noise 250, bin 256, offset 0.38, drift +0.002, STEP 128: 1 of 5800 (1.7e-04)
+    40 dB, edge 0.2, bound 0.3: 393200 windows, 1 over (2.5e-06), largest 0.3274; worst case noise 1000, bin 256, offset 0.23, drift -0.002, STEP 255: 1 of 2800 (3.6e-04)
+    42 dB, edge 0.2, bound 0.3: 525164 windows, 0 over (0.0e+00), largest 0.2461; worst case noise 250, bin 256, offset 0.2, drift +0.002, STEP 128: 0 of 5800 (0.0e+00)
+    48 dB, edge -0.1, bound 0.8: 504000 windows, 3 over (6.0e-06), largest 0.8229; worst case sidelobe, bin 256, offset 0.03, drift +0.002, STEP 128: 2 of 5000 (4.0e-04)
+    50 dB, edge -0.1, bound 0.8: 504000 windows, 0 over (0.0e+00), largest 0.7915; worst case noise 250, bin 256, offset 0.03, drift +0.000, STEP 128: 0 of 5000 (0.0e+00)
+    52 dB, edge -0.1, bound 0.8: 504000 windows, 0 over (0.0e+00), largest 0.6955; worst case noise 250, bin 256, offset 0.03, drift +0.000, STEP 128: 0 of 5000 (0.0e+00)
+    near bin 0, places (0, 1, 2, 4, 8, 16, -1, -2), noise (4, 59, 250)
+    52 dB, edge 0.1, bound 0.2: 1725600 windows, 0 over (0.0e+00), largest 0.1895; worst case noise 4, bin 0, offset 0.1, drift +0.000, STEP 128: 0 of 5800 (0.0e+00)
+    46 dB, edge 0.3, bound 0.2: 1792741 windows, 1 over (5.6e-07), largest 0.2012; worst case noise 59, bin 8, offset 0.35, drift +0.002, STEP 128: 1 of 5800 (1.7e-04)
+    40 dB, edge 0.2, bound 0.3: 556400 windows, 0 over (0.0e+00), largest 0.2570; worst case noise 250, bin 0, offset 0.2, drift +0.000, STEP 128: 0 of 5800 (0.0e+00)
+    50 dB, edge -0.1, bound 0.8: 2016000 windows, 0 over (0.0e+00), largest 0.7399; worst case noise 4, bin 0, offset 0.03, drift +0.000, STEP 128: 0 of 5000 (0.0e+00)
 
-Edge -0.1 is the figure within 0.1 bin of a whole bin. Each row takes the lowest level at which its worst case stays below 1 in 1,000 windows: 52 dB for 0.1 bin, 46 dB for 0.3 bin, 40 dB for 0.2 bin and 50 dB near a whole bin. Each step of 2 dB divides the worst case's rate by 5 to 9. In the other sets no window at those levels kept more than the bound but one, the window of search 13 at 40.0 dB (0.307 against 0.3):
+Edge -0.1 is the figure within 0.1 bin of a whole bin. The rows keep the levels that the tail near bin 256 set under the third draft, 52 dB for 0.1 bin, 46 dB for 0.3 bin, 40 dB for 0.2 bin and 50 dB near a whole bin, at which the worst case of either tail stays below 1 in 1,000 windows. With the offset bound of 0.7 now counted in the level, each spur of the tail near bin 256 is stronger at the same level, so the rates fell (the worst case at 52 dB from 1 of 5,800 to none, at 48 dB from 5.5e-3 to 2.8e-3). In the other sets no window at the rows' levels kept more than the bound:
 
-==============================  ==============================  =======  =======  =======  =======  ================
-Row now (noise and sidelobes)   Row before (noise alone)        Alone    Leaked   Mixed    Random   Tail, worst case
-==============================  ==============================  =======  =======  =======  =======  ================
-52 dB or more, 0.1 bin or more  58 dB or more, 0.1 bin or more  + 0.166  + 0.156  + 0.168  + 0.158  1 in 5,800
-46 dB or more, 0.3 bin or more  50 dB or more, 0.2 bin or more  + 0.163  + 0.167  + 0.171  + 0.163  1 in 5,800
-40 dB or more, 0.2 bin or more  40 dB or more, 0.2 bin or more  + 0.176  + 0.196  + 0.197  + 0.203  1 in 2,800
-50 dB or more, within 0.1 bin   0.62 at 58 dB, 0.78 at 50 dB    0.575    0.560    0.669    0.606    0 in 5,000
-==============================  ==============================  =======  =======  =======  =======  ================
+==============================  =======  =======  =======  =======  ===============  ===============
+Row                             Alone    Leaked   Mixed    Random   Tail, bin 256    Tail, bin 0
+==============================  =======  =======  =======  =======  ===============  ===============
+52 dB or more, 0.1 bin or more  + 0.159  + 0.154  + 0.164  + 0.158  0 in 5,800       0 in 5,800
+46 dB or more, 0.3 bin or more  + 0.156  + 0.164  + 0.168  + 0.158  1 in 5,800       1 in 5,800
+40 dB or more, 0.2 bin or more  + 0.176  + 0.191  + 0.196  + 0.203  1 in 2,800       0 in 5,800
+50 dB or more, within 0.1 bin   0.575    0.467    0.601    0.515    0 in 5,000       0 in 5,000
+==============================  =======  =======  =======  =======  ===============  ===============
 
-The bounds of the rows are + 0.2, + 0.2 and + 0.3 over (1 - mu)^a and 0.8 near a whole bin. The report and search spectra under the new level, worst over their eight phases:
+The bounds of the rows are + 0.2, + 0.2 and + 0.3 over (1 - mu)^a and 0.8 near a whole bin. Before the level counted the other spurs, the rows were 58 dB at 0.1 bin, 50 dB at 0.2 bin and 40 dB at 0.2 bin against the noise alone, with 0.62 at 58 dB and 0.78 at 50 dB near a whole bin. The report and search spectra under the specification's level, worst over their eight phases:
 
 ::
 
       spectrum  level  distance  kept less (1-mu)^a  centre
-      report 1   36.3     0.099               1.235    1.17
-      report 2   33.2     0.243               0.242    0.17
-      report 3   35.0     0.072               1.088    0.98
-      search 1   45.6     0.075               0.479    0.39
-      search 2   45.6     0.111               0.207    0.17
-      search 3   40.5     0.217               0.226    0.16
-      search 4   40.5     0.207               0.224    0.18
-      search 5   30.5     0.202               0.447    0.17
-      search 6   30.5     0.217               0.451    0.17
-      search 7   42.9     0.072               0.939    0.90
-      search 8   42.9     0.068               0.856    0.89
-      search 9   48.0     0.105               0.236    0.06
-     search 10   48.0     0.105               0.539    0.49
-     search 11   48.0     0.083               0.249    0.17
-     search 12   44.0     0.323               0.216    0.16
-     search 13   40.0     0.210               0.307    0.15
-     search 14   48.0     0.057               0.823    0.82
-     search 15   48.0     0.060               0.849    0.84
-     search 16   48.0     0.018               0.851    0.83
+      report 1   36.1     0.099               1.235    1.17
+      report 2   32.9     0.243               0.242    0.17
+      report 3   34.8     0.072               1.088    0.98
+      search 1   41.2     0.075               0.479    0.39
+      search 2   43.1     0.111               0.207    0.17
+      search 3   38.5     0.217               0.226    0.16
+      search 4   39.9     0.207               0.224    0.18
+      search 5   29.9     0.202               0.447    0.17
+      search 6   30.3     0.217               0.451    0.17
+      search 7   41.8     0.072               0.939    0.90
+      search 8   42.5     0.068               0.856    0.89
+      search 9   47.7     0.105               0.236    0.06
+     search 10   47.7     0.105               0.539    0.49
+     search 11   46.8     0.083               0.249    0.17
+     search 12   43.7     0.323               0.216    0.16
+     search 13   39.7     0.210               0.307    0.15
+     search 14   47.8     0.057               0.823    0.82
+     search 15   47.8     0.060               0.849    0.84
+     search 16   47.7     0.018               0.851    0.83
+     search 17   41.6     0.108               0.224    0.13
+     search 18   42.0     0.055               0.888    0.81
+     search 19   49.3     0.054               0.812    0.80
 
-The distance column is the smallest over the frames, since some of these spurs drift. Searches 3, 4 and 13 lie in the row for 40 dB at 0.2 bin, and search 13 keeps more than the bound in one window of its eight runs. The others lie in no row: their levels are below 40 dB, or below 46 dB at under 0.3 bin, or below 50 or 52 dB at under 0.2 bin.
+The distance column is the smallest over the frames, since some of these spurs drift. Search 12 lies in the row for 40 dB at 0.2 bin and keeps at most + 0.216 there. Every other spectrum lies in no row: its level is below 40 dB, or below 46 dB at under 0.3 bin, or below 50 or 52 dB at under 0.2 bin.
 
 Pass-through error
 ------------------
@@ -207,4 +235,4 @@ The error does not depend on the input level. It agrees with the 37.6 rms of the
 Not checked
 -----------
 
-Spurs closer than 80 bins to one another, more than five spurs on an antenna, LEAK other than 0, drift faster than 0.002 bin a frame, widths other than 14 and runs longer than 30 frames were not run. Noise above 1,000 rms a component was not run, and neither were flanking spurs on both sides with their phases set to line up, nor spurs near THRESH that are released and taken again. The rates of 1 in 1,000 rest on the worst of the sampled cases with 2,800 to 5,800 windows each, not on a bound, and starting phases were drawn from seeds, not steered. The RTL was not run on these cases, since the bench holds it to the model word for word.
+Spurs closer than 80 bins to one another, more than five spurs on an antenna, LEAK other than 0, drift faster than 0.002 bin a frame, widths other than 14 and runs longer than 30 frames were not run. Noise above 1,000 rms a component was not run, and neither were flanking spurs on both sides with their phases set to line up, flanking spurs near bin 0, coloured or impulsive noise, nor spurs near THRESH that are released and taken again. The rates of 1 in 1,000 rest on the worst of the sampled cases with 2,800 to 5,800 windows each, not on a bound, and starting phases were drawn from seeds, not steered. The offset bound rests on six inputs measured over 1,740 frames each, with 0.02 to 0.09 of margin over the largest mean seen. The RTL was not run on these cases, since the bench holds it to the model word for word.

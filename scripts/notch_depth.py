@@ -63,9 +63,20 @@ TAIL_SPECTRA = (
     ([255.985], [-0.002], [15771.039059207877], 1000, 128, (48, 3, 1, 1000, 128, 1, 8)),
 )
 
+# failures near bin 0 and at no noise, before the engine's offset and rounding counted in the level
+OFFSET_SPECTRA = (
+    ([1.1081], [0.0], [2150], 59, 128, (44, 0, 3)),
+    ([4.055], [0.0], [2150], 88, 128, (44, 6, 9)),
+    ([256.054, 341.4513], [0.0, -0.002], [18000, 14571.6], 0, 128, (34, 2, 0)),
+)
+
 # rows of the specification: level, distance, bound over (1 - mu)^a
 TABLE = ((52, 0.1, 0.2), (46, 0.3, 0.2), (40, 0.2, 0.3))
 NEAR_BOUND = (50, 0.8)
+
+# the engine's rounding: rms in a bin, and the fixed offset by distance from bin 0 (largest distance, offset)
+ROUNDING = 0.54
+OFFSET_BANDS = ((0, 3.4), (3, 2.8), (15, 2.2), (63, 1.6), (127, 1.0), (256, 0.7))
 
 # levels, offsets, distance edge (negative: within that distance, against the centre bin), bound
 TAIL_ROWS = (
@@ -75,6 +86,10 @@ TAIL_ROWS = (
     ((48, 50, 52), (0.03, 0.05, 0.06, 0.08, 0.095), -0.1, 0.8),
 )
 TAIL_REPEATS = 200
+
+# spurs near bin 0 at each row's level: places (the sign of the offset follows the place) and noise
+DC_PLACES = (0, 1, 2, 4, 8, 16, -1, -2)
+DC_NOISE = (4, 59, 250)
 
 
 def samples(frequencies, drifts, amplitudes, noise, seed):
@@ -218,9 +233,70 @@ def passthrough(dbfs):
     return dbfs, rms, float(np.abs(error).max())
 
 
+def sigma(noise):
+    """Rms of a forward bin for white noise of this rms a component, with the engine's rounding."""
+    return math.hypot(noise / 64, ROUNDING)
+
+
+def engine_offset(frequency):
+    """Bound on the engine's fixed offset in the window bin nearest bin 0."""
+    centre = round(frequency) % model.POINTS
+    gap = max(0, min(centre, model.POINTS - centre) - 1)
+    return next(offset for limit, offset in OFFSET_BANDS if gap <= limit)
+
+
+def engine_error(case):
+    """Mean and power of the engine's error against the exact transform, by bin."""
+    frequencies, amplitudes, noise, seed = case
+    words, _ = samples(frequencies, [0.0] * len(frequencies), amplitudes, noise, seed)
+    conditioned = model.condition_input(words, WIDTH)
+    total = np.zeros(model.POINTS, dtype=complex)
+    power = np.zeros(model.POINTS)
+    for frame in range(1, FRAMES):
+        start, end = frame * model.ADVANCE - model.OVERLAP, (frame + 1) * model.ADVANCE
+        spectrum = model.by_bin(model.fft(conditioned[start:end], False, WIDTH)).astype(float)
+        exact = np.fft.fft((words[start:end, 0] + 1j * words[start:end, 1]) / 4) / model.POINTS
+        error = spectrum[:, 0] + 1j * spectrum[:, 1] - exact
+        total += error
+        power += np.abs(error) ** 2
+    return total, power, FRAMES - 1
+
+
+ERROR_INPUTS = (
+    ("noise 59", [], [], 59),
+    ("noise 250", [], [], 250),
+    ("noise 1000", [], [], 1000),
+    ("6000 at 256.3, no noise", [256.3], [6000], 0),
+    ("20000 at 100.4, noise 4", [100.4], [20000], 4),
+    ("8000 at 1.1 and 200.3, noise 16", [1.1, 200.3], [8000, 8000], 16),
+)
+
+
+def error_report(pool):
+    print("the engine's error against the exact transform (input / 4 / 512), 60 seeds of 29 frames an input:")
+    print("rms of its random part in a bin, and the largest |mean| by distance from bin 0, against the bound")
+    gaps = np.array([min(b, model.POINTS - b) for b in range(model.POINTS)])
+    largest = np.zeros(model.POINTS)
+    for name, frequencies, amplitudes, noise in ERROR_INPUTS:
+        parts = pool.map(engine_error, [(frequencies, amplitudes, noise, (11, noise, s)) for s in range(60)])
+        count = sum(part[2] for part in parts)
+        mean = sum(part[0] for part in parts) / count
+        power = sum(part[1] for part in parts) / count
+        rms = math.sqrt(np.mean(power - np.abs(mean) ** 2))
+        largest = np.maximum(largest, np.abs(mean))
+        print(f"  {name:32s} rms {rms:.3f}, offset at bin 0 {abs(mean[0]):.2f}, at bin 256 {abs(mean[256]):.2f}")
+    print(f"  rounding in the level: {ROUNDING}")
+    low = 0
+    for limit, offset in OFFSET_BANDS:
+        chosen = (gaps >= low) & (gaps <= limit)
+        print(f"  {low:3d} to {limit:3d} bins from bin 0: largest |mean| {largest[chosen].max():.2f}, bound {offset}")
+        low = limit + 1
+    print()
+
+
 def interference(now, amplitudes, index, floor):
-    """Bin noise and the largest sidelobes of the other spurs at one spur, in 16-bit amplitude units."""
-    total = 4 * floor
+    """Bin noise, engine offset and the largest sidelobes of the other spurs at one spur, in 16-bit amplitude units."""
+    total = 4 * (floor + engine_offset(now[index]))
     for k, (frequency, amplitude) in enumerate(zip(now, amplitudes)):
         if k == index:
             continue
@@ -239,7 +315,8 @@ def report_cases():
     for n, (frequencies, drifts, amplitudes, noise) in enumerate(REPORT_SPECTRA):
         for repeat in range(UNEQUAL_REPEATS):
             cases.append((f"report {n + 1}", frequencies, drifts, amplitudes, 128, noise, (5, n, repeat)))
-    for n, (frequencies, drifts, amplitudes, noise, step, seed) in enumerate(SEARCH_SPECTRA + TAIL_SPECTRA):
+    for n, (frequencies, drifts, amplitudes, noise, step, seed) in enumerate(SEARCH_SPECTRA + TAIL_SPECTRA
+                                                                             + OFFSET_SPECTRA):
         for repeat in range(UNEQUAL_REPEATS):
             cases.append((f"search {n + 1}", frequencies, drifts, amplitudes, step, noise,
                           seed if repeat == 0 else (9, n, repeat)))
@@ -252,7 +329,7 @@ def alone_cases(floors):
     for a, offset in enumerate(OFFSETS):
         for b, sign in enumerate((1, -1)):
             for c, level in enumerate(range(34, 65)):
-                amplitude = 4 * floors[100] * 10 ** (level / 20)
+                amplitude = 4 * (floors[100] + engine_offset(256 + sign * offset)) * 10 ** (level / 20)
                 for f, step in enumerate((128, 192, 255)):
                     for g in range(4):
                         cases.append(("alone", [256 + sign * offset], [DRIFT * (g % 2)], [amplitude], step, 100,
@@ -283,14 +360,15 @@ def leaked_cases(floors):
             for c, level in enumerate(range(34, 60, 2)):
                 for e, geometry in enumerate(FLANKS):
                     places, width, count = flank(victim, geometry)
+                    shift = engine_offset(victim)
                     for h, (name, noise) in enumerate((("leaked", 4), ("mixed", 16), ("mixed", 100), ("mixed", 250))):
                         total = 4000 * 10 ** (-level / 20)
                         amplitude = 4000
                         if name == "mixed":
                             # noise and sidelobes take half of the total each
-                            amplitude = 4000 * 8 * floors[noise] / total
+                            amplitude = 4000 * 8 * (floors[noise] + shift) / total
                             total = amplitude * 10 ** (-level / 20)
-                        leak = total - 4 * floors[noise] if name == "leaked" else total / 2
+                        leak = total - 4 * (floors[noise] + shift) if name == "leaked" else total / 2
                         other = leak * sidelobe_scale(width) / count
                         if leak <= 0 or amplitude + count * other + 4.5 * 1.42 * noise > 32000:
                             continue
@@ -350,6 +428,7 @@ def tail_cases(floors):
         for a, level in enumerate(levels):
             for b, offset in enumerate(offsets):
                 victim = 256 + offset
+                shift = engine_offset(victim)
                 for c, drift in enumerate((0.0, DRIFT, -DRIFT)):
                     for step in (128, 255):
                         for e, kind in enumerate(("noise 250", "noise 1000", "sidelobe", "both")):
@@ -357,21 +436,38 @@ def tail_cases(floors):
                             if kind.startswith("noise"):
                                 noise = int(kind.split()[1])
                                 frequencies, drifts = [victim], [drift]
-                                amplitudes = [4 * floors[noise] / total]
+                                amplitudes = [4 * (floors[noise] + shift) / total]
                             else:
                                 # one spur 84 to 86.7 bins away, whose sidelobe keeps its phase
                                 noise = 4 if kind == "sidelobe" else 250
                                 width = max((84 + 4 * m / 3 for m in range(3)),
                                             key=lambda w: abs(math.sin(math.pi * ((victim + w) % 1))))
-                                amplitude = 8000 if kind == "sidelobe" else 8 * floors[noise] / total
-                                leak = amplitude * total - 4 * floors[noise] if kind == "sidelobe" else amplitude * total / 2
+                                base = 4 * (floors[noise] + shift)
+                                amplitude = 8000 if kind == "sidelobe" else 2 * base / total
+                                leak = amplitude * total - base if kind == "sidelobe" else amplitude * total / 2
                                 frequencies, drifts = [victim, victim + width], [drift, 0.0]
                                 amplitudes = [amplitude, leak * sidelobe_scale(width)]
                             if sum(amplitudes) + 4.5 * 1.42 * noise > 32767:
                                 continue
                             for repeat in range(TAIL_REPEATS):
-                                cases.append(((row, level, kind, offset, drift, step), frequencies, drifts, amplitudes,
-                                              step, noise, (10, row, a, b, c, step, e, repeat), edge, bound))
+                                cases.append(((row, level, 256, kind, offset, drift, step), frequencies, drifts,
+                                              amplitudes, step, noise, (10, row, a, b, c, step, e, repeat), edge, bound))
+
+    # near bin 0 the engine's offset takes most of the level
+    for row, (levels, offsets, edge, bound) in enumerate(TAIL_ROWS):
+        level = TABLE[row][0] if row < len(TABLE) else NEAR_BOUND[0]
+        for b, offset in enumerate(offsets[:3]):
+            for p, place in enumerate(DC_PLACES):
+                victim = (place + math.copysign(offset, place + 0.5)) % model.POINTS
+                for c, drift in enumerate((0.0, DRIFT, -DRIFT)):
+                    for step in (128, 255):
+                        for e, noise in enumerate(DC_NOISE):
+                            total = 10 ** (-(level + 0.01) / 20)
+                            amplitudes = [4 * (floors[noise] + engine_offset(victim)) / total]
+                            for repeat in range(TAIL_REPEATS):
+                                cases.append(((row, level, place, f"noise {noise}", offset, drift, step), [victim],
+                                              [drift], amplitudes, step, noise, (12, row, b, p, c, step, e, repeat),
+                                              edge, bound))
     return cases
 
 
@@ -414,24 +510,28 @@ def tail_report(results):
         entry[1] += over
         entry[2] = max(entry[2], worst)
     print(f"runs left out for clipped input: {clipped}")
-    for row, (levels, offsets, edge, bound) in enumerate(TAIL_ROWS):
-        for level in levels:
-            keys = [k for k in groups if k[0] == row and k[1] == level]
-            count = sum(groups[k][0] for k in keys)
-            over = sum(groups[k][1] for k in keys)
-            worst_key = max(keys, key=lambda k: (groups[k][1] / max(groups[k][0], 1), groups[k][1], groups[k][0]))
-            worst_count, worst_over, _ = groups[worst_key]
-            largest = max(groups[k][2] for k in keys)
-            _, _, kind, offset, drift, step = worst_key
-            print(f"{level} dB, edge {edge}, bound {bound}: {count} windows, {over} over ({over / count:.1e}),"
-                  f" largest {largest:.4f}; worst case {kind}, offset {offset}, drift {drift:+.3f}, STEP {step}:"
-                  f" {worst_over} of {worst_count} ({worst_over / max(worst_count, 1):.1e})")
+    for title, near in (("near bin 256", False), (f"near bin 0, places {DC_PLACES}, noise {DC_NOISE}", True)):
+        print(title)
+        for row, (levels, offsets, edge, bound) in enumerate(TAIL_ROWS):
+            for level in levels:
+                keys = [k for k in groups if k[0] == row and k[1] == level and (k[2] != 256) == near]
+                if not keys:
+                    continue
+                count = sum(groups[k][0] for k in keys)
+                over = sum(groups[k][1] for k in keys)
+                worst_key = max(keys, key=lambda k: (groups[k][1] / max(groups[k][0], 1), groups[k][1], groups[k][0]))
+                worst_count, worst_over, _ = groups[worst_key]
+                largest = max(groups[k][2] for k in keys)
+                _, _, place, kind, offset, drift, step = worst_key
+                print(f"{level} dB, edge {edge}, bound {bound}: {count} windows, {over} over ({over / count:.1e}),"
+                      f" largest {largest:.4f}; worst case {kind}, bin {place}, offset {offset}, drift {drift:+.3f},"
+                      f" STEP {step}: {worst_over} of {worst_count} ({worst_over / max(worst_count, 1):.1e})")
 
 
 def unequal_report(cases, results):
     print(f"unequal levels: W {WIDTH}, LEAK 0, THRESH 0x{THRESH:x}, {FRAMES} frames, STEP 128 to 255")
-    print("level: amplitude against 4 times the rms of a forward bin on the noise alone")
-    print("plus the sum of A_j / (512 sin(pi d_j / 512)) over the other spurs, at the frame")
+    print(f"level: amplitude against 4 times sigma = sqrt((noise / 64)^2 + {ROUNDING}^2), plus the engine's offset")
+    print("in the window bin nearest bin 0, plus the sum of A_j / (512 sin(pi d_j / 512)) over the other spurs, at the frame")
 
     def describe(row):
         name, frequencies, drifts, amplitudes, step, noise, seed = cases[row[6]]
@@ -540,8 +640,10 @@ def main():
         equal_levels(options.jobs)
     if options.part != "equal":
         with Pool(options.jobs) as pool:
-            noises = sorted(set(UNEQUAL_NOISE) | {250, 1000})
-            floors = dict(zip(noises, pool.map(bin_noise, noises)))
+            error_report(pool)
+            noises = set(UNEQUAL_NOISE) | set(DC_NOISE) | {1000}
+            noises |= {spectrum[3] for spectrum in REPORT_SPECTRA + SEARCH_SPECTRA + TAIL_SPECTRA + OFFSET_SPECTRA}
+            floors = {noise: sigma(noise) for noise in noises}
             cases = report_cases() + alone_cases(floors) + leaked_cases(floors) + random_cases()
             results = pool.map(unequal_case, [(case, floors[case[5]]) for case in cases], chunksize=4)
             tails = tail_cases(floors)

@@ -8,7 +8,7 @@ The notch depth bound of the block specification (Spur canceller block, section 
     python3 scripts/notch_depth.py --jobs 14 --part equal
     python3 scripts/notch_depth.py --jobs 14 --part unequal
 
-The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run in 23 min 52 s on 14 cores. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, (5, ...) to (10, ...) and (12, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on, and (11, noise, s) for the engine's error. Each spur starts at a phase drawn from the seed.
+The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run in 23 min 52 s on 14 cores on the working tree that became commit 6dff56d, and on a clone of that commit again in 42 min 35 s on 8 cores with the same output. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, (5, ...) to (10, ...) and (12, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on, and (11, noise, s) for the engine's error. Each spur starts at a phase drawn from the seed.
 
 Notch depth
 -----------

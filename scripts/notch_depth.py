@@ -70,6 +70,13 @@ OFFSET_SPECTRA = (
     ([256.054, 341.4513], [0.0, -0.002], [18000, 14571.6], 0, 128, (34, 2, 0)),
 )
 
+# worst of a search against the level with the offset: D rounded down by almost one step, in noise of 1000
+STEP_SPECTRA = (
+    ([256.10921875], [0.0], [26041.216880388758], 1000, 128, (105, 32, 189)),
+    ([255.7828125], [0.0], [6541.257934184674], 1000, 128, (105, 4, 17)),
+)
+SEARCHES = SEARCH_SPECTRA + TAIL_SPECTRA + OFFSET_SPECTRA + STEP_SPECTRA
+
 # rows of the specification: level, distance, bound over (1 - mu)^a
 TABLE = ((52, 0.1, 0.2), (46, 0.3, 0.2), (40, 0.2, 0.3))
 NEAR_BOUND = (50, 0.8)
@@ -315,8 +322,7 @@ def report_cases():
     for n, (frequencies, drifts, amplitudes, noise) in enumerate(REPORT_SPECTRA):
         for repeat in range(UNEQUAL_REPEATS):
             cases.append((f"report {n + 1}", frequencies, drifts, amplitudes, 128, noise, (5, n, repeat)))
-    for n, (frequencies, drifts, amplitudes, noise, step, seed) in enumerate(SEARCH_SPECTRA + TAIL_SPECTRA
-                                                                             + OFFSET_SPECTRA):
+    for n, (frequencies, drifts, amplitudes, noise, step, seed) in enumerate(SEARCHES):
         for repeat in range(UNEQUAL_REPEATS):
             cases.append((f"search {n + 1}", frequencies, drifts, amplitudes, step, noise,
                           seed if repeat == 0 else (9, n, repeat)))
@@ -642,7 +648,7 @@ def main():
         with Pool(options.jobs) as pool:
             error_report(pool)
             noises = set(UNEQUAL_NOISE) | set(DC_NOISE) | {1000}
-            noises |= {spectrum[3] for spectrum in REPORT_SPECTRA + SEARCH_SPECTRA + TAIL_SPECTRA + OFFSET_SPECTRA}
+            noises |= {spectrum[3] for spectrum in REPORT_SPECTRA + SEARCHES}
             floors = {noise: sigma(noise) for noise in noises}
             cases = report_cases() + alone_cases(floors) + leaked_cases(floors) + random_cases()
             results = pool.map(unequal_case, [(case, floors[case[5]]) for case in cases], chunksize=4)

@@ -193,12 +193,12 @@ The third part is the sidelobes of the other spurs of the antenna. Spur j of amp
 =============  ==========================  ====================  ==========================
 Spur level     Distance from a whole bin   Fraction kept         Largest in the model runs
 =============  ==========================  ====================  ==========================
-52 dB or more  0.1 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.1995
+52 dB or more  0.1 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.2111
 46 dB or more  0.3 bin or more             (1 - mu)^a + 0.2      (1 - mu)^a + 0.2064
 40 dB or more  0.2 bin or more             (1 - mu)^a + 0.3      (1 - mu)^a + 0.3274
 =============  ==========================  ====================  ==========================
 
-The margin over the derived 0.15 covers the error of M, the drift, the noise, the offset and the sidelobes. The table and the figures below come from Notch depth and pass-through error in the reference model, sections Notch depth and Spurs of unequal level. There, of the spectra run on 200 seeds each at a row's level and near its distance, beside bin 256 and beside bin 0, the worst kept more than the fraction in no frame of 5,800 in the first row, 1 of 5,800 in the second and 1 of 2,800 in the third. Below STEP 128 the residual grows. For four spurs of one amplitude 120 bins apart, each 58 dB above the rms of a forward bin for the noise alone and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
+The margin over the derived 0.15 covers the error of M, the drift, the noise, the offset and the sidelobes. The table and the figures below come from Notch depth and pass-through error in the reference model, sections Notch depth and Spurs of unequal level. There, of the spectra run on 200 seeds each at a row's level and near its distance, beside bin 256 and beside bin 0, the worst kept more than the fraction in no frame of 5,800 in the first row, 1 of 5,800 in the second and 1 of 2,800 in the third, and the worst spectrum of a search aimed at the rounding of D did so in 3 of 15,950 in the first row. Below STEP 128 the residual grows. For four spurs of one amplitude 120 bins apart, each 58 dB above the rms of a forward bin for the noise alone and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
 
 Nearer a whole bin than the table's distances the bound does not hold. For a spur within 0.1 bin of a whole bin at 50 dB or more, once every bin of the window has been in it for four frames, a bin keeps at most 0.8 of the centre bin's uncancelled ``|X|`` in at least 999 of every 1,000 frames, and up to 0.792 in the model runs. A neighbour then holds a few hundredths of the spur or less and can keep several times its own uncancelled ``|X|``. At 40 dB or less the noise, the offset and the sidelobes decide the sign of D up to about 0.15 bin from a whole bin, and a bin of a spur within 0.1 bin of a whole bin can keep more than the centre bin's whole uncancelled ``|X|``.
 

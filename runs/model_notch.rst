@@ -8,7 +8,7 @@ The notch depth bound of the block specification (Spur canceller block, section 
     python3 scripts/notch_depth.py --jobs 14 --part equal
     python3 scripts/notch_depth.py --jobs 14 --part unequal
 
-The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run in 23 min 52 s on 14 cores on the working tree that became commit 6dff56d, and on a clone of that commit again in 42 min 35 s on 8 cores with the same output. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, (5, ...) to (10, ...) and (12, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on, and (11, noise, s) for the engine's error. Each spur starts at a phase drawn from the seed.
+The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run on a clone of commit 9cd7798 in 23 min 50 s on 14 cores. Without search 20 and 21, commit 6dff56d printed the same figures on 14 cores and again on 8. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, (5, ...) to (10, ...) and (12, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on, and (11, noise, s) for the engine's error. Each spur starts at a phase drawn from the seed.
 
 Notch depth
 -----------
@@ -128,6 +128,8 @@ The third draft took sigma as the rms of a forward bin on the noise alone, avera
      64 to 127 bins from bin 0: largest |mean| 0.98, bound 1.0
     128 to 256 bins from bin 0: largest |mean| 0.67, bound 0.7
 
+A fourth search, against the specification's level, ran about 123,000 antenna runs aimed at a spur whose interpolated position is rounded down by almost one step (64 delta just below a whole number, which alone leaves about + 0.146 at STEP 128), at held sidelobes, at spurs near bin 0 with and without flanking spurs, at the edges of the offset bands, and at noise-free input with up to four spurs. Its scripts were not kept. No spectrum kept more than the bound in more than 1 of 1,000 windows. Its worst were a lone spur of 26,041 at 256.1092 in noise of 1,000 rms at 52.0 dB, 3 of 15,950 windows over + 0.2 on 550 seeds and at most + 0.2111 (search 20), and one of 6,541 at 255.7828 at 40.0 dB, 1 of 11,600 over + 0.3 and at most + 0.3114 (search 21). Sidelobes that keep their phase did less harm than noise at the same level.
+
 Six sets of runs, besides the report and search spectra with eight starting phases each, set the rows. Every run is one antenna for 30 frames with LEAK 0 and THRESH 0x200, and the spur of a window is the nearest spur, which no slot missed by more than one bin. No input clipped. A spur's level is the specification's, with the offset bound of its window.
 
 * Alone: one spur near bin 256 in noise of 100 rms a component at levels from 34 to 64 dB in steps of 1 dB, 0.02 to 0.5 bin on either side of a whole bin, STEP 128, 192 and 255, static and drifting by 0.002 bin a frame, two starting phases: 8,184 runs.
@@ -142,9 +144,9 @@ Worst ``|X|`` kept less (1 - mu)^a over the window bins of spurs at the distance
 ::
 
      distance         >= 40         >= 42         >= 44         >= 46         >= 48         >= 50         >= 52         >= 54
-          0.1  0.539 1000946  0.539 889295  0.539 783050  0.539 663063  0.195 529432  0.164 404268  0.164 311179  0.154 227986
-         0.15  0.272 844274  0.216 748459  0.182 657532  0.179 554245  0.179 439644  0.161 331670  0.159 254666  0.154 186310
-          0.2  0.216 716179  0.216 632583  0.179 555287  0.179 465165  0.179 365406  0.159 271726  0.159 207757  0.154 152143
+          0.1  0.539 1001410  0.539 889527  0.539 783282  0.539 663295  0.211 529664  0.211 404500  0.211 311411  0.154 227986
+         0.15  0.311 844506  0.216 748459  0.182 657532  0.179 554245  0.179 439644  0.161 331670  0.159 254666  0.154 186310
+          0.2  0.311 716411  0.216 632583  0.179 555287  0.179 465165  0.179 365406  0.159 271726  0.159 207757  0.154 152143
           0.3  0.216 511338  0.216 452159  0.177 398518  0.168 331312  0.158 257493  0.158 186326  0.158 141767  0.154 103911
 
 Within 0.1 bin of a whole bin, the worst ``|X|`` left in a window bin against the centre bin's uncancelled ``|X|``, every window bin four frames or more in the window:
@@ -212,8 +214,10 @@ The bounds of the rows are + 0.2, + 0.2 and + 0.3 over (1 - mu)^a and 0.8 near a
      search 17   41.6     0.108               0.224    0.13
      search 18   42.0     0.055               0.888    0.81
      search 19   49.3     0.054               0.812    0.80
+     search 20   52.0     0.109               0.211    0.15
+     search 21   40.0     0.217               0.311    0.16
 
-The distance column is the smallest over the frames, since some of these spurs drift. Search 12 lies in the row for 40 dB at 0.2 bin and keeps at most + 0.216 there. Every other spectrum lies in no row: its level is below 40 dB, or below 46 dB at under 0.3 bin, or below 50 or 52 dB at under 0.2 bin.
+The distance column is the smallest over the frames, since some of these spurs drift. Search 12 lies in the row for 40 dB at 0.2 bin and keeps at most + 0.216 there. Search 20 lies in the row for 52 dB and search 21 in the row for 40 dB, and each keeps more than the bound in one window of its eight runs, on the seed it was found on. Every other spectrum lies in no row: its level is below 40 dB, or below 46 dB at under 0.3 bin, or below 50 or 52 dB at under 0.2 bin.
 
 Pass-through error
 ------------------
@@ -235,4 +239,4 @@ The error does not depend on the input level. It agrees with the 37.6 rms of the
 Not checked
 -----------
 
-Spurs closer than 80 bins to one another, more than five spurs on an antenna, LEAK other than 0, drift faster than 0.002 bin a frame, widths other than 14 and runs longer than 30 frames were not run. Noise above 1,000 rms a component was not run, and neither were flanking spurs on both sides with their phases set to line up, flanking spurs near bin 0, coloured or impulsive noise, nor spurs near THRESH that are released and taken again. The rates of 1 in 1,000 rest on the worst of the sampled cases with 2,800 to 5,800 windows each, not on a bound, and starting phases were drawn from seeds, not steered. The offset bound rests on six inputs measured over 1,740 frames each, with 0.02 to 0.09 of margin over the largest mean seen. The RTL was not run on these cases, since the bench holds it to the model word for word.
+Spurs closer than 80 bins to one another, more than five spurs on an antenna, LEAK other than 0, drift faster than 0.002 bin a frame, widths other than 14 and runs longer than 30 frames were not run. Noise above 1,000 rms a component was not run, except 2,000 rms for lone spurs at 40 dB in the fourth search, and neither were flanking spurs on both sides with their phases set to line up, coloured or impulsive noise, drift that carries a spur across the edge of an offset band, input whose complex modulus passes full scale while neither component clips, nor spurs near THRESH that are released and taken again. Flanking spurs near bin 0 ran only in the fourth search, on 30 seeds a spectrum. The rates of 1 in 1,000 rest on the worst of the sampled cases with 2,800 to 5,800 windows each, not on a bound, and starting phases were drawn from seeds, not steered. The offset bound rests on six inputs measured over 1,740 frames each, with 0.02 to 0.09 of margin over the largest mean seen. The RTL was not run on these cases, since the bench holds it to the model word for word.

@@ -77,6 +77,19 @@ STEP_SPECTRA = (
 )
 SEARCHES = SEARCH_SPECTRA + TAIL_SPECTRA + OFFSET_SPECTRA + STEP_SPECTRA
 
+# below STEP 128: the inputs of a report (name, frequencies, noise, amplitude, STEP), the former figures and scope
+LOW_STEP_REPORTS = (
+    ("report 64", [91.763 + 120 * i for i in range(4)], 103.7, 6880, 64),
+    ("report 32", [47.686 + 120 * i for i in range(4)], 96.8, 6170, 32),
+    ("report 96", [312.841 + 120 * i for i in range(4)], 7.7, 3268, 96),
+)
+LOW_STEP_FIGURES = {32: 0.47, 64: 0.30, 96: 0.22, 128: 0.2}
+LOW_STEPS = (32, 64, 96, 128)
+LOW_STEP_REPEATS = 50
+LOW_STEP_RANDOM = 1200
+LOW_STEP_NOISE = 120
+LOW_MISS = 0.12
+
 # rows of the specification: level, distance, bound over (1 - mu)^a
 TABLE = ((52, 0.1, 0.2), (46, 0.3, 0.2), (40, 0.2, 0.3))
 NEAR_BOUND = (50, 0.8)
@@ -210,9 +223,9 @@ def sweep_case(case):
     return noise, step, rows
 
 
-def bin_noise(noise):
+def bin_noise(noise, seed=None):
     """Complex rms of a forward bin for noise alone."""
-    words, _ = samples([], [], [], noise, (3, noise))
+    words, _ = samples([], [], [], noise, (3, noise) if seed is None else seed)
     words = model.condition_input(words, WIDTH)
     power = []
     for frame in range(1, FRAMES):
@@ -628,6 +641,91 @@ def unequal_report(cases, results):
     print("    " + describe(max(whole, key=lambda r: r[0])))
 
 
+def low_step_cases():
+    """Four spurs of one amplitude about 120 bins apart, 58 to 60 dB above the noise alone, STEP below 128."""
+    cases = []
+    for n, (name, frequencies, noise, amplitude, step) in enumerate(LOW_STEP_REPORTS):
+        for repeat in range(LOW_STEP_REPEATS):
+            cases.append((name, frequencies, amplitude, step, noise, (13, n, repeat)))
+    for s, step in enumerate(LOW_STEPS):
+        for spacing in ("exact", "random"):
+            for repeat in range(LOW_STEP_RANDOM):
+                rng = np.random.default_rng((14, s, int(spacing == "random"), repeat))
+                first = rng.uniform(0, 120)
+                fractions = rng.uniform(-0.5, 0.5, 4) if spacing == "random" else np.zeros(4)
+                frequencies = [first + 120 * i + fractions[i] for i in range(4)]
+                noise = rng.uniform(0, LOW_STEP_NOISE)
+                level = rng.uniform(58, 60)
+                cases.append((f"{spacing} {step}", frequencies, level, step, noise, (15, s, int(spacing == "random"), repeat)))
+    return cases
+
+
+def low_step_case(case):
+    name, frequencies, amplitude, step, noise, seed = case
+    floor = max(sigma(noise), bin_noise(noise, seed + (0,)))
+    if name.startswith(("exact", "random")):
+        amplitude = 4 * floor * 10 ** (amplitude / 20)
+    amplitudes = [amplitude] * 4
+    records, clipped = windows(frequencies, [0.0] * 4, amplitudes, step, noise, seed)
+    rows = []
+    for record in records:
+        index = record["index"]
+        if record["distance"] < 0.1 or model.distance(round(record["spur"]) % model.POINTS, record["bins"][1]) > 1:
+            continue
+        excess, _ = kept(record, step)
+        level = 20 * math.log10(amplitude / interference(record["now"], amplitudes, index, sigma(noise)))
+        rows.append((float(excess.max()), record["miss"], level, record["distance"], record["frame"]))
+    return name, step, 20 * math.log10(amplitude / 4 / floor), clipped, rows
+
+
+def low_step_report(results):
+    print("below STEP 128: four spurs of one amplitude about 120 bins apart, each 58 to 60 dB above the rms of a")
+    print("forward bin for the noise alone (the larger of sigma and the rms measured on 29 blocks of the noise),")
+    print(f"static, {FRAMES} frames, windows of spurs 0.1 bin or more from a whole bin; figure: the sentence's bound")
+    print(f"over (1 - mu)^a; miss: the rotation against the phase advance, rad a frame, over {LOW_MISS}")
+    print(f"{'input':>10} {'STEP':>5} {'runs':>5} {'clipped':>7} {'noise dB':>9} {'level':>11} {'windows':>8}"
+          f" {'over':>6} {'runs over':>9} {'largest':>8} {'miss':>6} {'over':>6}")
+    names = []
+    for name, *_ in results:
+        if name not in names:
+            names.append(name)
+    for name in names:
+        chosen = [r for r in results if r[0] == name]
+        step = chosen[0][1]
+        figure = LOW_STEP_FIGURES[step]
+        kept_runs = [r for r in chosen if r[3] == 0]
+        rows = [row for r in kept_runs for row in r[4]]
+        over = sum(1 for row in rows if row[0] > figure)
+        runs_over = sum(1 for r in kept_runs if any(row[0] > figure for row in r[4]))
+        snr = [r[2] for r in kept_runs]
+        levels = [row[2] for row in rows]
+        misses = sum(1 for row in rows if row[1] > LOW_MISS)
+        print(f"{name:>10} {step:>5} {len(kept_runs):>5} {len(chosen) - len(kept_runs):>7}"
+              f" {min(snr):4.1f}-{max(snr):4.1f} {min(levels):5.1f}-{max(levels):5.1f} {len(rows):>8} {over:>6}"
+              f" {runs_over:>9} {max(row[0] for row in rows):8.3f} {max(row[1] for row in rows):6.3f} {misses:>6}")
+    print()
+    print("the spurs of the sweep (four of 6000 at 60 + 120 i, offsets +d, -d, +d, -d) by the specification's level:")
+    for noise in SWEEP_NOISE:
+        levels = []
+        for offset in SWEEP_OFFSETS:
+            now = [60 + 120 * i + offset * (-1) ** i for i in range(4)]
+            amplitudes = [SWEEP_AMPLITUDE] * 4
+            levels += [20 * math.log10(SWEEP_AMPLITUDE / interference(now, amplitudes, k, sigma(noise)))
+                       for k in range(4)]
+        print(f"  noise {noise:>3} rms a component: {min(levels):.1f} to {max(levels):.1f} dB")
+
+    print()
+    print("worst window of each reported input, and the most frames over the figure in one run")
+    for name, *_ in LOW_STEP_REPORTS:
+        chosen = [r for r in results if r[0] == name and r[3] == 0]
+        run = max(chosen, key=lambda r: max(row[0] for row in r[4]))
+        worst = max(run[4], key=lambda row: row[0])
+        figure = LOW_STEP_FIGURES[run[1]]
+        frames = max(len({row[4] for row in r[4] if row[0] > figure}) for r in chosen)
+        print(f"  {name}: kept {worst[0]:.3f} over (1 - mu)^a in frame {worst[4]} at {worst[3]:.3f} bin from a"
+              f" whole bin, level {worst[2]:.1f} dB; up to {frames} frames over {figure} in one run")
+
+
 def band_name(band):
     return f"{NEAR[band]:.2f}-{min(NEAR[band + 1], 0.5):.2f}"
 
@@ -639,8 +737,14 @@ def band(distance):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--part", choices=("all", "equal", "unequal"), default="all")
+    parser.add_argument("--part", choices=("all", "equal", "unequal", "low-step"), default="all")
     options = parser.parse_args()
+
+    if options.part == "low-step":
+        with Pool(options.jobs) as pool:
+            results = pool.map(low_step_case, low_step_cases(), chunksize=4)
+        low_step_report(results)
+        return
 
     if options.part != "unequal":
         equal_levels(options.jobs)

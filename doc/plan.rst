@@ -171,7 +171,7 @@ The angle is the phase that a spur at position pos advances over the 384 samples
 
 The notch depth is set by how closely the rotation follows the spur. A position that is off by D bins misses the spur's phase advance by phi = 2 pi D 384 / 512 radians a frame, and a drift of r bins a frame adds about pi r, because the phase of a bin turns by about pi as the spur crosses it. Each update removes the fraction mu = STEP / 256 of a bin's error, so a converged bin keeps a residual of at most phi / mu of its uncancelled value. An error of one interpolation step (D = 1/64) is phi = 0.074, and the reset STEP of 128 (mu = 1/2) then leaves 0.15 of the bin (16.6 dB). Below a STEP of about 95, phi / mu exceeds 0.2 for that same error.
 
-The interpolation is that accurate only away from a whole bin. For a spur delta bin from a whole bin, each neighbour of the peak holds about delta of the spur, but the two differ by only about 2 delta^2 of it. A sidelobe of another spur is almost the same in both neighbours, while the spur's own parts in them have opposite signs, so the sidelobe adds to one neighbour and takes from the other. A sidelobe of about delta^2 of the spur's amplitude can therefore reverse the sign of D, which at 0.1 bin is a sidelobe 40 dB below the spur. The fixed offset that the engine's rounding leaves in the bins near bin 0 acts on D in the same way, and it stays in a window bin that holds little of the spur, because the weight turns with the spur and the offset does not. Within a few hundredths of a bin the sign is also decided by the rounding at W = 14 and by the error of M (up to 11.8%), and at lower levels the noise decides it further out. In the model runs with four spurs of one amplitude 120 bins apart, the rotation misses the phase advance by at most 0.12 rad a frame for a spur 0.1 bin or more from a whole bin and at least 50 dB above the rms of a forward bin for the noise alone, and by up to 0.5 rad a frame for one nearer a whole bin at 58 dB or more above it.
+The interpolation is that accurate only away from a whole bin. For a spur delta bin from a whole bin, each neighbour of the peak holds about delta of the spur, but the two differ by only about 2 delta^2 of it. A sidelobe of another spur is almost the same in both neighbours, while the spur's own parts in them have opposite signs, so the sidelobe adds to one neighbour and takes from the other. A sidelobe of about delta^2 of the spur's amplitude can therefore reverse the sign of D, which at 0.1 bin is a sidelobe 40 dB below the spur. The fixed offset that the engine's rounding leaves in the bins near bin 0 acts on D in the same way, and it stays in a window bin that holds little of the spur, because the weight turns with the spur and the offset does not. Within a few hundredths of a bin the sign is also decided by the rounding at W = 14 and by the error of M (up to 11.8%), and at lower levels the noise decides it further out.
 
 For a spur that drifts by at most 0.002 bin a frame and lies 80 bins or more from any other, with STEP from 128 to 255, LEAK 0 and input that does not clip, every bin of a slot's window keeps at most the fraction below of the modulus ``|X|`` of its uncancelled value (not of M) in at least 999 of every 1,000 frames. Here a is the number of frames since the bin last entered the slot's window, so a is 0 in the frame in which the bin enters or the slot is acquired. The depth is random, because one large noise sample can move the interpolated position by several steps for a frame, and no level bounds the fraction in every frame.
 
@@ -198,7 +198,7 @@ Spur level     Distance from a whole bin   Fraction kept         Largest in the 
 40 dB or more  0.2 bin or more             (1 - mu)^a + 0.3      (1 - mu)^a + 0.3274
 =============  ==========================  ====================  ==========================
 
-The margin over the derived 0.15 covers the error of M, the drift, the noise, the offset and the sidelobes. The table and the figures below come from Notch depth and pass-through error in the reference model, sections Notch depth and Spurs of unequal level. There, of the spectra run on 200 seeds each at a row's level and near its distance, beside bin 256 and beside bin 0, the worst kept more than the fraction in no frame of 5,800 in the first row, 1 of 5,800 in the second and 1 of 2,800 in the third, and the worst spectrum of a search aimed at the rounding of D did so in 3 of 15,950 in the first row. Below STEP 128 the residual grows. For four spurs of one amplitude 120 bins apart, each 58 dB above the rms of a forward bin for the noise alone and 0.1 bin or more from a whole bin, STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a.
+The margin over the derived 0.15 covers the error of M, the drift, the noise, the offset and the sidelobes. The table and the figures below come from Notch depth and pass-through error in the reference model, sections Notch depth and Spurs of unequal level. There, of the spectra run on 200 seeds each at a row's level and near its distance, beside bin 256 and beside bin 0, the worst kept more than the fraction in no frame of 5,800 in the first row, 1 of 5,800 in the second and 1 of 2,800 in the third, and the worst spectrum of a search aimed at the rounding of D did so in 3 of 15,950 in the first row. Below STEP 128 the residual grows, and no bound is given for it.
 
 Nearer a whole bin than the table's distances the bound does not hold. For a spur within 0.1 bin of a whole bin at 50 dB or more, once every bin of the window has been in it for four frames, a bin keeps at most 0.8 of the centre bin's uncancelled ``|X|`` in at least 999 of every 1,000 frames, and up to 0.792 in the model runs. A neighbour then holds a few hundredths of the spur or less and can keep several times its own uncancelled ``|X|``. At 40 dB or less the noise, the offset and the sidelobes decide the sign of D up to about 0.15 bin from a whole bin, and a bin of a spur within 0.1 bin of a whole bin can keep more than the centre bin's whole uncancelled ``|X|``.
 

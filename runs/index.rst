@@ -150,6 +150,7 @@ reset timing, 1.8      2380632  reset report     n/a        n/a         n/a     
 status streams         2380632  bench            n/a        n/a         n/a     n/a       n/a    reset_ring run: 459 mismatches on the RTL before c09d7e5, none after
 model notch            35bcc96  model run        n/a        n/a         n/a     n/a       n/a    scripts/notch_depth.py, 7,736 antenna runs of 30 frames at W 14 (Notch depth and pass-through error in the reference model)
 model unequal          9cd7798  model run        n/a        n/a         n/a     n/a       n/a    scripts/notch_depth.py --part unequal, 631,664 antenna runs of 30 frames at W 14 with spurs of unequal level and at the rows' levels beside bins 256 and 0 (Notch depth and pass-through error in the reference model, Spurs of unequal level)
+model low STEP         b41e241  model run        n/a        n/a         n/a     n/a       n/a    scripts/notch_depth.py --part low-step, 9,750 antenna runs of 30 frames at W 14, four spurs about 120 bins apart at STEP 32 to 128 (Notch depth and pass-through error in the reference model, Below STEP 128)
 =====================  =======  ===============  =========  ==========  ======  ========  =====  ===========================
 
-(tree) is a working tree: between commits 30fd71e and 0620f78 in the first rows, and between bbb5d76 and eda7313 in the tap-load rows, which ran on the closure build's placed database. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run), power_grid.rst (the grid over the memories), rc_correlation.rst and stage_margins.rst (the two measured flow targets), closure.rst (the closure build and its sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate and ext the flow's own extraction of the routed block. Further records: eco.rst (the post-route ECO stage) and release.rst (the release builds and their sign-off runs). The two-round rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, First two-round build), whose stages before the detailed route repeated the release rows. The d8cd9f9 rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, Clean build of commit d8cd9f9), whose stages up to the detailed route repeated the two-round rows byte for byte. The kept-round rows ran the ECO and the later stages again on that build's routed database (runs/eco.rst, Kept round), and the swaps rows of closure 2 on the ECO database of commit c9c44f8 (runs/eco.rst, Threshold swaps). The release 1.1 rows are a clean ``make signoff`` on 14 threads (runs/release.rst, Release 1.1), whose placement, tree and global route repeated the release rows and whose detailed route differed from the earlier builds' from track assignment on. The leaf-tree rows ran on release 1.1's scan database with the working tree that became commit 461af6c (runs/clock_tree.rst, Leaf tree), and the release 1.2 rows are a clean ``make signoff`` on 14 threads (runs/release.rst, Release 1.2). The 8-thread rows ran the detailed route and the later stages of release 1.2 again on 8 threads from its global-route database (runs/repeatability.rst, Thread counts from one global route). The M6 capacity rows ran the global route and the later stages of commit c909e37 on release 1.2's tree database (runs/clock_tree.rst, East edge of the routed tree), and the rows of ECO tests e3 and e4 ran one ECO round of a changed flow/eco.tcl on 4 threads on that build's routed database (runs/eco.rst, Kept wires with access points for every pin). The hop spacing row ran the global and detailed route of a working copy with a spacing rule on the DFE hops on release 1.3's tree database (runs/eco.rst, Hops at double spacing). The skew window row ran the threshold-swap stage of commit 05979a7 on release 1.3's ECO database (runs/eco.rst, Register skew window). The h3 and h4 rows ran the ECO and the later stages of the held route on release 1.3's routed database, h3 with a working tree between commits 05979a7 and f56bcdb and the margins of release 1.3, h4 with the flow of commit f56bcdb, and the sign-off run of h4 failed its routing group on two corner spacing markers that the router had not reported (runs/eco.rst, Held nets). The h5 rows ran the ECO of commits 3f37350 and 4dde2e2 on release 1.3's routed database on 6 threads, and both were stopped in their first round (runs/eco.rst, Check of the restored block). The release 1.4 rows are one build folder on 10 threads, taken through the detailed route by ``make signoff`` of commit 3f37350 and from the ECO on by ``make views`` of commit 9574b2c, whose earlier stages have the same inputs (runs/release.rst, Release 1.4). The tc12 row ran the detailed route and every later stage again on 12 threads from release 1.4's global-route database, with databases equal to release 1.4's (runs/repeatability.rst, Thread counts with the held route). The h6 row ran one ECO round of a working copy of flow/eco.tcl, which kept the wires of long nets on the unchanged pins of reconnected cells, on release 1.4's routed database on 5 threads (runs/eco.rst, Repeaters on the DFE hops). The release 1.5 rows are one clean ``make signoff`` of commit ca654f3 on 10 threads (runs/release.rst, Release 1.5); in its ECO row DRC is the sign-off's count, since the stage's full route reported 1,521 markers of its own (runs/eco.rst, Fall-back route of release 1.5). The h7 row is a clean ``make signoff`` of commit f31d7cb on 5 threads, stopped when its detailed route was written. The rel6a rows are a clean ``make signoff`` of commit f78caed on 10 threads, stopped in its views after its ECO kept the routed database (runs/eco.rst, Fall-back route of release 1.5), and the rep row a third build of that commit through the global route. The rel6c rows ran the ECO and later stages of commit 4e5ab4d with ``make views`` on 10 threads on run h7's routed database (runs/eco.rst, Fall-back route of release 1.5). The ma, mb and mc rows ran the tree stage of commit f78caed without optimize_mirroring on the placed database of runs h7 and rel6a (runs/repeatability.rst, Instance order). The release 1.6 rows are one clean ``make signoff`` of commit f203492 on 10 threads (runs/release.rst, Release 1.6); in its ECO row DRC is the sign-off's count, since the stage's full route stalled at 3,247 markers of its own. The rel7b row is a second clean ``make signoff`` of that commit on 5 threads, stopped when its detailed route was written, and the rel7c row ran its ECO and every later stage with ``make views`` on 10 threads and the whole sign-off run (runs/repeatability.rst, Instance order). The rel8 rows ran the ECO of commit 7568360 and every later stage with ``make views`` on 10 threads on a copy of release 1.6's build folder up to its routed database, and the commit was reverted after its sign-off run failed (runs/eco.rst, Fresh router and restarts on pin access). The p1 row ran the first ECO round of commit f203492 with lines added to print the state of the pin that stops its held route, on release 1.6's routed block, and stopped before the route (same section). The p2, p3 and p4 rows are scripts of a few lines run on run rel8's ECO database: p2 the router's check over the die in a session of its own, p3 the wire slew repair of commit 9d18f81, and p4 a comparison of every net's wire and every endpoint's slack with release 1.6's routed block, extracted again (runs/eco.rst, Wire slew and a fresh router for the check). The release 1.7 rows are one clean ``make signoff`` of commit 9d18f81 on 10 threads (runs/release.rst, Release 1.7). The rel9b row ran the ECO and every later stage of that commit again on 8 threads with ``make views`` on a copy of release 1.7's build folder up to its routed block, and the whole sign-off run (runs/repeatability.rst, ECO of release 1.7 on 8 threads). The drift report row ran ``make eco-drift`` of commit 00cb415 on 4 threads on release 1.7's databases (runs/eco.rst, Drift report). The release 1.8 rows are one clean ``make signoff`` of commit 2380632 on 10 threads, with its reset timing report, and the record run of commit 972c196 and the release run of commit f2803c9 on the same build (runs/release.rst, Release 1.8). The status streams row ran the reset_ring run of the bench of commit dd756b4 on the RTL before commit c09d7e5 and on commit 2380632 (runs/status_reads.rst). The model notch row ran scripts/notch_depth.py on the model of commit 35bcc96 (runs/model_notch.rst), and the model unequal row its runs of unequal level on the same model at commit 9cd7798. The release 1.3 rows are a clean ``make signoff`` on 10 threads (runs/release.rst, Release 1.3), whose placement and tree repeated release 1.2's and whose global route repeated the M6 capacity row. The rebuild 1.1 rows are a second clean ``make signoff`` of the same flow on 14 threads, commit 09921de (runs/release.rst, Rebuild of release 1.1), which failed sign-off on four signal slew pins; its build folder was not kept, so n/a marks figures that its printed lines do not give.
+(tree) is a working tree: between commits 30fd71e and 0620f78 in the first rows, and between bbb5d76 and eda7313 in the tap-load rows, which ran on the closure build's placed database. Rows from the frozen RTL name the flow's commit; the netlist is that of commit ca95cbe. Hold is the worst hold slack at FF or SS after repair. Records: synthesis.rst (size and the engine width), mutants.rst (the mutant check and its survivors), placement.rst (first placements of the whole block), clock_tree.rst (placement and clock tree of the frozen RTL), routing.rst (routing and the first whole sign-off run), power_grid.rst (the grid over the memories), rc_correlation.rst and stage_margins.rst (the two measured flow targets), closure.rst (the closure build and its sign-off run). In the sign-off row hold is the worst over both modes (shift at SS), and DRC is the router's marker; est marks the global route's estimate and ext the flow's own extraction of the routed block. Further records: eco.rst (the post-route ECO stage) and release.rst (the release builds and their sign-off runs). The two-round rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, First two-round build), whose stages before the detailed route repeated the release rows. The d8cd9f9 rows are a clean ``make signoff`` on 14 threads (runs/eco.rst, Clean build of commit d8cd9f9), whose stages up to the detailed route repeated the two-round rows byte for byte. The kept-round rows ran the ECO and the later stages again on that build's routed database (runs/eco.rst, Kept round), and the swaps rows of closure 2 on the ECO database of commit c9c44f8 (runs/eco.rst, Threshold swaps). The release 1.1 rows are a clean ``make signoff`` on 14 threads (runs/release.rst, Release 1.1), whose placement, tree and global route repeated the release rows and whose detailed route differed from the earlier builds' from track assignment on. The leaf-tree rows ran on release 1.1's scan database with the working tree that became commit 461af6c (runs/clock_tree.rst, Leaf tree), and the release 1.2 rows are a clean ``make signoff`` on 14 threads (runs/release.rst, Release 1.2). The 8-thread rows ran the detailed route and the later stages of release 1.2 again on 8 threads from its global-route database (runs/repeatability.rst, Thread counts from one global route). The M6 capacity rows ran the global route and the later stages of commit c909e37 on release 1.2's tree database (runs/clock_tree.rst, East edge of the routed tree), and the rows of ECO tests e3 and e4 ran one ECO round of a changed flow/eco.tcl on 4 threads on that build's routed database (runs/eco.rst, Kept wires with access points for every pin). The hop spacing row ran the global and detailed route of a working copy with a spacing rule on the DFE hops on release 1.3's tree database (runs/eco.rst, Hops at double spacing). The skew window row ran the threshold-swap stage of commit 05979a7 on release 1.3's ECO database (runs/eco.rst, Register skew window). The h3 and h4 rows ran the ECO and the later stages of the held route on release 1.3's routed database, h3 with a working tree between commits 05979a7 and f56bcdb and the margins of release 1.3, h4 with the flow of commit f56bcdb, and the sign-off run of h4 failed its routing group on two corner spacing markers that the router had not reported (runs/eco.rst, Held nets). The h5 rows ran the ECO of commits 3f37350 and 4dde2e2 on release 1.3's routed database on 6 threads, and both were stopped in their first round (runs/eco.rst, Check of the restored block). The release 1.4 rows are one build folder on 10 threads, taken through the detailed route by ``make signoff`` of commit 3f37350 and from the ECO on by ``make views`` of commit 9574b2c, whose earlier stages have the same inputs (runs/release.rst, Release 1.4). The tc12 row ran the detailed route and every later stage again on 12 threads from release 1.4's global-route database, with databases equal to release 1.4's (runs/repeatability.rst, Thread counts with the held route). The h6 row ran one ECO round of a working copy of flow/eco.tcl, which kept the wires of long nets on the unchanged pins of reconnected cells, on release 1.4's routed database on 5 threads (runs/eco.rst, Repeaters on the DFE hops). The release 1.5 rows are one clean ``make signoff`` of commit ca654f3 on 10 threads (runs/release.rst, Release 1.5); in its ECO row DRC is the sign-off's count, since the stage's full route reported 1,521 markers of its own (runs/eco.rst, Fall-back route of release 1.5). The h7 row is a clean ``make signoff`` of commit f31d7cb on 5 threads, stopped when its detailed route was written. The rel6a rows are a clean ``make signoff`` of commit f78caed on 10 threads, stopped in its views after its ECO kept the routed database (runs/eco.rst, Fall-back route of release 1.5), and the rep row a third build of that commit through the global route. The rel6c rows ran the ECO and later stages of commit 4e5ab4d with ``make views`` on 10 threads on run h7's routed database (runs/eco.rst, Fall-back route of release 1.5). The ma, mb and mc rows ran the tree stage of commit f78caed without optimize_mirroring on the placed database of runs h7 and rel6a (runs/repeatability.rst, Instance order). The release 1.6 rows are one clean ``make signoff`` of commit f203492 on 10 threads (runs/release.rst, Release 1.6); in its ECO row DRC is the sign-off's count, since the stage's full route stalled at 3,247 markers of its own. The rel7b row is a second clean ``make signoff`` of that commit on 5 threads, stopped when its detailed route was written, and the rel7c row ran its ECO and every later stage with ``make views`` on 10 threads and the whole sign-off run (runs/repeatability.rst, Instance order). The rel8 rows ran the ECO of commit 7568360 and every later stage with ``make views`` on 10 threads on a copy of release 1.6's build folder up to its routed database, and the commit was reverted after its sign-off run failed (runs/eco.rst, Fresh router and restarts on pin access). The p1 row ran the first ECO round of commit f203492 with lines added to print the state of the pin that stops its held route, on release 1.6's routed block, and stopped before the route (same section). The p2, p3 and p4 rows are scripts of a few lines run on run rel8's ECO database: p2 the router's check over the die in a session of its own, p3 the wire slew repair of commit 9d18f81, and p4 a comparison of every net's wire and every endpoint's slack with release 1.6's routed block, extracted again (runs/eco.rst, Wire slew and a fresh router for the check). The release 1.7 rows are one clean ``make signoff`` of commit 9d18f81 on 10 threads (runs/release.rst, Release 1.7). The rel9b row ran the ECO and every later stage of that commit again on 8 threads with ``make views`` on a copy of release 1.7's build folder up to its routed block, and the whole sign-off run (runs/repeatability.rst, ECO of release 1.7 on 8 threads). The drift report row ran ``make eco-drift`` of commit 00cb415 on 4 threads on release 1.7's databases (runs/eco.rst, Drift report). The release 1.8 rows are one clean ``make signoff`` of commit 2380632 on 10 threads, with its reset timing report, and the record run of commit 972c196 and the release run of commit f2803c9 on the same build (runs/release.rst, Release 1.8). The status streams row ran the reset_ring run of the bench of commit dd756b4 on the RTL before commit c09d7e5 and on commit 2380632 (runs/status_reads.rst). The model notch row ran scripts/notch_depth.py on the model of commit 35bcc96 (runs/model_notch.rst), the model unequal row its runs of unequal level on the same model at commit 9cd7798, and the model low STEP row its runs below STEP 128 at commit b41e241. The release 1.3 rows are a clean ``make signoff`` on 10 threads (runs/release.rst, Release 1.3), whose placement and tree repeated release 1.2's and whose global route repeated the M6 capacity row. The rebuild 1.1 rows are a second clean ``make signoff`` of the same flow on 14 threads, commit 09921de (runs/release.rst, Rebuild of release 1.1), which failed sign-off on four signal slew pins; its build folder was not kept, so n/a marks figures that its printed lines do not give.

@@ -7,8 +7,9 @@ The notch depth bound of the block specification (Spur canceller block, section 
 
     python3 scripts/notch_depth.py --jobs 14 --part equal
     python3 scripts/notch_depth.py --jobs 14 --part unequal
+    python3 scripts/notch_depth.py --jobs 14 --part low-step
 
-The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run on a clone of commit 9cd7798 in 23 min 50 s on 14 cores. Without search 20 and 21, commit 6dff56d printed the same figures on 14 cores and again on 8. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, (5, ...) to (10, ...) and (12, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on, and (11, noise, s) for the engine's error. Each spur starts at a phase drawn from the seed.
+The first command prints the figures of the spurs of one level and of the pass-through error, first run on commit 35bcc96 in 89 s on four cores. The second prints those of Spurs of unequal level, run on a clone of commit 9cd7798 in 23 min 50 s on 14 cores. Without search 20 and 21, commit 6dff56d printed the same figures on 14 cores and again on 8. The third prints those of Below STEP 128, run on commit b41e241 in 1 min 9 s on 14 cores and on a clone of it in 1 min 42 s on 8 cores, with the same figures. The model is the same in both. Every run is 30 frames long, with LEAK 0, THRESH 0x200 and all slots enabled. Seeds are numpy ``default_rng`` tuples: (1, r, a) for the cases near a whole bin (r from 0 to 3, a = 1 for the drifting antenna), (2, n, s, o, d, r) for the sweep (the indices of noise, STEP, offset, drift and repeat), (3, noise) for the bin noise, (4, -dBFS) for the pass-through error, (5, ...) to (10, ...) and (12, ...) for the runs of unequal level, where the first run of each search spectrum keeps the seed it was found on, (11, noise, s) for the engine's error, and (13, ...) to (15, ...) for the runs below STEP 128. Each spur starts at a phase drawn from the seed.
 
 Notch depth
 -----------
@@ -50,6 +51,8 @@ Noise a component       Noise of a bin    Spur level
 960                     14.93             40.0 dB
 ======================  ================  ===========
 
+This level counts the noise alone. The specification's level also counts the engine's offset and the sidelobes of the other three spurs, about 11 in units of ``|X|`` at each spur, and puts these spurs at 41.2 to 41.6, 40.5 to 40.9, 38.7 to 39.0 and 34.7 to 34.9 dB for the four noise levels (printed by the run of Below STEP 128).
+
 Worst ``|X|`` kept less (1 - mu)^a over the window bins of spurs at least the given distance from a whole bin:
 
 ::
@@ -87,7 +90,7 @@ By distance from a whole bin, the worst ``|X|`` left in a window bin against the
 Within 0.05 bin of a whole bin the bound fails at every level and STEP. At 64 dB it also fails at STEP 160 and 192 on spurs 0.051 to 0.053 bin from a whole bin, so 0.05 bin is the edge of the region where the sign is uncertain. At 40 dB the noise sets the sign up to about 0.15 bin. Below STEP 128 the residual grows as mu falls.
 
 =====================================================  ================  ===============  ================
-Spur level, distance from a whole bin, STEP            Bound before      Worst in runs    Bound now
+Spur level, distance from a whole bin, STEP            Bound before      Worst in runs    Bound set then
 =====================================================  ================  ===============  ================
 58 dB or more, 0.1 bin or more, 128 to 255             + 0.2             + 0.18           + 0.2
 50 dB or more, 0.2 bin or more, 128 to 255             + 0.2             + 0.19           + 0.2
@@ -98,7 +101,7 @@ Spur level, distance from a whole bin, STEP            Bound before      Worst i
 58 dB or more, 0.1 bin or more, 96, 64 and 32          + 0.2             + 0.22 to 0.47   none
 =====================================================  ================  ===============  ================
 
-The bounds are added to (1 - mu)^a and apply to ``|X|``, not to M.
+The bounds are added to (1 - mu)^a and apply to ``|X|``, not to M. The table of Spurs of unequal level replaced these rows. The worst figures of the last row stood in the specification for STEP 96, 64 and 32 until the runs of Below STEP 128 broke them.
 
 Spurs of unequal level
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -219,6 +222,54 @@ The bounds of the rows are + 0.2, + 0.2 and + 0.3 over (1 - mu)^a and 0.8 near a
 
 The distance column is the smallest over the frames, since some of these spurs drift. Search 12 lies in the row for 40 dB at 0.2 bin and keeps at most + 0.216 there. Search 20 lies in the row for 52 dB and search 21 in the row for 40 dB, and each keeps more than the bound in one window of its eight runs, on the seed it was found on. Every other spectrum lies in no row: its level is below 40 dB, or below 46 dB at under 0.3 bin, or below 50 or 52 dB at under 0.2 bin.
 
+Below STEP 128
+~~~~~~~~~~~~~~
+
+The specification stated that STEP 96, 64 and 32 keep up to 0.22, 0.30 and 0.47 more than (1 - mu)^a for four spurs of one amplitude 120 bins apart, each 58 dB above the rms of a forward bin for the noise alone and 0.1 bin or more from a whole bin. Those were the sweep's worst over four seeds at one amplitude. A report broke each of them with four static spurs exactly 120 bins apart, 58 to 60 dB above the noise alone:
+
+===========  ======  ========================  =============  ===========================
+Input        STEP    Noise, rms a component    Amplitude      Spurs
+===========  ======  ========================  =============  ===========================
+report 64    64      103.7                     6,880          91.763 + 120 i
+report 32    32      96.8                      6,170          47.686 + 120 i
+report 96    96      7.7                       3,268          312.841 + 120 i
+===========  ======  ========================  =============  ===========================
+
+The run takes these three inputs on 50 seeds each. At STEP 32, 64, 96 and 128 it also runs 1,200 spectra with the spurs exactly 120 bins apart and 1,200 with a random fraction of a bin added to each spur. The first spur lies anywhere in bins 0 to 120, the noise is 0 to 120 rms a component, and the amplitude is 58 to 60 dB above the larger of sigma and the rms of a forward bin measured on 29 blocks of the noise alone, so every spectrum lies inside the former sentence by either reading. Runs whose input clips are left out. Only windows of spurs 0.1 bin or more from a whole bin are counted, and the figure of STEP 128 is the + 0.2 of the table, for comparison only:
+
+::
+
+         input  STEP  runs clipped  noise dB       level  windows   over runs over  largest   miss   over
+     report 64    64    50       0 59.0-59.2  40.7- 41.0     5700     96        11    0.336  0.086      0
+     report 32    32    50       0 58.5-58.7  40.6- 40.9     5700    135        31    0.519  0.081      0
+     report 96    96    50       0 58.8-58.9  39.6- 41.1     5700      2         2    0.225  0.087      0
+      exact 32    32  1200       0 58.0-60.0  38.5- 41.4   109421    470       122    0.584  0.106      0
+     random 32    32  1195       5 58.0-60.0  38.1- 41.3   109234      0         0    0.467  0.107      0
+      exact 64    64  1199       1 58.0-60.0  37.9- 41.3   108730    616        91    0.362  0.106      0
+     random 64    64  1196       4 58.0-60.0  38.3- 41.4   109080     19         5    0.338  0.104      0
+      exact 96    96  1199       1 58.0-60.0  37.9- 41.3   111475    381        45    0.257  0.104      0
+     random 96    96  1199       1 58.0-60.0  38.3- 41.4   108486     18        16    0.234  0.101      0
+     exact 128   128  1200       0 58.0-60.0  37.8- 41.4   113376      0         0    0.195  0.104      0
+    random 128   128  1196       4 58.0-60.0  38.2- 41.3   108942      4         3    0.210  0.103      0
+
+      report 64: kept 0.336 over (1 - mu)^a in frame 24 at 0.237 bin from a whole bin, level 40.7 dB; up to 14 frames over 0.3 in one run
+      report 32: kept 0.519 over (1 - mu)^a in frame 29 at 0.314 bin from a whole bin, level 40.7 dB; up to 6 frames over 0.47 in one run
+      report 96: kept 0.225 over (1 - mu)^a in frame 23 at 0.159 bin from a whole bin, level 40.3 dB; up to 1 frames over 0.22 in one run
+
+Noise dB is the level against the noise alone and level the specification's. Over counts the window records above the former figure, runs over the runs with at least one, miss the worst miss of the rotation against the phase advance (rad a frame) and the last column the records in which it passes 0.12.
+
+==========  ==============  ======================  ========================  ======================  ========================
+STEP        Former figure   Worst, exact spacing    Over, exact spacing       Worst, random fraction  Over, random fraction
+==========  ==============  ======================  ========================  ======================  ========================
+96          + 0.22          + 0.257                 381 of 111,475            + 0.234                 18 of 108,486
+64          + 0.30          + 0.362                 616 of 108,730            + 0.338                 19 of 109,080
+32          + 0.47          + 0.584                 470 of 109,421            + 0.467                 0 of 109,234
+==========  ==============  ======================  ========================  ======================  ========================
+
+Cause. The rotation misses the phase advance by at most 0.107 rad a frame in these windows, as in the sweep, and phi / mu for that miss is 0.29, 0.43 and 0.86 at STEP 96, 64 and 32, so the residual can pass the former figures without a larger miss. The sweep's four seeds a setting did not find such a case, and the larger sample does. With the spurs exactly 120 bins apart, the sidelobes of the other spurs advance 120 x 384 / 512 = 90 whole turns a frame more or less than the spur and keep their phase against it, so a spur whose window is over stays over for several frames (up to 14 of 30 in report 64). The figures therefore fail also at the table's rate of 1 in 1,000. With a random fraction on each spur the sidelobes turn and far fewer windows are over. The former sentence also counted the noise alone, while by the specification's level these spurs lie at 38 to 41 dB.
+
+Fix. The specification now gives no bound below STEP 128 and says only that the residual grows, as phi / mu of section Cancellation gives. It no longer states the sweep's rotation miss either, because that was a record of the sweep's runs with four spurs of one amplitude, at a level that counted the noise alone. The table by distance from a whole bin above keeps it. At STEP 128 the same spectra keep at most + 0.195 with exact spacing and + 0.210 with a random fraction.
+
 Pass-through error
 ------------------
 
@@ -239,4 +290,4 @@ The error does not depend on the input level. It agrees with the 37.6 rms of the
 Not checked
 -----------
 
-Spurs closer than 80 bins to one another, more than five spurs on an antenna, LEAK other than 0, drift faster than 0.002 bin a frame, widths other than 14 and runs longer than 30 frames were not run. Noise above 1,000 rms a component was not run, except 2,000 rms for lone spurs at 40 dB in the fourth search, and neither were flanking spurs on both sides with their phases set to line up, coloured or impulsive noise, drift that carries a spur across the edge of an offset band, input whose complex modulus passes full scale while neither component clips, nor spurs near THRESH that are released and taken again. Flanking spurs near bin 0 ran only in the fourth search, on 30 seeds a spectrum. The rates of 1 in 1,000 rest on the worst of the sampled cases with 2,800 to 5,800 windows each, not on a bound, and starting phases were drawn from seeds, not steered. The offset bound rests on six inputs measured over 1,740 frames each, with 0.02 to 0.09 of margin over the largest mean seen. The RTL was not run on these cases, since the bench holds it to the model word for word.
+Spurs closer than 80 bins to one another, more than five spurs on an antenna, LEAK other than 0, drift faster than 0.002 bin a frame, widths other than 14 and runs longer than 30 frames were not run. Noise above 1,000 rms a component was not run, except 2,000 rms for lone spurs at 40 dB in the fourth search, and neither were flanking spurs on both sides with their phases set to line up, coloured or impulsive noise, drift that carries a spur across the edge of an offset band, input whose complex modulus passes full scale while neither component clips, nor spurs near THRESH that are released and taken again. Flanking spurs near bin 0 ran only in the fourth search, on 30 seeds a spectrum. The rates of 1 in 1,000 rest on the worst of the sampled cases with 2,800 to 5,800 windows each, not on a bound, and starting phases were drawn from seeds, not steered. The offset bound rests on six inputs measured over 1,740 frames each, with 0.02 to 0.09 of margin over the largest mean seen. Below STEP 128 only static spurs of one amplitude about 120 bins apart with noise up to 120 rms were run, since no bound is given there. The RTL was not run on these cases, since the bench holds it to the model word for word.
